@@ -140,7 +140,7 @@ module rtx_csr (
         cfg_idle_close <= wdata_q[3:0];
       end
       if (addr_q == ADDR_TIMEOUT) begin
-        cfg_timeout <= wdata_q[6:0];
+        cfg_timeout <= {1'b0, wdata_q[5:0]};
       end
       if (addr_q == ADDR_TICK_DIV) begin
         cfg_tick_div <= wdata_q[15:0];

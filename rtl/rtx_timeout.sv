@@ -22,7 +22,9 @@ module rtx_timeout #(
   logic [15:0] divide_last;
   logic        tick_step;
 
-  assign divide_last = cfg_tick_div == 16'd0 ? 16'd0 : cfg_tick_div - 16'd1;
+  // a tick of at least 8 cycles lets the scan visit every entry within 32 ticks, so a 7-bit age
+  // cannot wrap past a 6-bit timeout before the entry is seen
+  assign divide_last = cfg_tick_div < 16'd8 ? 16'd7 : cfg_tick_div - 16'd1;
   assign tick_step = divide_q >= divide_last;
 
   always_ff @(posedge clk) begin
@@ -77,7 +79,7 @@ module rtx_timeout #(
 
   assign age = now_tick - read_tick_q;
   assign expired = read_valid_q && read_live_q && !read_pending_q
-    && cfg_timeout != 7'd0 && age >= cfg_timeout;
+    && cfg_timeout[5:0] != 6'd0 && age >= {1'b0, cfg_timeout[5:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin

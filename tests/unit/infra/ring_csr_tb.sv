@@ -309,9 +309,9 @@ module ring_csr_tb;
     expect_write(8'h05, 32'h0000_01ff, 1'b0);
     expect_write(8'h06, 32'h0001_1234, 1'b0);
     expect_read(8'h04, 32'd9);
-    expect_read(8'h05, 32'h7f);
+    expect_read(8'h05, 32'h3f);
     expect_read(8'h06, 32'h1234);
-    if (cfg_idle_close != 4'd9 || cfg_timeout != 7'h7f || cfg_tick_div != 16'h1234) begin
+    if (cfg_idle_close != 4'd9 || cfg_timeout != 7'h3f || cfg_tick_div != 16'h1234) begin
       fail("configuration outputs");
     end
 
