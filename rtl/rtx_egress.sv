@@ -73,8 +73,8 @@ module rtx_egress #(
 
   // latency check
   // A read is stamped with the cycle after fresh_rd, when the regfile has taken the address.
-  // Each record start that reaches the port retires the oldest stamp. Reads made with a
-  // replay pending or no credit are stamped but not checked.
+  // Each record start that reaches the port retires the oldest stamp. A record that sees a
+  // replay pending or no credit in any cycle of its flight is not checked.
   logic [7:0] now_q;
   logic [8:0] stamp_q [16];
   logic [3:0] stamp_head_q;
@@ -98,6 +98,11 @@ module rtx_egress #(
       stamp_tail_q <= 4'd0;
     end else begin
       now_q <= now_q + 8'd1;
+      if (retx_pending || credits_q == 6'd0) begin
+        for (int i = 0; i < 16; i++) begin
+          stamp_q[i][8] <= 1'b0;
+        end
+      end
       if (fresh_rd) begin
         stamp_q[stamp_tail_q] <= {!retx_pending && credits_q != 6'd0, now_q + 8'd1};
         stamp_tail_q <= stamp_tail_q + 4'd1;

@@ -186,6 +186,11 @@ module rtx_ingress_fifo (
     record_gray_q <= gray_encode(record_count_d);
   end
 
+  // a crossed Gray value that changed in two bits on one edge could be captured as a third value;
+  // a clear happens only while the core side has stopped reading
+  assert property (@(posedge clk_hif) !$past(hif_clear) |-> $countones(record_gray_q ^ $past(record_gray_q)) <= 1)
+    else $error("record count Gray code changed in more than one bit");
+
   // beat storage
   logic [5:0]  read_addr;
   logic        read_en;
@@ -289,6 +294,9 @@ module rtx_ingress_fifo (
     read_ptr_q <= read_ptr_d;
     read_gray_q <= gray_encode(read_ptr_d);
   end
+
+  assert property (@(posedge clk_core) !$past(core_clear) |-> $countones(read_gray_q ^ $past(read_gray_q)) <= 1)
+    else $error("read pointer Gray code changed in more than one bit");
 
   // flag of the next head, taken early to keep the mux off the store path
   always_ff @(posedge clk_core) begin
