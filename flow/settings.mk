@@ -31,5 +31,5 @@ CLOCK_LAYERS = M4-M7
 PLACE_DENSITY = 0.62
 
 # scan
-SCAN_CHAINS = clk_core:14 clk_hif:1 clk_ring:1
+SCAN_CHAINS = clk_core:16 clk_hif:1 clk_ring:1
 SCAN_MAX_LENGTH = 900

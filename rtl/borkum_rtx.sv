@@ -1,5 +1,5 @@
 module borkum_rtx #(
-  parameter int         ENTRIES = 256,
+  parameter int         ENTRIES = 160,
   parameter logic [5:0] NODE_ID = 6'd0
 ) (
   input  logic         clk_core,
@@ -11,8 +11,8 @@ module borkum_rtx #(
   input  logic         rst_ring_n,
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out,
+  input  logic [17:0]  scan_in,
+  output logic [17:0]  scan_out,
 
   input  logic         rec_valid,
   output logic         rec_ready,
@@ -40,7 +40,7 @@ module borkum_rtx #(
   localparam int QUIET_CYCLES = 1024;
 
   // chains are stitched after synthesis
-  assign scan_out = 16'd0;
+  assign scan_out = 18'd0;
 
   // clocks
   logic clk_core_g;

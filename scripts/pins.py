@@ -168,16 +168,16 @@ def main():
     east.place(flits, top + 4, die[3] - 4)
 
     # north: clk_core at the centre between the ring's inputs and outputs, the ring's clock, reset
-    # and scan chain beside them; the fourteen clk_core chains get their scan_in and scan_out side
+    # and scan chain beside them; the sixteen clk_core chains get their scan_in and scan_out side
     # by side, spread over the rest of the edge, and the clk_hif chain takes the west end
     centre = (die[0] + die[2]) / 2
     north.place(take(ports, [r"clk_core"]), centre - SIDE_PITCH / 2, centre + SIDE_PITCH / 2)
     ring_west = north.place_at(take(ports, [r"ring_in_valid", r"ring_in_data\[\d+\]"]), centre - SIDE_PITCH, -1)
     ring_east = north.place_at(take(ports, [r"ring_out_valid", r"ring_out_data\[\d+\]"]), centre + SIDE_PITCH)
-    ring_west = north.place_at(take(ports, [r"clk_ring", r"rst_ring_n", r"scan_in\[15\]", r"scan_out\[15\]"]), ring_west - 2, -1)
+    ring_west = north.place_at(take(ports, [r"clk_ring", r"rst_ring_n", r"scan_in\[17\]", r"scan_out\[17\]"]), ring_west - 2, -1)
     ring_east = north.place_at(take(ports, [r"rst_core_n", r"scan_clk", r"scan_mode", r"scan_en"]), ring_east + 2)
-    north.place_at(take(ports, [r"scan_in\[14\]", r"scan_out\[14\]"]), die[0] + 4)
-    chains = [take(ports, [rf"scan_in\[{index}\]", rf"scan_out\[{index}\]"]) for index in range(14)]
+    north.place_at(take(ports, [r"scan_in\[16\]", r"scan_out\[16\]"]), die[0] + 4)
+    chains = [take(ports, [rf"scan_in\[{index}\]", rf"scan_out\[{index}\]"]) for index in range(16)]
     spans = [(die[0] + 8, ring_west - 4, chains[:7]), (ring_east + 4, die[2] - 4, chains[7:])]
     for low, high, pairs in spans:
         step = (high - low) / len(pairs)
