@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases
+through it. A second set of cases was worked through the plan later, and the replay models and the first
+synthesis added findings of their own. Each row gives the failing case, its severity, the fix that is now
+in the specification or the reason for none, and the test or run that covers it. Bench cases are named as
+in the testbench section of the specification, and runs as in ``runs/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A record NACKed 630 ns after its write holds its slot, and a write pointer that allocates strictly
+       in order stops ingress until the replay is acknowledged, although fewer than 512 slots are in use
+     - high
+     - Allocation takes any free slot or pair. Completions carry a 16-bit RSN, and the manifest holds each
+       record's slot and RSN offset
+     - ``nack_full_rate``, ``store_fill_recovery``
+   * - With ``cpl_ready`` low and acks every cycle, a registered fill test admits 5 to 29 acks in flight,
+       40 or more completions for 32 places, and slots leak for good
+     - high
+     - Each clearing ack pushes one 16-bit request into a 16-deep queue. ``ack_ready`` counts places taken
+       at acceptance and keeps two spare
+     - ``ack_queue_bound``, model variant ``ack_spare``, ack unit bench
+   * - An ack for records of a packet being replayed clears the still-live entry, the slots are freed and
+       overwritten, and the replay sends another record's data under a good CRC
+     - high
+     - The pick reads, clears and retires the entry in one table cycle and keeps the copy. Same-cycle
+       writes merge as retire, then ack, then replay-pending. An ack that clears nothing does nothing and
+       is counted
+     - ``replay_race``, pipeline model, ack unit bench
+   * - At 160 entries with one-record packets and all entries live, the tail is lost and a later packet
+       NACKed. The replay needs the entry that the tail holds, and nothing can move
+     - high
+     - Entries are reserved when a packet opens. A non-tail pick needs a free entry, and the tail can
+       always be picked (see the model findings for how its entry is handed over)
+     - ``full_window_deadlock``, message model
+   * - The last ack of the tail frees its entry, and the packer rewrites its manifest word before the
+       completion unit reads it
+     - high
+     - An entry leaves the window only after every manifest read it owes has been granted
+     - ``entry_reuse_manifest``, pipeline model
+   * - With 8-byte records back to back a flit waits until it is full (k+10), and a host pause between
+       the beats of a record leaves no bound at all
+     - high
+     - A partly filled flit waits at most one cycle. The write side publishes whole records, so the core
+       reads both beats in consecutive cycles. The path is fixed at eight stages
+     - ``latency_bound``, latency assertion in the egress, forward-path unit bench
+   * - With ``cpl_valid`` and ``cpl_ready`` both registered a completion leaves every other cycle, 400 M/s
+       against 800 M/s of one-beat records
+     - medium
+     - ``cpl_ready`` drives the load enable of the completion port register, which leaves 750 ps after
+       its input delay
+     - ``completion_rate``, completion FIFO unit bench
+   * - ``rst_hif_n`` alone between the two beats of a 48-byte record loses beat 2, and ``rst_core_n``
+       alone lets three beats in before ``rec_ready`` falls
+     - high
+     - Whole records are published. The core finishes a record it has begun. Both FIFO sides are held in
+       reset by an interlocked handshake that stops the host side first. A core reset discards every
+       record not yet completed and the host resumes from ``NEXT_RSN``
+     - ``hif_reset_mid_record``, ``core_reset_mid_record``, ingress FIFO unit bench
+   * - 32-byte records at full rate need 10 flits per 10 ns when the gap flushes each flit half empty
+     - medium
+     - The one-cycle wait gives 9 flits per 10 ns (90%)
+     - ``workload_rate``, forward-path unit bench
+   * - Six ``clk_core`` scan chains of 1,500 flops cannot hold the flops
+     - medium
+     - More chains of at most 900 flops (now eighteen, see below)
+     - ``check_floorplan.py`` in ``make ci``, scan shift simulation
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A two-beat record moves a published beat pointer by two, from Gray 000 to 011, and a capture between
+       the two bits reads 3. Zero-delay simulation cannot show it
+     - high
+     - A Gray-coded count of whole records crosses, stepping by one per record, and the core keeps its own
+       beat pointer. An assertion holds every crossed Gray value to one changed bit per edge
+     - Gray assertions in the ingress FIFO, ``mixed``, ingress FIFO unit bench
+   * - With every entry live and a burst loss of T and T+1, a fresh packet takes the entry freed by the
+       pick of T, and T's replay finds none
+     - high
+     - The replay's entry and sequence number are reserved in the cycle of the pick, fresh opens are held
+       during each pick, and the packer takes no fresh record until the replay's last record
+     - ``full_window_deadlock``, ack unit bench case of a full window with the two oldest lost
+   * - After the store fills once, a pointer that steps over used slots at one a cycle laps 512 slots
+       before it finds a free one, and the rate settles near 122 Gb/s
+     - high
+     - A pipelined search of the whole in-use vector in groups of 16 gives a free slot and a free pair
+       every cycle, and holds when there is none
+     - ``store_fill_recovery``, forward-path unit bench
+   * - After a core reset numbering restarts, and an ack of old packet 39 completes new packet 39. A
+       longer reset does not help, since an ack stalled by ``ack_ready`` is accepted afterwards
+     - high
+     - A quiet time of 1,024 cycles after a core reset accepts and drops acks and opens no packet. The
+       fabric must deliver or drop everything sent before the reset within that time
+     - ``old_ack_after_core_reset``, message model variant ``quiet_fabric``
+   * - After ``rst_hif_n`` alone the host's record count and the core's RSN differ by the records that
+       the FIFO discarded, and completions name the wrong records
+     - high
+     - After either reset ingress stays paused until the host has read ``NEXT_RSN`` and written
+       ``CTRL.resume``, and the host restarts its count from that value
+     - ``resets`` run (resume protocol after every reset)
+
+Model and synthesis findings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With a full window the tail's record is lost and times out. The tail can leave only after its own
+       replay read, which follows the pick, and the pick needs a free entry
+     - high
+     - A tail pick in a full window hands the tail's own entry to the replay. The design does so at once
+       and holds its manifest read until the completion reads the entry owes are granted. The model allows
+       the hand-over only when no completion read is owed, so the design's order is not model-checked
+     - message model variant ``tail_takeover``, ``full_window_deadlock``, ack unit bench
+   * - An ack that clears the tail's last record leaves its request in the table's result register for
+       one cycle, the tail leaves, and a fresh packet's manifest write replaces the word before the
+       completion read
+     - high
+     - The owed-read test covers the result register, the queue, and completion and replay requests until
+       their grant
+     - pipeline model variant ``owed_result``, ``entry_reuse_manifest``
+   * - At 256 entries synthesis gave 66,465 cells and 16,122 flops against a plan of 50,000 cells and
+       11,000 flops, and 13,712 ``clk_core`` flops at 160 entries do not fit fourteen chains of 900
+     - medium
+     - ``ENTRIES`` is 160, the nearest to the planned size. Sixteen ``clk_core`` chains of 857 flops and one
+       each for ``clk_hif`` and ``clk_ring``, with ``scan_in`` and ``scan_out`` 18 bits wide
+     - ``runs/synthesis_entries.rst``, ``check_floorplan.py``
+   * - With ``TICK_DIV`` 0 and ``TIMEOUT`` 100 the 7-bit age wrapped before the scan came round, and a
+       lost packet was never replayed
+     - high
+     - ``TICK_DIV`` below 8 is taken as 8 and ``TIMEOUT`` has 6 bits, so every entry is seen within 32 ticks
+     - ``tick_div_zero``

@@ -1,0 +1,499 @@
+Interface
+=========
+
+Borkum-RTX is seen by the host transport on its west edge, by the fabric on its east edge and by the
+register ring on its north edge. This document gives everything that can be observed at those ports and
+in the registers, with the outcome wherever two requests can meet on one address or resource. Internal
+structure is in the specification.
+
+Ports
+-----
+
+Every input is registered in the first flop after its port, and every output comes straight from a
+register. The one exception is ``cpl_ready``, which drives the load enable of the completion port
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz
+   * - ``clk_hif``
+     - in
+     - 1
+     -
+     - Host-interface clock, 800 MHz, asynchronous to ``clk_core``
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - Register ring clock, 100 MHz, asynchronous to both
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Scan shift clock, 100 MHz, used only while ``scan_mode`` is 1
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core domain reset, active low
+   * - ``rst_hif_n``
+     - in
+     - 1
+     - async
+     - Host-interface domain reset, active low
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - Ring domain reset, active low
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - 0 in functional mode, 1 in shift mode (every domain clock is ``scan_clk``)
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     - Chain inputs. Chains 0 to 13 hold ``clk_core`` flops, 14 ``clk_hif``, 15 ``clk_ring``
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - Chain outputs
+   * - ``rec_valid``
+     - in
+     - 1
+     - ``clk_hif``
+     - A record beat is offered
+   * - ``rec_ready``
+     - out
+     - 1
+     - ``clk_hif``
+     - The block accepts a beat in this cycle
+   * - ``rec_data``
+     - in
+     - 256
+     - ``clk_hif``
+     - Record beat
+   * - ``cpl_valid``
+     - out
+     - 1
+     - ``clk_hif``
+     - A completion is offered
+   * - ``cpl_ready``
+     - in
+     - 1
+     - ``clk_hif``
+     - The host takes the completion in this cycle
+   * - ``cpl_data``
+     - out
+     - 64
+     - ``clk_hif``
+     - Completion
+   * - ``flit_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - A flit is sent in this cycle
+   * - ``flit_last``
+     - out
+     - 1
+     - ``clk_core``
+     - The flit is the last of its packet
+   * - ``flit_data``
+     - out
+     - 256
+     - ``clk_core``
+     - Flit
+   * - ``flit_credit``
+     - in
+     - 1
+     - ``clk_core``
+     - One flit credit is returned in each cycle that this is 1
+   * - ``ack_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - An ack flit is offered
+   * - ``ack_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - The block accepts an ack flit in this cycle
+   * - ``ack_data``
+     - in
+     - 64
+     - ``clk_core``
+     - Ack flit
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``clk_ring``
+     - A ring word arrives
+   * - ``ring_in_data``
+     - in
+     - 48
+     - ``clk_ring``
+     - Ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``clk_ring``
+     - A ring word leaves
+   * - ``ring_out_data``
+     - out
+     - 48
+     - ``clk_ring``
+     - Ring word
+
+Handshakes
+----------
+
+A beat moves on ``rec_*``, a completion on ``cpl_*`` and an ack on ``ack_*`` on each rising edge of the
+port's clock at which both valid and ready are 1. Valid may rise at any time and must then hold, with
+its data, until the transfer. Ready may fall without a transfer.
+
+``rec_ready`` and ``ack_ready`` are registered, so they already count the places that a transfer in the
+cycle in which they fall will need. The host may hold ``cpl_ready`` low for any time, and may raise it in
+any cycle. While ``cpl_ready`` is 1 one completion leaves in every ``clk_hif`` cycle that has one.
+
+``flit_valid`` does not wait for a ready. A flit is sent only while the block holds a credit. After the
+quiet time that follows a core reset the block holds 32 credits. Each flit takes one, and each cycle with
+``flit_credit`` at 1 returns one. A fabric must never return more credits than it was sent flits.
+
+Record
+------
+
+A record is 8 to 64 bytes, sent in one beat when it is 32 bytes or shorter and in two consecutive beats
+otherwise. It starts on a beat boundary. Byte *i* of a beat is ``rec_data[8i+7:8i]``. Bytes 0 to 7 are
+the record header, and byte 0 is the record length in bytes. The rest of the header and the payload pass
+through unchanged.
+
+A length below 8 is taken as 8, a length above 64 is taken as 64, and either is counted in
+``LEN_ERRORS``. The packet then still carries the original length byte, so a receiver cannot parse such
+a record. The host must not send them.
+
+Each record gets a record sequence number (RSN) when the core reads it from the ingress FIFO, in the
+order of arrival, starting from 0 after a core reset. The host counts its records from the value of
+``NEXT_RSN``, as described under resets.
+
+Packet
+------
+
+A packet is a run of flits that ends with ``flit_last`` at 1. A flit holds eight granules of 4 bytes,
+granule *g* being ``flit_data[32g+31:32g]``.
+
+.. list-table:: Packet header (granules 0 and 1 of the first flit)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Granule
+     - Bits
+     - Field
+   * - 0
+     - 15:0
+     - Packet sequence number
+   * - 0
+     - 23:16
+     - Ack-table entry of the packet
+   * - 0
+     - 24
+     - Replay packet
+   * - 0
+     - 31:25
+     - 0
+   * - 1
+     - 31:0
+     - 0
+
+The records follow the header in the order they were taken, each starting on a granule and taking
+``ceil(length / 4)`` granules. A record may continue in the next flit. Granules that carry nothing are 0,
+so a receiver finds the end of the records in a flit at a zero length byte. A packet holds one to eight
+records.
+
+Granule 7 of the last flit holds the CRC-32 of the packet, least significant byte first. When granule 7
+of the flit that holds the last record is taken by the record, the packet ends with a tail flit whose
+granules 0 to 6 are 0. A tail flit is also sent when the packet closes after the flit with its last
+record has already left.
+
+The CRC is the CRC-32 of IEEE 802.3 (reflected, polynomial 0x04C11DB7, initial value and final
+exclusive-or 0xFFFFFFFF) over every byte of every flit of the packet, first flit first and byte 0 of each
+flit first, with granule 7 of the last flit taken as zero.
+
+Each packet, fresh or replayed, takes the next packet sequence number (16 bits, wrapping) when it opens.
+The first packet after a core reset has sequence number 0 and entry 0. A replay packet opens when its
+packet is picked for replay, so a fresh packet that opens while the replay is being fetched can leave
+first. Packets therefore leave in the order they close, which need not be the order of their sequence
+numbers.
+A packet never mixes fresh and replayed records, and a replay packet carries records of one earlier packet
+only. A packet closes after its eighth record, after ``IDLE_CLOSE`` cycles in which no record could be
+added, or when the next record comes from the other source. A replay packet closes after the last record
+of its replay.
+
+Ack flit
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Sequence number of the acknowledged packet
+   * - 23:16
+     - Records received: bit *i* stands for record *i* of the packet
+   * - 24
+     - NACK: the packet's remaining records are to be replayed
+   * - 63:25
+     - Ignored
+
+The block applies an ack to the packet's entry in the ack table. Every record of the mask that is still
+unacknowledged becomes acknowledged and gets exactly one completion. When the NACK bit is set and records
+of the packet are still unacknowledged after that, the packet is marked for replay.
+
+An ack is dropped and counted in ``ACK_DROPPED`` when its sequence number is outside the live window (older
+than the oldest packet still held, or not yet sent), or when it acknowledges nothing new and marks
+nothing. A duplicate or late ack therefore has no effect. A NACK that acknowledges nothing new, for a
+packet with records still unacknowledged, marks the packet again and is not counted. Acks accepted during
+the quiet time after a core reset are dropped and not counted.
+
+A packet whose records are not all acknowledged ``TIMEOUT`` ticks after it closed is marked for replay,
+as if it had been NACKed.
+
+Completion
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 15:0
+     - RSN of the record
+   * - 31:16
+     - Sequence number of the packet whose ack completed the record
+   * - 32
+     - 1 when that packet was a replay packet
+   * - 63:33
+     - 0
+
+Every record that the core has read from the ingress FIFO is completed exactly once, after an ack from the
+fabric covers it, unless a core reset comes first. Completions of one ack come in record order, and
+completions of different acks come in the order the acks were accepted. The order of completions relative
+to anything else is free.
+
+Replay
+------
+
+The block replays the unacknowledged records of every packet marked for replay, oldest packet first,
+ahead of fresh records. A replay packet takes a new sequence number and a new entry. The marked packet's
+entry is retired in the same cycle that its records are taken for replay, so an ack for it that arrives
+later is outside the window and is dropped. The replayed records complete when the replay packet is
+acknowledged, and their completions carry the replay packet's sequence number with bit 32 set.
+
+Register ring
+-------------
+
+The ring carries 48-bit words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 47
+     - 1 in a response, 0 in a request
+   * - 46
+     - In a request, 1 for a write. In a response, 1 for an error
+   * - 45:40
+     - Node number (0 for this block as delivered)
+   * - 39:32
+     - Register address
+   * - 31:0
+     - Write data in a request, read data in a response (0 for a write or an error)
+
+The block forwards every ring word one ``clk_ring`` cycle after it arrives, except a request for its own
+node number. That request is taken off the ring, so its slot leaves empty, and its response goes out in
+the first empty slot after the register access ends. A second request for this node that arrives while
+the first is still being served gets an error response at once, in its own slot. An unknown address, or
+a write to a read-only register, gets an error response and changes nothing. While the core domain is in
+reset, or has not yet answered the ring domain's handshake after one, a request gets an error response
+at once.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 14 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x52545801
+     - Block identifier
+   * - 0x01
+     - ``CTRL``
+     - WO
+     - 0
+     - Bit 0, resume: writing 1 ends the ingress pause. Reads return an error
+   * - 0x02
+     - ``STATUS``
+     - RO
+     -
+     - Bit 0 ingress paused, bit 1 quiet time running, bit 2 core reset seen, bit 3 host-interface reset
+       seen, bits 15:8 live entries (255 at most), bit 16 a replay is pending. Bits 2 and 3 are cleared
+       by a resume
+   * - 0x03
+     - ``NEXT_RSN``
+     - RO
+     - 0
+     - Bits 15:0, the RSN that the next record will get
+   * - 0x04
+     - ``IDLE_CLOSE``
+     - RW
+     - 4
+     - Bits 3:0, cycles that an open fresh packet waits for another record (0 closes it at once)
+   * - 0x05
+     - ``TIMEOUT``
+     - RW
+     - 32
+     - Bits 5:0, ticks from close to replay of an unacknowledged packet (0 disables the timeout)
+   * - 0x06
+     - ``TICK_DIV``
+     - RW
+     - 64
+     - Bits 15:0, ``clk_core`` cycles per tick. Values below 8 are taken as 8, so that every entry is
+       checked within 32 ticks and a timeout is never missed
+   * - 0x07
+     - ``ACK_DROPPED``
+     - RO
+     - 0
+     - Acks dropped
+   * - 0x08
+     - ``LEN_ERRORS``
+     - RO
+     - 0
+     - Records with a length outside 8 to 64
+   * - 0x09
+     - ``PACKETS``
+     - RO
+     - 0
+     - Packets sent
+   * - 0x0A
+     - ``REPLAYS``
+     - RO
+     - 0
+     - Replay packets sent
+   * - 0x0B
+     - ``TIMEOUTS``
+     - RO
+     - 0
+     - Packets marked for replay by the timeout
+
+Counters wrap at 2\ :sup:`32`. Registers other than ``STATUS`` and the counters return the last value
+written, or the reset value. Bits above a register's fields read 0 and are ignored on a write.
+
+Resets
+------
+
+Each domain has its own reset, which is asynchronous at the port and synchronized inside. A reset takes
+effect three cycles of its domain's clock after its port falls, and ends three cycles after its port
+rises. The first cycle after a reset ends is the fourth rising edge of the domain clock after the port
+rises. Ring words that arrive in the three cycles before it are not forwarded. Each reset must be held
+for its minimum length while the clocks run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_core_n``
+     - 32 ``clk_core`` cycles
+     - Every record not yet completed is discarded, with its packets and entries. The ingress and
+       completion FIFOs are emptied, and ``rec_ready`` and ``cpl_valid`` fall. After the reset a quiet
+       time of 1,024 ``clk_core`` cycles runs, in which acks are accepted and dropped, no packet is
+       opened and ``flit_credit`` is ignored. Ingress stays paused until the host resumes it
+   * - ``rst_hif_n``
+     - 32 ``clk_hif`` cycles
+     - The ingress and completion FIFOs are emptied, with any record not yet read by the core and any
+       completion not yet taken by the host. Records already read by the core are kept, sent and
+       completed. Ingress stays paused until the host resumes it
+   * - ``rst_ring_n``
+     - 4 ``clk_ring`` cycles
+     - The ring node forgets a request in progress, and sends no response for it. Register contents are
+       kept
+
+When two resets overlap, each has the effect it has alone. A crossing between two domains is held in
+reset while either side is, and its port reports not ready until both sides are out.
+
+After a core reset, and after a host-interface reset, the host resumes ingress as follows. It reads
+``NEXT_RSN`` and takes that value as the RSN of the next record it sends. It then writes 1 to
+``CTRL.resume``. ``rec_ready`` rises after the resume, once the quiet time has ended. Records that the
+host sent before the reset and that never completed must be sent again.
+
+The quiet time is what keeps acks of packets sent before a core reset away from the new packets that
+reuse their sequence numbers, because an ack carries nothing else that tells them apart. The fabric must
+therefore deliver or drop everything sent before a core reset within the quiet time.
+
+Contention
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests that meet
+     - Outcome
+   * - Ack and replay pick on one entry in one cycle
+     - The pick takes the records as they were before the ack. The ack then finds them already taken,
+       makes no completion and is counted in ``ACK_DROPPED`` if it clears nothing else
+   * - Ack and timeout or NACK mark on one entry in one cycle
+     - The ack is applied first. The entry is marked for replay only if records remain unacknowledged
+   * - Ack arriving during a replay of its packet
+     - Outside the window, dropped and counted. The records complete through the replay packet
+   * - Two acks for one packet
+     - Applied in the order accepted. The second completes only records the first did not
+   * - Manifest, packet close against replay and completion reads
+     - The close is served first, then the replay read, then the completion read. A waiting read is
+       served in a later cycle. No access is lost
+   * - Store bank, replay read against fresh beat write
+     - The read is served. The write waits one cycle
+   * - Ingress FIFO full
+     - ``rec_ready`` falls before the last place is taken, and no beat is lost
+   * - Completion queue full
+     - ``ack_ready`` falls while two places remain, and no ack is lost
+   * - Record beat arriving when a reset takes effect
+     - A record that was not complete in the FIFO when the host-interface side entered reset is
+       discarded, and the RSN is not used
+   * - Ring request during a core reset
+     - Error response at once, nothing changes
+   * - Window full (every entry live)
+     - No fresh packet opens. A replay can always be picked for the oldest packet, whose entry it reuses

@@ -1,0 +1,168 @@
+Borkum-RTX specification
+========================
+
+Borkum-RTX is the partial-retransmit engine of one 200G port of the NIC. It takes PGAS records from the
+host transport on the west edge, packs them into CRC-protected packets of 256-bit flits for the fabric on
+the east edge, keeps every record until the fabric acknowledges it, and replays only the records that were
+lost. It is one flat block, ``borkum_rtx``, in ASAP7 at 1.0 GHz. The ports, formats and registers are
+given in the interface document, and this specification refers to it for them.
+
+Sizes
+-----
+
+The main sizes follow from the port rate and the fabric round trip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Ingress rate
+     - 204.8 Gb/s
+     - One 256-bit beat per ``clk_hif`` cycle of 1.25 ns
+   * - Record store
+     - 512 slots, 16 KiB
+     - A 600 ns round trip at one beat per 1.25 ns holds 480 slots. The other 32 slots (40 ns) cover the
+       block's own latency from store write to store free
+   * - Ingress FIFO
+     - 64 beats
+     - Four 64 x 64 register files side by side, enough for the crossing and for a replay burst
+   * - Outstanding packets (``ENTRIES``)
+     - 256
+     - 160 to 256 accepted. Eight 32-byte records a packet at full rate fill 480 slots in 60 packets, while
+       one-record packets of 8 bytes take one entry each per 1.25 ns, 480 in a round trip
+   * - Completion request queue
+     - 16 requests
+     - Acks take up to 6 cycles to reach the queue, and ``ack_ready`` keeps two places spare
+   * - Completion FIFO
+     - 16 completions
+     - Covers the crossing to ``clk_hif`` at one completion a cycle
+   * - Fresh latency
+     - 8 ``clk_core`` cycles
+     - From the FIFO read of a record's first beat to its first granule in the east port register
+   * - Egress load
+     - 90%
+     - 32-byte records at full rate give 9 flits in 10 ns
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 44
+
+   * - Clock
+     - Period
+     - Sinks
+     - Notes
+   * - ``clk_core``
+     - 1.000 ns
+     - Core flops, six SRAMs, four register-file read clocks
+     - Main clock. Scheduled skew is allowed on the SRAM clock pins only
+   * - ``clk_hif``
+     - 1.250 ns
+     - Host-interface flops, four register-file write clocks
+     - Asynchronous to ``clk_core``
+   * - ``clk_ring``
+     - 10.0 ns
+     - Ring node
+     - Asynchronous to both
+   * - ``scan_clk``
+     - 10.0 ns
+     - Every flop, through the clock muxes
+     - Shift mode only
+
+Each domain clock passes one scan clock mux next to its port, selected by ``scan_mode``. In functional
+mode (``func``) ``scan_mode`` and ``scan_en`` are 0. In shift mode (``shift``) ``scan_mode`` is 1, every
+domain runs on ``scan_clk`` and ``scan_en`` is timed on ``scan_clk``. Setup and hold uncertainty are 30 ps
+and 8 ps on every clock in both modes. Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with
+5% on-chip variation.
+
+Every crossing between the asynchronous clocks is a Gray-coded pointer or a level through a two-flop
+synchronizer, and is bounded to 0.8 ns without clock latency. The host-interface side of the ingress FIFO
+publishes a Gray-coded count of whole records, which steps by one per record. A two-beat record would
+move a beat pointer by two, changing two Gray bits on one edge, and a capture between them would read a
+wrong count.
+
+Data flow
+---------
+
+A record beat is registered at the ``rec_*`` port and written into the ingress FIFO on ``clk_hif``. Once
+a record is whole in the FIFO, the core reads its beats in consecutive cycles, gives it the next RSN and a
+slot or a pair of consecutive slots in the record store, and writes it there. The record then enters the
+packer's fresh record register.
+
+In each cycle the packer takes one record, from the retransmit source if it has one and otherwise from
+the fresh source. A two-stage granule rotator moves the record to the fill position of the open flit, and
+the flit accumulator merges it. When the packet closes, the packer writes the packet's record bitmap and
+send tick into the ack table and the packet's manifest word into the manifest. The CRC stage computes the
+CRC-32 over the packet's flits and inserts it into the last flit, and the egress holds the east port
+register and the credit counter.
+
+Ack flits update the ack table. Each ack that clears records pushes a request into the completion request
+queue, and the completion unit reads the packet's manifest word, sends one completion per cleared record
+to the host and frees the record's store slots. A NACK or the timeout marks a packet for replay. The
+retransmit scheduler picks the oldest marked packet, retires its entry while keeping a copy of its
+bitmap, reads its manifest word and the store slots of its unacknowledged records, and hands them to the
+packer, which sends them in a replay packet under a new sequence number.
+
+.. include:: spec/infra.rst
+
+.. include:: spec/forward.rst
+
+.. include:: spec/ack.rst
+
+.. include:: spec/model.rst
+
+Floorplan
+---------
+
+The floorplan follows the straight west-to-east data flow. The outline is computed from the synthesized
+area at 53% starting utilization, counting cells and macros over the core, with the height 1.5 times the
+width. The macros are placed flush with the core edge or at least 14 um from it, so that every row keeps
+its taps, with a 2 um halo and soft blockages in the pin channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - South band
+     - Record store, bank 0 and bank 1 pairs, each pair facing a shared 12 um pin channel. Manifest pair
+       at the south-east corner
+   * - West column
+     - The four register files at the west edge, centred on the ``rec_*`` pins, host-interface registers
+       beside them. Completion FIFO and ``cpl_*`` pins at the south-west corner
+   * - Middle band
+     - Record parse, store write, packer and rotator, CRC, from west to east
+   * - East
+     - Egress port registers under the ``flit_*`` pins on the upper east edge. Ack port registers, ack
+       unit and ack table between the packer and the ``ack_*`` pins, next to the manifest
+   * - North strip
+     - Ring node and registers under the ring pins. ``clk_core`` enters at the north centre
+
+Pins are on M4 and M6 on the west and east edges and on M5 and M7 on the north edge. Signals route on M1
+to M7. The power grid has M1 and M2 rails, M5 and M6 straps (also over the macros, down to their M4
+pins), and M8 and M9 straps that form the block's supply pins and carry nothing else.
+
+Clock tree and skew
+-------------------
+
+``clk_core`` is one tree from the north centre with M5 and M6 trunks under a double-width, double-spacing
+rule, skew bounded in the tree builder, and a target insertion delay of 350 ps at SS, matched to the MAC
+shim. The six SRAM clock pins are taken off the macro tree and hung on the register tree. Two paths may
+spend scheduled skew: the store read data into the retransmit record register, and the manifest read into
+the store address. Offsets go on the SRAM clock pins only, early by at most 80 ps, and each is listed with
+the path that needs it in the offset list that goes to the NIC top. Port registers stay at the mean
+arrival.
+
+Scan
+----
+
+Sixteen chains, each within one clock domain: fourteen on ``clk_core``, one on ``clk_hif`` and one on
+``clk_ring``, none longer than 900 flops. Flops are swapped to scan flops after the floorplan and stitched
+by location after the first global placement. No chain ends on the first stage of a synchronizer. SRAM and
+register-file enables are forced off while ``scan_en`` is 1.
