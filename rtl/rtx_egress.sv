@@ -54,8 +54,12 @@ module rtx_egress #(
   always_ff @(posedge clk) begin
     if (rst) begin
       flit_valid <= 1'b0;
+      flit_last <= 1'b0;
     end else begin
       flit_valid <= send;
+      if (send) begin
+        flit_last <= in_last;
+      end
     end
   end
 
@@ -68,7 +72,6 @@ module rtx_egress #(
 
   always_ff @(posedge gclk) begin
     flit_data <= in_data;
-    flit_last <= in_last;
   end
 
   // latency check
