@@ -1,0 +1,119 @@
+include tools/sim.mk
+
+TARGETS_DIR = $(BUILD)/targets
+TARGET_LEFS = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+
+# inputs from the flow
+CLOCK_DB ?= $(FLOW_DIR)/9_clock_tree.odb
+CLOCK_OFFSETS ?= flow/offsets.tsv
+CELL_DEF ?= $(FLOW_DIR)/final.def
+FLOORPLAN_DEF ?= $(FLOW_DIR)/4_scan_swap.def
+SCAN_NETLIST ?= $(FLOW_DIR)/$(DESIGN_TOP).v
+SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.rpt
+
+# clock tree of clk_core
+clock-targets: export CLOCK_DB := $(CLOCK_DB)
+clock-targets: export CLOCK_SDC := $(SDC_FUNC)
+clock-targets: export CLOCK_OFFSETS := $(CLOCK_OFFSETS)
+clock-targets:
+	@test -f $(CLOCK_DB) || { echo "FAIL no clock tree database $(CLOCK_DB)"; exit 1; }
+	@test -f $(CLOCK_OFFSETS) || { echo "FAIL no offset list $(CLOCK_OFFSETS)"; exit 1; }
+	$(call run_stage,scripts/clock_targets.tcl,$(TARGETS_DIR)/clock_targets.log)
+	@sed -n '/^clk_core at SS/,$$p' $(TARGETS_DIR)/clock_targets.log
+
+# cells, utilization and outline
+cell-targets:
+	@test -f $(CELL_DEF) || { echo "FAIL no layout $(CELL_DEF)"; exit 1; }
+	@test -f $(FLOORPLAN_DEF) || { echo "FAIL no floorplan $(FLOORPLAN_DEF)"; exit 1; }
+	python3 scripts/cell_targets.py --def $(CELL_DEF) --floorplan-def $(FLOORPLAN_DEF) --lef $(TARGET_LEFS)
+
+# scan shift through every chain
+# The platform's cell models are written for RVT, so the other threshold voltages get renamed
+# copies, and dff.v, which repeats three of its flops, is left out. Every flop output is given 20 ps: the clock tree has no delay in this simulation, and
+# without it a flop on a deeper branch would take its neighbour's new value.
+CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
+MACRO_MODELS = $(foreach macro,$(MACROS),rtl/models/$(macro).sv)
+SCAN_DIR = $(TARGETS_DIR)/scan
+
+$(SCAN_DIR)/cells.v: $(CELL_MODELS)
+	mkdir -p $(dir $@)
+	for vt in R L SL; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.02 (\2, /' $(CELL_MODELS); \
+	done > $@
+
+SCAN_CHAIN_COUNT = $(shell awk 'NR > 1 && NF' $(SCAN_REPORT) 2>/dev/null | wc -l)
+
+# $(1) netlist, $(2) folder of the run
+scan_sim = mkdir -p $(2) && \
+  iverilog -g2012 -s scan_tb -Pscan_tb.CHAINS=$(SCAN_CHAIN_COUNT) -o $(2)/scan.vvp \
+    tests/scan/scan_tb.sv $(1) $(SCAN_DIR)/cells.v $(MACRO_MODELS) > $(2)/compile.log 2>&1 && \
+  vvp -n $(2)/scan.vvp +chains=$(SCAN_REPORT) > $(2)/scan.log 2>&1
+
+scan-sim: $(SCAN_DIR)/cells.v
+	@test -f $(SCAN_NETLIST) || { echo "FAIL no netlist $(SCAN_NETLIST)"; exit 1; }
+	@test -f $(SCAN_REPORT) || { echo "FAIL no chain report $(SCAN_REPORT)"; exit 1; }
+	$(call scan_sim,$(SCAN_NETLIST),$(SCAN_DIR)/netlist) || { tail -30 $(SCAN_DIR)/netlist/compile.log $(SCAN_DIR)/netlist/scan.log; exit 1; }
+	@grep -v "finish called" $(SCAN_DIR)/netlist/scan.log
+
+# four-state run of the RTL through the resets and a short burst
+XPROP_LIST ?= $(RTL_LIST)
+
+xprop:
+	mkdir -p $(TARGETS_DIR)
+	$(call four_state_sim,rtl/models.f $(XPROP_LIST),tests/xprop/xprop_tb.sv,xprop_tb) > $(TARGETS_DIR)/xprop.log 2>&1 \
+	  || { tail -20 $(TARGETS_DIR)/xprop.log; exit 1; }
+	@tail -4 $(TARGETS_DIR)/xprop.log
+
+targets: clock-targets cell-targets scan-sim xprop
+
+# each check must fail on its bad input
+TARGET_TESTS = $(BUILD)/tests/targets
+
+test-targets: test-clock-targets test-cell-targets test-scan-sim test-xprop
+	@echo "every target check rejects its bad input"
+
+test-clock-targets:
+	@mkdir -p $(TARGET_TESTS)
+	@if $(MAKE) --no-print-directory clock-targets CLOCK_OFFSETS=tests/cases/clock_targets/offsets.tsv \
+	    TARGETS_DIR=$(TARGET_TESTS)/clock > $(TARGET_TESTS)/clock.log 2>&1; then \
+	  echo "clock_targets.tcl passed tests/cases/clock_targets"; exit 1; \
+	fi
+	@grep -q "^FAIL offset u_store.u_bank0_lo.u_mem/clk listed 120 ps" $(TARGET_TESTS)/clock/clock_targets.log
+
+test-cell-targets:
+	@mkdir -p $(TARGET_TESTS)
+	@if python3 scripts/cell_targets.py --def tests/cases/cell_targets/layout.def --floorplan-def tests/cases/cell_targets/layout.def \
+	    --lef $(TARGET_LEFS) > $(TARGET_TESTS)/cell.log 2>&1; then \
+	  echo "cell_targets.py passed tests/cases/cell_targets/layout.def"; exit 1; \
+	fi
+	@grep -q "^FAIL hold buffers take" $(TARGET_TESTS)/cell.log
+	@grep -q "^FAIL SLVT cells are" $(TARGET_TESTS)/cell.log
+	@grep -q "^FAIL utilization at the floorplan" $(TARGET_TESTS)/cell.log
+	@grep -q "^FAIL outline ratio" $(TARGET_TESTS)/cell.log
+	@if python3 scripts/cell_targets.py --def tests/cases/cell_targets/unrepaired.def --floorplan-def tests/cases/cell_targets/layout.def \
+	    --lef $(TARGET_LEFS) > $(TARGET_TESTS)/cell_unrepaired.log 2>&1; then \
+	  echo "cell_targets.py passed tests/cases/cell_targets/unrepaired.def"; exit 1; \
+	fi
+	@grep -q "no hold buffer found" $(TARGET_TESTS)/cell_unrepaired.log
+
+# a copy of the netlist with chain 3 cut at its last flop
+test-scan-sim: $(SCAN_DIR)/cells.v
+	@test -f $(SCAN_NETLIST) || { echo "FAIL no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)/broken
+	python3 tests/scan/break_chain.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --chain 3 -o $(SCAN_DIR)/broken/netlist.v
+	@if $(call scan_sim,$(SCAN_DIR)/broken/netlist.v,$(SCAN_DIR)/broken); then \
+	  echo "the scan shift passed a netlist with a cut chain"; exit 1; \
+	fi
+	@grep -q "^FAIL chain 3:" $(SCAN_DIR)/broken/scan.log
+
+# a copy of the egress with the reset of flit_valid removed
+test-xprop:
+	@mkdir -p $(TARGET_TESTS)/xprop
+	python3 tests/xprop/drop_reset.py --list $(RTL_LIST) --file rtl/rtx_egress.sv --register flit_valid -o $(TARGET_TESTS)/xprop
+	@if $(MAKE) --no-print-directory xprop XPROP_LIST=$(TARGET_TESTS)/xprop/files.f TARGETS_DIR=$(TARGET_TESTS)/xprop \
+	    > $(TARGET_TESTS)/xprop.log 2>&1; then \
+	  echo "the four-state run passed an egress without the reset of flit_valid"; exit 1; \
+	fi
+	@grep -q "^FAIL flit_valid unknown" $(TARGET_TESTS)/xprop/xprop.log
+
+.PHONY: clock-targets cell-targets scan-sim xprop targets test-targets test-clock-targets test-cell-targets test-scan-sim test-xprop
