@@ -1,0 +1,260 @@
+Testbench
+=========
+
+The top-level testbench ``borkum_rtx_tb`` drives the block only through its ports and checks every rule
+of the interface document that can be observed there. The design is instantiated once as ``dut`` with its
+default parameters. A host model sends records and takes completions on the west edge, a fabric model
+receives packets, returns credits and sends acks on the east edge, and a ring model reaches the registers
+on the north edge. A scoreboard follows every record from the host to its completion. The bench is built
+by Verilator (``--binary --timing``) from ``tb/*.sv`` with the RTL and the macro models, and runs from
+the repository root. Each run is selected by ``+test=NAME`` and ``+seed=N``, and passes when its last line
+is ``BENCH PASS``. A failure prints ``ERROR`` lines, ``BENCH FAIL`` and an ``$error``.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Contents
+   * - ``borkum_rtx_tb``
+     - Clocks, the design, test selection, watchdog
+   * - ``rtx_tb_pkg``
+     - Block constants, register map, CRC-32, record generator, ack and ring word formats
+   * - ``rtx_tb_source``
+     - Host record source on ``rec_*``, with fixed, listed, ranged or mixed lengths and gaps
+   * - ``rtx_tb_sink``
+     - Host completion sink on ``cpl_*``, with ``cpl_ready`` held, random or high
+   * - ``rtx_tb_receiver``
+     - Fabric receiver: parses each packet as a receiver does, checks its format and CRC, returns credits
+       and counts them
+   * - ``rtx_tb_acker``
+     - Fabric acks after a round trip, with losses, NACKs, duplicate, late and stale acks and gaps
+   * - ``rtx_tb_scoreboard``
+     - State of every record, packet and ack, and the checks on packets and completions
+   * - ``rtx_tb_ring``
+     - Ring requests and the check of every ring slot
+   * - ``rtx_tb_control``
+     - Resets, the resume protocol, the drain at the end of a run and the register checks
+   * - ``rtx_tb_traffic``, ``rtx_tb_loss``, ``rtx_tb_resets``
+     - The runs
+
+``clk_core`` has the period given by ``+period_ns`` (1.0 ns), ``clk_hif`` 1.25 ns, ``clk_ring`` and
+``scan_clk`` 10 ns. The clocks start at offsets so that no two edges meet. ``scan_mode``, ``scan_en`` and
+``scan_in`` are held at 0. Every run starts with all three resets at their minimum length and the resume
+protocol, and ends with a drain in which the host stops and every record must complete.
+
+Checks
+------
+
+These checks are active in every run.
+
+* Packets: header bits 31:25 and granule 1 are 0, records are found by their length bytes, padding is 0,
+  a packet holds 1 to 8 records and ends on a record boundary, and granule 7 of the last flit holds the
+  CRC-32. A flit before the last one carries a record.
+* Sequence numbers: the first packet after a core reset has sequence number 0 and entry 0, each number is
+  used once, and the entry is the number of packets opened since the reset modulo the number of entries.
+  That number is taken from the first wrap of the entry field and from the packets that open before a
+  full window, which must agree and lie between 160 and 256. Packets leave in the order they close, and a
+  number skipped on the wire must follow within 8 packets.
+* Fresh records: each appears once, in the order the host sent it, with every granule as sent.
+* Replays: a replay packet carries records of one earlier packet that was NACKed, or whose timeout had
+  passed, in their order in that packet. It carries exactly the records that no accepted ack had covered,
+  none that is complete, and a packet is replayed once.
+* Completions: the RSN is that of an outstanding record, the sequence number is that of the packet that
+  last carried the record, an accepted ack for that packet covered the record, and the replay bit matches
+  the packet. Each record completes once. Completions come in the order of their acks and, within one
+  ack, of their records. An offered completion holds until it is taken.
+* Credits: no flit leaves without a credit. Credits returned in the quiet time are not counted.
+* Resets: from the fifth cycle of a reset the ports behind it show ``rec_ready``, ``cpl_valid``,
+  ``flit_valid`` and ``ack_ready`` at 0. At the end of a core reset ``rec_ready`` and ``cpl_valid`` are 0,
+  no flit leaves in the quiet time, acks are taken in it, and ``rec_ready`` stays 0 until the resume.
+  ``NEXT_RSN`` is 0 after a core reset, and after a host-interface reset it lies between the oldest record
+  not yet seen and the next record. Records past it, and every record that a core reset discarded, are
+  sent again under new tags. ``STATUS`` reports each reset whose domain was out of reset for part of it.
+* Ring: every word not for this node leaves one cycle after it arrives. A request for this node leaves
+  an empty slot, and its response comes later in an empty slot, or at once in its own slot when the node
+  is busy or the core is in reset. A request cancelled by a ring reset gets no response. The bench sends
+  no word in the three cycles after ``rst_ring_n`` rises, whose words are not forwarded.
+* End of run: every record completes, ``PACKETS``, ``REPLAYS``, ``LEN_ERRORS`` and ``NEXT_RSN`` equal the
+  bench's counts since the last core reset, ``TIMEOUTS`` covers every replay that no NACK explains,
+  ``ACK_DROPPED`` lies in the range that the accepted acks allow (exactly when no timeout can race an
+  ack), and ``STATUS`` shows no live entry and no pending replay.
+
+The fabric model sends the ack of a packet a round trip after its last flit. A duplicate ack, an ack for a
+packet already replayed and an ack outside the window count as dropped. An ack that covers new records is
+dropped exactly when no completion comes of it. A NACK that covers nothing new marks the packet and is not
+counted, and acks taken in the quiet time are not counted.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 62 14
+
+   * - Plusargs
+     - Contents
+     - Simulated
+   * - ``+test=workload``
+     - 32-byte records at full rate against a 600 ns round trip. Prints ``FIGURE ingress_gbps`` over
+       1,600 ``clk_hif`` cycles after 2 µs of warm-up, then runs the NACK and ack stall cases. It is also
+       the activity run for power
+     - 12 µs
+   * - ``+test=mixed``
+     - The model's vectors, the ``IDLE_CLOSE`` cases, then lengths 8, 12, 32, 36, 64 and 8 to 64 with gaps
+       on ``rec_valid``, random ``cpl_ready``, credit return delays and stalls, a spread round trip, ack
+       gaps and four ``IDLE_CLOSE`` settings
+     - 11 µs
+   * - ``+test=loss``
+     - Lost packets, NACKs with and without records, partial acks, duplicate, late and stale acks, lost
+       replays and timeouts, then the race sweeps, an ack for an open packet and the timeout settings
+     - 23 µs
+   * - ``+test=cplstall``
+     - ``cpl_ready`` held low under back-to-back acks of 8-record packets mixed with dropped acks, a run
+       of dropped acks, then ``cpl_ready`` mostly low under traffic
+     - 10 µs
+   * - ``+test=window``
+     - The window filled five times with one-record packets, each followed by one of the window cases
+     - 18 µs
+   * - ``+test=resets``
+     - Each reset alone in traffic at its minimum length and at each cycle offset of a two-beat record,
+       accesses in the first cycle after each reset, the resets together and overlapping, and the resume
+       protocol after each
+     - 25 µs
+   * - ``+test=ring``
+     - Reset values, reads and writes, read-only, write-only and unknown addresses, a busy node, traffic
+       with counter checks, and accesses during a core reset, with half the ring slots carrying words for
+       other nodes
+     - 11 µs
+   * - ``+test=latency``
+     - 8, 12, 36 and 64-byte records back to back and in a mixed list, with the latency bound checked on
+       each and the largest latency printed as ``FIGURE latency_max_ns``, then the completion rate of
+       8-byte records
+     - 6 µs
+
+Every run takes a ``+seed``, which sets the bench's own random generators. All eight runs together take
+under 3 s of wall time on the RTL.
+
+The latency of a fresh record, from the ``clk_hif`` edge that takes its last beat to the ``clk_core`` edge
+that samples its first granule on ``flit_data``, is held to 16.5 ns. This is two ``clk_hif`` cycles for
+the regfile write and the record count, three ``clk_core`` cycles for the two synchronizer stages and up
+to one cycle of phase, one cycle for a read behind the second beat of an earlier two-beat record, the
+read cycle, the eight stages to the east port register and the sampling edge.
+
+Named cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Case
+     - Run
+     - Check
+   * - ``workload_rate``
+     - workload
+     - 32-byte records take one beat per ``clk_hif`` cycle (204.8 Gb/s) with the egress at 90%
+   * - ``nack_full_rate``
+     - workload
+     - With one record of every eighth packet NACKed, ingress still takes one beat per cycle
+   * - ``store_fill_recovery``
+     - workload
+     - After a 50 ns ack stall fills the store, ingress is back to one beat per cycle within 1 µs
+   * - ``directed_vectors``
+     - mixed
+     - Flits and completions of single-record packets, lengths 3 to 200 and a replay, equal those of
+       ``model/rtx_model.py`` (``tests/cases``), and ``LEN_ERRORS`` is 2
+   * - ``idle_close``
+     - mixed
+     - Eight records 8.75 ns apart form one packet with ``IDLE_CLOSE`` 15 and eight with 2
+   * - ``ack_queue_bound``
+     - cplstall
+     - With ``cpl_ready`` low under back-to-back acks, ``ack_ready`` falls and no completion of an accepted
+       ack is lost or repeated
+   * - ``ack_ready_two_places``
+     - cplstall
+     - With ``cpl_ready`` low, 64 acks outside the window are all taken, because a dropped ack gives its
+       place back
+   * - ``replay_race``
+     - loss
+     - A NACK for record 2 of an 8-record packet, then an ack for records 3 to 7 0 to 15 cycles later,
+       across the pick and the hand-over: each record completes once, the replay holds exactly the records
+       left, and ``ACK_DROPPED`` counts exactly the acks that came after the pick
+   * - ``replay_ack_race``
+     - loss
+     - The same with the second ack covering every record left, so that an ack before the pick leaves no
+       replay at all
+   * - ``ack_open_packet``
+     - loss
+     - An ack for a packet whose first flit has left but which has not closed is dropped and counted
+   * - ``tick_div_zero``
+     - loss
+     - With ``TICK_DIV`` 0 (taken as 8) and ``TIMEOUT`` 40, six lost packets are each replayed within 320
+       cycles and one scan of the entries
+   * - ``timeout_off``
+     - loss
+     - With ``TIMEOUT`` 0, a lost packet is not replayed until it is NACKed
+   * - ``full_window_deadlock``
+     - window
+     - Every entry live, the tail lost and the sixth packet NACKed: no fresh packet opens, ``STATUS`` shows
+       the live entries and a pending replay, the tail times out and everything completes
+   * - ``replay_window_full_tail_lost``
+     - window
+     - Every entry live and the tail, holding four records, NACKed for two of them while its completions
+       wait behind held ``cpl_ready``: the tail is taken over and every record completes once
+   * - ``entry_reuse_manifest``
+     - window
+     - In a full window the tail entries are freed one at a time and reused at once, with NACK replays
+       reading the manifest, and every completion names the right record
+   * - ``entry_reuse_owed_read``
+     - window
+     - The same with ``cpl_ready`` held low, so that freed entries still owe their completion reads
+   * - ``replay_fresh_entry_race``
+     - window
+     - In a full window each freed entry is wanted by a fresh packet and by the pick of a NACKed packet
+       0 to 7 cycles apart
+   * - ``latency_bound``
+     - latency
+     - Every record's latency is within 16.5 ns
+   * - ``completion_rate``
+     - latency
+     - 8-byte records at full rate with ``cpl_ready`` high give one completion per ``clk_hif`` cycle
+   * - ``hif_reset_mid_record``
+     - resets
+     - ``rst_hif_n`` alone at offsets 0 to 5 cycles after the first beat of a two-beat record
+   * - ``core_reset_mid_record``
+     - resets
+     - ``rst_core_n`` alone at offsets 0 to 5, with an old ack, credit pulses and a ring request in the
+       first cycles after it
+   * - ``reset_quiet_old_ack``
+     - resets
+     - An ack for a packet sent before a core reset, offered in the quiet time, is taken and dropped and
+       makes no completion
+   * - ``old_ack_after_core_reset``
+     - resets
+     - Two acks for packets sent before a core reset, after its quiet time and before any new packet, are
+       dropped and counted
+   * - ``ring_reset_first_cycle``
+     - resets
+     - ``rst_ring_n`` during a read cancels it, a read taken at the fourth edge after the reset is served,
+       and the registers keep their values
+   * - ``resets_together``, ``hif_reset_inside_core_reset``, ``core_reset_inside_hif_reset``
+     - resets
+     - Overlapping resets, each followed by the resume protocol
+   * - ``ring_busy``
+     - ring
+     - A request in the slot after another gets an error at once, the first is served
+   * - ``ring_during_core_reset``
+     - ring
+     - Requests during a core reset get an error at once, one in flight at its start is answered
+
+Debugging
+---------
+
+``+trace_from_ns=T0 +trace_to_ns=T1`` prints every record taken, packet, flit with the bench's credit
+count, ack and completion in that window. ``+watchdog_ns=T`` sets the watchdog, 60 µs by default.
+``+corrupt_flit=N`` inverts one payload bit of the N-th flit as the bench receives it, so that the
+packet checks can be seen to fail.

@@ -1,0 +1,370 @@
+`timescale 1ns/1ps
+
+module rtx_tb_loss;
+  import rtx_tb_pkg::*;
+
+  // a timed-out entry is found by a scan of one entry a cycle, and its replay needs a manifest and a
+  // store read before the packer, so a replay may trail its timeout by one scan and some margin
+  localparam int TIMEOUT_SLACK_CYCLES = MAX_ENTRIES + 64;
+
+  int window_entries = 0;
+
+  task automatic clean_fabric();
+    u_acker.loss_permille = 0;
+    u_acker.partial_nack_permille = 0;
+    u_acker.nack_empty_permille = 0;
+    u_acker.partial_permille = 0;
+    u_acker.duplicate_permille = 0;
+    u_acker.late_permille = 0;
+    u_acker.stale_permille = 0;
+    u_acker.replay_loss_permille = 0;
+    u_acker.gap_permille = 0;
+    u_acker.rtt_spread_ns = 0.0;
+    u_acker.automatic_acks = 1;
+  endtask
+
+  task automatic wait_packets(input longint count, input real limit_ns, input string what);
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    while (u_receiver.packets_received < count && $realtime < give_up) begin
+      u_control.wait_core(4);
+    end
+    if (u_receiver.packets_received < count) begin
+      u_score.error($sformatf("%s: %0d packets, expected %0d", what, u_receiver.packets_received, count));
+    end
+  endtask
+
+  task automatic wait_done(input real limit_ns, input string what);
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    while (u_score.must_complete() != 0 && $realtime < give_up) begin
+      u_control.wait_core(20);
+    end
+    if (u_score.must_complete() != 0) begin
+      u_score.error($sformatf("%s: %0d records never completed", what, u_score.must_complete()));
+      u_score.report_unfinished();
+    end
+  endtask
+
+  // losses, NACKs, timeouts, duplicate, late and stale acks
+  task automatic loss();
+    u_control.power_on();
+    u_control.set_timeout(40, 16);
+    u_acker.rtt_ns = 300.0;
+    u_acker.rtt_spread_ns = 100.0;
+    u_acker.loss_permille = 80;
+    u_acker.partial_nack_permille = 100;
+    u_acker.nack_empty_permille = 50;
+    u_acker.partial_permille = 50;
+    u_acker.duplicate_permille = 100;
+    u_acker.late_permille = 300;
+    u_acker.late_delay_ns = 1500.0;
+    u_acker.stale_permille = 30;
+    u_acker.replay_loss_permille = 100;
+    u_acker.gap_permille = 100;
+    u_receiver.credit_delay_min = 2;
+    u_receiver.credit_delay_max = 10;
+    u_sink.low_permille = 100;
+    u_source.length_mode = LENGTH_MIX;
+    u_source.gap_permille = 100;
+    u_source.generate_left = -1;
+    u_source.enable = 1;
+    u_control.wait_hif(4800);
+    u_control.drain(12000.0);
+    u_control.check_counters(0);
+    clean_fabric();
+    u_sink.low_permille = 0;
+    race_sweep("replay_race", 0);
+    race_sweep("replay_ack_race", 1);
+    open_packet_ack();
+    timeout_cases();
+  endtask
+
+  // replay hand-over against acks: a NACK for record 2, then an ack for records 3 up (or for every
+  // record left) 0 to 15 cycles later, so that the ack lands before, in and after the cycle of the pick
+  task automatic race_sweep(input string name, input bit all_left);
+    longint packets;
+    int seq;
+    int count;
+    int full;
+    int rest;
+    int unsigned tag;
+    int before_pick;
+    int dropped;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    realtime start;
+
+    u_score.note({"case ", name});
+    u_control.set_timeout(0, 64);
+    u_acker.rtt_ns = 50.0;
+    u_source.length_mode = LENGTH_FIXED;
+    u_source.fixed_length = 8;
+    u_source.gap_permille = 0;
+    u_ring.read(REG_ACK_DROPPED, drops_before);
+    dropped = u_score.acks_dropped_low();
+    before_pick = 0;
+    for (int run = 0; run < 16; run++) begin
+      u_acker.automatic_acks = 0;
+      packets = u_receiver.packets_received;
+      u_source.generate_left = 8;
+      u_source.enable = 1;
+      wait_packets(packets + 1, 2000.0, name);
+      u_control.wait_core(60);
+      u_acker.automatic_acks = 1;
+      seq = u_receiver.seq_log[packets];
+      count = u_receiver.count_log[packets];
+      for (int k = packets + 1; k < u_receiver.seq_log.size(); k++) begin
+        u_acker.push($realtime, ack_word(u_receiver.seq_log[k], (1 << u_receiver.count_log[k]) - 1, 0));
+      end
+      if (count < 4) begin
+        u_score.note($sformatf("%s: packet %0d holds only %0d records", name, seq, count));
+        u_acker.push($realtime, ack_word(seq, (1 << count) - 1, 0));
+        wait_done(2000.0, name);
+        continue;
+      end
+      full = (1 << count) - 1;
+      rest = all_left ? full & ~32'b100 : full & ~32'b111;
+      start = $realtime + 10.0;
+      u_acker.push(start, ack_word(seq, 32'b100, 1));
+      u_acker.push(start + run * u_control.core_period, ack_word(seq, rest, 0));
+      wait_done(3000.0, name);
+      tag = u_score.pkt_tag[u_score.key(seq, 3)];
+      before_pick += u_score.rec_seq[tag] == seq;
+    end
+    u_control.wait_core(100);
+    u_ring.read(REG_ACK_DROPPED, drops_after);
+    dropped = u_score.acks_dropped_low() - dropped;
+    $display("%s: the ack came before the pick in %0d of 16 cases, %0d acks dropped", name, before_pick,
+             drops_after - drops_before);
+    if (drops_after - drops_before != dropped) begin
+      u_score.error($sformatf("%s: ACK_DROPPED rose by %0d, expected %0d", name, drops_after - drops_before,
+                              dropped));
+    end
+  endtask
+
+  // an ack for a packet whose first flit has left but which has not closed clears nothing
+  task automatic open_packet_ack();
+    longint packets;
+    int waited;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    u_score.note("case ack_open_packet");
+    u_ring.write(REG_IDLE_CLOSE, 15);
+    u_ring.read(REG_ACK_DROPPED, drops_before);
+    packets = u_receiver.packets_received;
+    u_source.length_mode = LENGTH_FIXED;
+    u_source.fixed_length = 64;
+    u_source.min_gap = 5;
+    u_source.generate_left = 8;
+    u_source.enable = 1;
+    waited = 0;
+    while (!u_receiver.in_packet && waited < 1000) begin
+      u_control.wait_core(1);
+      waited++;
+    end
+    u_acker.push($realtime, ack_word(u_receiver.last_seq, 8'hff, 0));
+    wait_packets(packets + 1, 1000.0, "ack_open_packet");
+    wait_done(1000.0, "ack_open_packet");
+    u_ring.read(REG_ACK_DROPPED, drops_after);
+    if (drops_after - drops_before != 1) begin
+      u_score.error($sformatf("ack_open_packet: ACK_DROPPED rose by %0d, expected 1", drops_after - drops_before));
+    end
+    u_source.min_gap = 0;
+    u_ring.write(REG_IDLE_CLOSE, 4);
+  endtask
+
+  task automatic timeout_cases();
+    longint packets;
+    int seq;
+    u_source.fixed_length = 36;
+
+    // a TICK_DIV of 0 counts as 8: six lost packets at staggered times, each replayed in time
+    u_score.note("case tick_div_zero");
+    u_control.set_timeout(40, 0);
+    u_acker.automatic_acks = 0;
+    packets = u_receiver.packets_received;
+    for (int i = 0; i < 6; i++) begin
+      u_source.generate_left = 1;
+      wait_packets(packets + i + 1, 1000.0, "tick_div_zero");
+      u_control.wait_core(37);
+    end
+    u_acker.automatic_acks = 1;
+    u_control.wait_core(40 * TICK_DIV_MIN + TIMEOUT_SLACK_CYCLES + 200);
+    for (int i = 0; i < 6; i++) begin
+      seq = u_receiver.seq_log[packets + i];
+      if (!u_score.pkt_replayed_ns.exists(seq)) begin
+        u_score.error($sformatf("tick_div_zero: lost packet %0d not replayed %0.1f ns after it was sent", seq,
+                                $realtime - u_score.pkt_end_ns[seq]));
+        u_acker.push($realtime, ack_word(seq, 0, 1));
+      end else if (u_score.pkt_replayed_ns[seq] - u_score.pkt_end_ns[seq] >
+                   ((40 + 1) * TICK_DIV_MIN + TIMEOUT_SLACK_CYCLES) * u_control.core_period) begin
+        u_score.error($sformatf("tick_div_zero: packet %0d replayed %0.1f ns after it was sent, timeout 320 cycles",
+                                seq, u_score.pkt_replayed_ns[seq] - u_score.pkt_end_ns[seq]));
+      end
+    end
+    wait_done(1000.0, "tick_div_zero");
+
+    // a TIMEOUT of 0 disables the timeout
+    u_score.note("case timeout_off");
+    u_control.set_timeout(0, 1);
+    u_acker.automatic_acks = 0;
+    packets = u_receiver.packets_received;
+    u_source.generate_left = 1;
+    wait_packets(packets + 1, 1000.0, "timeout off");
+    seq = u_receiver.seq_log[packets];
+    u_control.wait_core(2000);
+    if (u_receiver.packets_received != packets + 1) begin
+      u_score.error("timeout off: a packet was replayed without a NACK");
+    end
+    u_acker.automatic_acks = 1;
+    u_acker.push($realtime, ack_word(seq, 0, 1));
+    wait_done(1000.0, "timeout off");
+    u_control.drain(2000.0);
+    u_control.check_counters(0);
+  endtask
+
+  // every entry live: a first packet of head records, then one-record packets 8.75 ns apart until no
+  // packet opens; the first fill finds the number of entries
+  task automatic fill_window(input string what, input int head, output longint first);
+    int records;
+    int count;
+    longint seen;
+    int quiet;
+    int waited;
+    u_score.note({"case ", what});
+    first = u_receiver.packets_received;
+    u_acker.automatic_acks = 0;
+    u_source.length_mode = LENGTH_FIXED;
+    u_source.fixed_length = 8;
+    if (head > 1) begin
+      u_ring.write(REG_IDLE_CLOSE, 15);
+      u_source.min_gap = 0;
+      u_source.generate_left = head;
+      u_source.enable = 1;
+      wait_packets(first + 1, 1000.0, what);
+      u_ring.write(REG_IDLE_CLOSE, 0);
+    end
+    u_source.min_gap = 5;
+    u_source.generate_left = MAX_ENTRIES - (head > 1) + 40;
+    u_source.enable = 1;
+    seen = first;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 400 && waited < 8000) begin
+      u_control.wait_core(8);
+      waited += 8;
+      quiet = (u_receiver.packets_received == seen) ? quiet + 8 : 0;
+      seen = u_receiver.packets_received;
+    end
+    count = u_receiver.packets_received - first;
+    if (window_entries == 0) begin
+      window_entries = count;
+      u_score.note($sformatf("%0d packets opened before the window was full", count));
+    end
+    if (count != window_entries || count < MIN_ENTRIES || count > MAX_ENTRIES ||
+        (u_score.entries != 0 && count != u_score.entries)) begin
+      u_score.error($sformatf("%s: %0d packets opened before the window was full, %0d entries before, entry field wraps at %0d",
+                              what, count, window_entries, u_score.entries));
+    end
+    records = 0;
+    for (longint i = first; i < u_receiver.count_log.size(); i++) begin
+      records += u_receiver.count_log[i];
+    end
+    if (records != count - 1 + head || u_receiver.count_log[first] != head) begin
+      u_score.error($sformatf("%s: %0d records in %0d packets, the first holds %0d", what, records, count,
+                              u_receiver.count_log[first]));
+    end
+  endtask
+
+  function automatic logic [63:0] full_ack(input longint packet);
+    return ack_word(u_receiver.seq_log[packet], (1 << u_receiver.count_log[packet]) - 1, 0);
+  endfunction
+
+  task automatic window();
+    longint first;
+    logic [31:0] status;
+    int live;
+    u_control.power_on();
+    u_ring.write(REG_IDLE_CLOSE, 0);
+    u_control.set_timeout(40, 64);
+    u_acker.rtt_ns = 200.0;
+
+    // every entry live, the tail lost and a later packet NACKed: the tail times out and is taken over
+    fill_window("full_window_deadlock", 1, first);
+    live = (window_entries > 255) ? 255 : window_entries;
+    u_ring.read(REG_STATUS, status);
+    if (status[15:8] != live) begin
+      u_score.error($sformatf("full_window_deadlock: STATUS %h does not show %0d live entries", status, live));
+    end
+    u_acker.push($realtime, ack_word(u_receiver.seq_log[first + 5], 0, 1));
+    for (int i = 1; i < window_entries; i++) begin
+      if (i != 5) begin
+        u_acker.push($realtime, full_ack(first + i));
+      end
+    end
+    u_acker.automatic_acks = 1;
+    u_control.wait_core(600);
+    u_ring.read(REG_STATUS, status);
+    if (!status[STATUS_REPLAY] || status[15:8] != live) begin
+      u_score.error($sformatf("full_window_deadlock: STATUS %h while the tail holds the window", status));
+    end
+    wait_done(6000.0, "full_window_deadlock");
+
+    // the tail NACKed while it owes a completion read behind held completions
+    fill_window("replay_window_full_tail_lost", 4, first);
+    u_sink.hold_low = 1;
+    for (int i = 1; i <= 20; i++) begin
+      u_acker.push($realtime, full_ack(first + i));
+    end
+    u_acker.push($realtime + 40.0, ack_word(u_receiver.seq_log[first], 8'b0011, 1));
+    u_acker.automatic_acks = 1;
+    u_control.wait_core(1000);
+    u_sink.hold_low = 0;
+    for (int i = 21; i < window_entries; i++) begin
+      u_acker.push($realtime, full_ack(first + i));
+    end
+    wait_done(6000.0, "replay_window_full_tail_lost");
+
+    // tail entries freed one at a time and reused at once, under NACK replays, then the same with the
+    // completion reads held back
+    for (int held = 0; held < 2; held++) begin
+      fill_window(held ? "entry_reuse_owed_read" : "entry_reuse_manifest", 1, first);
+      u_sink.hold_low = held;
+      for (int i = 0; i < 48; i++) begin
+        u_acker.push($realtime + 3 * i, full_ack(first + i));
+        if (i % 6 == 0) begin
+          u_acker.push($realtime + 3 * i + 1, ack_word(u_receiver.seq_log[first + 48 + i], 0, 1));
+        end
+      end
+      u_acker.automatic_acks = 1;
+      u_control.wait_core(600);
+      u_sink.hold_low = 0;
+      for (int i = 48; i < window_entries; i++) begin
+        if (i >= 96 || (i - 48) % 6 != 0) begin
+          u_acker.push($realtime + 400.0, full_ack(first + i));
+        end
+      end
+      wait_done(6000.0, held ? "entry_reuse_owed_read" : "entry_reuse_manifest");
+    end
+
+    // a freed entry wanted at once by a fresh packet and by the pick of a NACKed packet
+    fill_window("replay_fresh_entry_race", 1, first);
+    for (int i = 0; i < 32; i++) begin
+      u_acker.push($realtime + 25.0 * i, full_ack(first + i));
+      u_acker.push($realtime + 25.0 * i + (i % 8), ack_word(u_receiver.seq_log[first + 64 + i], 0, 1));
+    end
+    u_acker.automatic_acks = 1;
+    for (int i = 32; i < window_entries; i++) begin
+      if (i < 64 || i >= 96) begin
+        u_acker.push($realtime + 900.0, full_ack(first + i));
+      end
+    end
+    wait_done(6000.0, "replay_fresh_entry_race");
+
+    u_source.min_gap = 0;
+    u_control.drain(6000.0);
+    u_control.check_counters(0);
+  endtask
+
+endmodule
