@@ -114,7 +114,17 @@ module borkum_rtx #(
     end
   end
 
-  assign hif_reset_event = ingress_hif_reset_seen || cpl_hif_reset_seen;
+  // The FIFOs report a hif reset only when the core side is running, so a hif reset that
+  // outlasts a core reset is seen through its own synchronized level instead.
+  logic        hif_rst_s;
+
+  rtx_sync #(.WIDTH(1)) u_sync_hif_rst (
+    .clk (clk_core_g),
+    .d   (hif_rst),
+    .q   (hif_rst_s)
+  );
+
+  assign hif_reset_event = ingress_hif_reset_seen || cpl_hif_reset_seen || hif_rst_s;
 
   // a hif reset seen in the same cycle as a resume keeps the pause
   always_ff @(posedge clk_core_g) begin
@@ -247,8 +257,9 @@ module borkum_rtx #(
   logic         crc_last;
   logic [255:0] crc_data;
   logic [2:0]   crc_starts;
+  logic [8:0]   live_count;
 
-  rtx_packer u_packer (
+  rtx_packer #(.ENTRIES(ENTRIES)) u_packer (
     .clk            (clk_core_g),
     .rst            (core_rst),
     .scan_en        (scan_en),
@@ -285,6 +296,7 @@ module borkum_rtx #(
     .mf_wr_data     (mf_wr_data),
     .mf_wr_gnt      (mf_wr_gnt),
     .cfg_idle_close (cfg_idle_close),
+    .live_count     (live_count),
     .egress_advance (egress_advance),
     .pk_flit_valid  (pk_flit_valid),
     .pk_flit_last   (pk_flit_last),
@@ -356,7 +368,6 @@ module borkum_rtx #(
   logic               tail_owes;
   logic [15:0]        tail_seq;
   logic [7:0]         tail_entry;
-  logic [8:0]         live_count;
   logic               tail_advance;
   logic               cnt_packet;
   logic               cnt_replay;

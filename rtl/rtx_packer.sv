@@ -1,4 +1,6 @@
-module rtx_packer (
+module rtx_packer #(
+  parameter int ENTRIES = 256
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -41,6 +43,7 @@ module rtx_packer (
   input  logic         mf_wr_gnt,
 
   input  logic [3:0]   cfg_idle_close,
+  input  logic [8:0]   live_count,
 
   input  logic         egress_advance,
   output logic         pk_flit_valid,
@@ -148,6 +151,8 @@ module rtx_packer (
   );
 
   // a place is counted from the read, and fresh_ready gates the read in its own cycle
+  logic admit;
+
   assign reserved_next = reserved_q + {2'd0, fresh_rd} - {2'd0, fresh_pop};
 
   always_ff @(posedge clk) begin
@@ -156,7 +161,7 @@ module rtx_packer (
       fresh_ready <= 1'b0;
     end else begin
       reserved_q <= reserved_next;
-      fresh_ready <= reserved_next != 3'd4;
+      fresh_ready <= reserved_next != 3'd4 && admit;
     end
   end
 
@@ -220,6 +225,17 @@ module rtx_packer (
   logic [3:0]   idle_q;
   logic [127:0] manifest_q;
 
+  // The idle close uses the setting four cycles late, so that the read admission below knows
+  // the setting for every take that it counts.
+  logic [3:0]   idle_close_q [4];
+
+  always_ff @(posedge clk) begin
+    idle_close_q[0] <= cfg_idle_close;
+    for (int i = 1; i < 4; i++) begin
+      idle_close_q[i] <= idle_close_q[i - 1];
+    end
+  end
+
   // one-cycle loop: source choice and fill
   logic         last_slot;
   logic         retx_closing;
@@ -255,7 +271,7 @@ module rtx_packer (
   assign take_fresh = fresh_side && fresh_valid && fresh_fits && (packet_open_q || open_grant);
   assign take_record = take_retx || take_fresh;
   assign close_source = retx_full_q && packet_open_q && !packet_replay_q;
-  assign close_idle = fresh_side && packet_open_q && !fresh_valid && idle_q == cfg_idle_close;
+  assign close_idle = fresh_side && packet_open_q && !fresh_valid && idle_q == idle_close_q[3];
   assign close_only = close_source || close_idle;
   assign opening = take_record && !packet_open_q;
   assign closing = take_retx ? retx_closing : last_slot;
@@ -323,6 +339,102 @@ module rtx_packer (
       packet_entry_q <= take_retx ? retx_entry_q : open_entry;
     end
   end
+
+  // read admission
+  // A fresh record meets its latency bound only if it is taken three cycles after its read. The
+  // flits waiting now are carried over the takes of the last four read slots, each counted with the
+  // most flits it can push, and a read is admitted only if the flit queue then has room for it.
+  logic       idle_zero_q;
+  logic [2:0] idle_zero_stage_q;
+  logic [2:0] read_q;
+  logic [2:0] close_q;
+  logic [1:0] two_q;
+  logic       two_now;
+  logic [2:0] ahead;
+  logic       close_slot;
+  logic [3:0] level_early;
+  logic [3:0] level_read;
+  logic [3:0] level_pair;
+  logic       fits_read;
+  logic       fits_pair_two;
+  logic       fits_pair_one;
+  logic       fits_idle;
+  logic [2:0] read_count;
+  logic       on_time;
+  logic [9:0] live_needed;
+  logic       room_idle;
+  logic       room_read;
+
+  always_ff @(posedge clk) begin
+    idle_zero_stage_q <= {idle_zero_stage_q[1:0], cfg_idle_close == 4'd0};
+    idle_zero_q <= cfg_idle_close == 4'd0 || |idle_zero_stage_q;
+  end
+
+  // slot history, newest in bit 0
+  assign two_now = rf_rdata[7:0] > 8'd32;
+  assign ahead = (packet_open_q ? packet_count_q : 3'd0) + reserved_q;
+  assign close_slot = ahead == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_q <= 3'd0;
+    end else begin
+      read_q <= {read_q[1:0], fresh_rd};
+    end
+    close_q <= {close_q[1:0], close_slot};
+    two_q <= {two_q[0], two_now};
+  end
+
+  // An empty slot may flush or close and so drains nothing. Right after a record it drains one,
+  // because a one-beat record that leaves a flit to flush pushed none itself and a two-beat record
+  // leaves nothing to flush, unless an idle close of 0 closes the packet there.
+  function automatic logic [3:0] pair(input logic [3:0] level, input logic close, input logic two,
+                                      input logic zero);
+    logic [3:0] sum;
+    sum = level + {3'd0, close} + {3'd0, zero};
+    if (!two && sum != 4'd0) begin
+      sum = sum - 4'd1;
+    end
+    return sum;
+  endfunction
+
+  // slots c-3 and c-2, and slot c-1 when it is empty
+  always_comb begin
+    level_early = {2'd0, waiting_q};
+    if (read_q[2] && read_q[1]) begin
+      level_early = level_early + {3'd0, close_q[2]};
+      if (!read_q[0]) begin
+        level_early = pair(level_early, close_q[1], two_q[0], idle_zero_q);
+      end else begin
+        level_early = level_early + {3'd0, close_q[1]};
+      end
+    end else if (read_q[2]) begin
+      level_early = pair(level_early, close_q[2], two_q[1], idle_zero_q);
+    end else if (read_q[1] && !read_q[0]) begin
+      level_early = pair(level_early, close_q[1], two_q[0], idle_zero_q);
+    end else if (read_q[1]) begin
+      level_early = level_early + {3'd0, close_q[1]};
+    end
+  end
+
+  // The length byte of the record in slot c-1 is at the regfile output now. The next record counts
+  // as a two-beat record, and one in slot c as a one-beat record, since no read follows a two-beat one.
+  assign level_read = level_early + {3'd0, read_q[0] && close_q[0]} + {3'd0, close_slot};
+  assign level_pair = level_early + {3'd0, close_q[0]} + {3'd0, idle_zero_q};
+  assign fits_read = {1'b0, level_read} + {4'd0, ahead == 3'd6} <= 5'd1;
+  assign fits_pair_two = {1'b0, level_pair} + {4'd0, close_slot} <= 5'd1;
+  assign fits_pair_one = {1'b0, level_pair} + {4'd0, close_slot} <= 5'd2;
+  assign fits_idle = read_q[0] ? (two_now ? fits_pair_two : fits_pair_one)
+                               : {1'b0, level_early} + {4'd0, close_slot} <= 5'd1;
+
+  // every record read is on time, the pipeline moves, and each record may need an entry
+  assign read_count = {2'd0, read_q[0]} + {2'd0, read_q[1]} + {2'd0, read_q[2]};
+  assign on_time = reserved_q == read_count;
+  assign live_needed = {1'b0, live_count} + {7'd0, reserved_q};
+  assign room_idle = live_needed < 10'(ENTRIES);
+  assign room_read = live_needed < 10'(ENTRIES - 1);
+  assign admit = on_time && egress_advance
+                 && (fresh_rd ? room_read && fits_read : room_idle && fits_idle);
 
   // rotator and merge
   logic [511:0] record_data;

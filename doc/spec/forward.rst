@@ -33,8 +33,12 @@ k+8     east port register (``flit_valid``, ``flit_last``, ``flit_data``)
 ======  ==========================================================================
 
 A record whose first flit is complete at the merge skips the open flit register and reaches the
-flit register in cycle k+4. The assertion in ``rtx_egress`` checks the bound for every fresh read
-made with ``retx_pending`` low and a nonzero credit count.
+flit register in cycle k+4. A flit also waits behind at most two flits in the queue after the flit
+register, and this wait overlaps the two cycles in the open flit register, so a record taken in
+cycle k+2 reaches the east port register by cycle k+8. The read admission below makes every
+record that is not held by a replay or a stall be taken in cycle k+2. The assertion in
+``rtx_egress`` checks the bound for every fresh record that sees ``retx_pending`` low and a nonzero
+credit count in every cycle from its read to the east port register.
 
 Packet assembly
 ---------------
@@ -85,10 +89,78 @@ Fresh record accounting
 -----------------------
 
 The fresh record register is the head of a four-entry queue. A place is counted from the cycle of
-``fresh_rd`` until the record is taken, and ``fresh_ready`` (registered) is high while fewer than
-four places are counted. Four places are needed because a read is taken at the earliest three
-cycles later. ``rtx_ready`` is high while the retransmit record register is empty, and a record is
-transferred when ``rtx_valid`` and ``rtx_ready`` are both high.
+``fresh_rd`` until the record is taken. ``fresh_ready`` (registered) is high while fewer than four
+places are counted and the read admission allows a read. Four places are needed because a read is
+taken at the earliest three cycles later. ``rtx_ready`` is high while the retransmit record
+register is empty, and a record is transferred when ``rtx_valid`` and ``rtx_ready`` are both high.
+
+Read admission
+--------------
+
+A fresh record is taken in cycle k+2 only if every record read before it was taken on time, the
+flit queue has room for the flits it pushes, the ack table has an entry for a packet it opens, and
+the pipeline moves. A replay or a stall exempts the records in flight from the latency bound, so the
+read controller keeps out every other delay by holding the read. The record then waits in the
+ingress FIFO instead of the fresh record queue. The packer computes the admission in cycle c for a
+read in cycle c+1 and registers it into ``fresh_ready``. A read is admitted only if all of the
+conditions below hold in cycle c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Condition
+     - Rule
+   * - On time
+     - The count of places equals the number of reads in cycles c-3 to c-1, so no record waits past
+       its take
+   * - Moving
+     - ``egress_advance`` is 1
+   * - Entries
+     - ``live_count`` plus the places counted plus ``fresh_rd`` is less than ENTRIES, so every
+       record in flight and the new one can open a packet
+   * - Flit room
+     - The bound on the flits waiting at the new record's take, plus 2, plus 1 if the new record
+       may close its packet, is at most 3
+
+The flit room is a bound on ``waiting_q`` in cycle c+4. It starts from ``waiting_q`` in cycle c and
+steps through the read slots of cycles c-3 to c, each of which stands for the take three cycles
+later. The table gives the step of each kind of slot, with ``waiting_q`` never below 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Slot
+     - Step
+     - Reason
+   * - One-beat record followed by a read
+     - 0, or 1 if it may close
+     - It pushes at most one flit, and one more when it closes its packet
+   * - One-beat record followed by an empty slot
+     - -1, plus 1 if it may close, plus 1 with an idle close of 0
+     - Either the record pushes a flit and leaves nothing to flush, or it pushes none and the empty
+       slot flushes one
+   * - Two-beat record with its empty second-beat slot
+     - 0, plus 1 if it may close, plus 1 with an idle close of 0
+     - It pushes at most two flits, three when it closes, and leaves nothing to flush
+   * - Other empty slot
+     - 0
+     - It may flush or close a packet, which pushes one flit
+   * - Record in cycle c
+     - 0, or 1 if it may close
+     - Taken as a one-beat record, because no read follows a two-beat read
+
+The new record is counted as a two-beat record. A record may close its packet when the records in
+the open packet plus the places counted are 7 modulo 8 at its read. An idle close between its read
+and its take only moves it forward in a new packet, so it then cannot be the eighth record. The
+length byte of the record read in cycle c-1 is taken from the regfile output in cycle c, and the
+later slots from registers. The idle close compares with ``cfg_idle_close`` four cycles late, so
+the setting is known for every take in the four cycles that the bound covers, and an idle close of
+0 counts if any of these four settings is 0.
+
+With 32-byte records read back to back behind a backlog, the admission leaves one empty read slot
+per packet, so eight records are read in nine cycles while the host delivers eight in ten.
 
 CRC
 ---

@@ -131,12 +131,23 @@ Quiet time and pause
 ~~~~~~~~~~~~~~~~~~~~
 
 The top holds three core registers. ``core_quiet`` is set by the core reset and falls 1,024 cycles
-after the reset ends. ``ingress_pause`` is set by the core reset and by a hif reset reported by
-either FIFO, and is cleared by a write of 1 to ``CTRL.resume``. A hif reset reported in the cycle of a
-resume keeps the pause. ``STATUS`` bit 2 is set by the core reset and bit 3 by a reported hif reset,
-and both are cleared by the resume. The ingress core side reads no record while either
-``core_quiet`` or ``ingress_pause`` is 1, and both are synchronized to the hif side, where they keep
-``rec_ready`` low.
+after the reset ends. ``ingress_pause`` is set by the core reset and by a hif reset, and is cleared
+by a write of 1 to ``CTRL.resume``. A hif reset reported in the cycle of a resume keeps the pause.
+``STATUS`` bit 2 is set by the core reset and bit 3 by a hif reset, and both are cleared by the
+resume. The ingress core side reads no record while either ``core_quiet`` or ``ingress_pause`` is
+1, and both are synchronized to the hif side, where they keep ``rec_ready`` low.
+
+A hif reset reaches the top in two ways. Either FIFO reports it (``hif_reset_seen``) when its core
+side sees ``hif_req`` while running, and ``hif_rst`` itself is synchronized into the core domain
+(``u_sync_hif_rst``) and counts as a hif reset in every cycle in which it is high. The FIFOs cannot
+report a hif reset that overlaps a core reset and outlasts it, because their core side only leaves
+the handshake after ``hif_req`` falls. The synchronized level is still high when the core reset
+ends, so bit 3 is set. A core reset alone leaves ``hif_rst`` low, and ``hif_req`` is then only the
+answer to ``core_req``, so bit 3 stays 0. A hif reset that ends inside a core reset sets bit 3 only
+if its synchronized level is still high when the core reset ends, that is within about three
+``clk_core`` cycles. When all three resets are released together, as at power-on, ``hif_rst``
+ends after ``core_rst`` (three ``clk_hif`` cycles against three ``clk_core`` cycles), so bit 3 is
+set as well.
 
 Ingress FIFO
 ------------
@@ -163,9 +174,11 @@ Core side
 ~~~~~~~~~
 
 The read controller keeps its own beat pointer and a count of records read. A record is read when a
-whole record is in the FIFO, the packer has room (``fresh_ready``), the store has slots
-(``alloc_ok``), the quiet time and the pause are over, and the link is running. Cycle numbers below
-are those of the forward path, in which cycle k is the cycle after ``fresh_rd``.
+whole record is in the FIFO, the packer admits it (``fresh_ready``), the store has slots
+(``alloc_ok``), the quiet time and the pause are over, and the link is running. The packer holds
+``fresh_ready`` low while the path behind the read is backed up so far that the record could miss
+its latency bound, so the record waits in the FIFO instead (forward path, read admission). Cycle
+numbers below are those of the forward path, in which cycle k is the cycle after ``fresh_rd``.
 
 .. list-table::
    :header-rows: 1
