@@ -69,12 +69,12 @@ register.
      - Scan shift enable, 0 in functional mode
    * - ``scan_in``
      - in
-     - 16
+     - 18
      - ``scan_clk``
-     - Chain inputs. Chains 0 to 13 hold ``clk_core`` flops, 14 ``clk_hif``, 15 ``clk_ring``
+     - Chain inputs. Chains 0 to 15 hold ``clk_core`` flops, 16 ``clk_hif``, 17 ``clk_ring``
    * - ``scan_out``
      - out
-     - 16
+     - 18
      - ``scan_clk``
      - Chain outputs
    * - ``rec_valid``
@@ -264,6 +264,10 @@ Ack flit
      - NACK: the packet's remaining records are to be replayed
    * - 63:25
      - Ignored
+
+The block holds up to 160 packets that are not yet fully acknowledged, each in an entry of the ack
+table. The entry of a packet is its sequence number's distance from the oldest held packet, added to the
+oldest packet's entry, modulo 160. While all 160 entries are live no fresh packet opens.
 
 The block applies an ack to the packet's entry in the ack table. Every record of the mask that is still
 unacknowledged becomes acknowledged and gets exactly one completion. When the NACK bit is set and records

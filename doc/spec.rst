@@ -30,9 +30,10 @@ The main sizes follow from the port rate and the fabric round trip.
      - 64 beats
      - Four 64 x 64 register files side by side, enough for the crossing and for a replay burst
    * - Outstanding packets (``ENTRIES``)
-     - 256
-     - 160 to 256 accepted. Eight 32-byte records a packet at full rate fill 480 slots in 60 packets, while
-       one-record packets of 8 bytes take one entry each per 1.25 ns, 480 in a round trip
+     - 160
+     - 160 to 256 are accepted, and 160 brings the block nearest its planned size. Eight 32-byte records a
+       packet at full rate fill 480 slots in 60 packets. Packets of fewer records need more entries, and
+       with 160 the window limits the rate once packets average fewer than three records
    * - Completion request queue
      - 16 requests
      - Acks take up to 6 cycles to reach the queue, and ``ack_ready`` keeps two places spare
@@ -162,7 +163,8 @@ arrival.
 Scan
 ----
 
-Sixteen chains, each within one clock domain: fourteen on ``clk_core``, one on ``clk_hif`` and one on
-``clk_ring``, none longer than 900 flops. Flops are swapped to scan flops after the floorplan and stitched
+Eighteen chains, each within one clock domain: sixteen on ``clk_core``, one on ``clk_hif`` and one on
+``clk_ring``, none longer than 900 flops. The 13,712 ``clk_core`` flops do not fit the fourteen chains
+that the plan had. Flops are swapped to scan flops after the floorplan and stitched
 by location after the first global placement. No chain ends on the first stage of a synchronizer. SRAM and
 register-file enables are forced off while ``scan_en`` is 1.
