@@ -3,7 +3,7 @@ set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=${ACK_WORK:-/var/cache/borkum_rtx/work/ack}
+work=${BUILD_DIR:-$root/build/unit/ack}
 seed=${SEED:-1}
 
 sources="$root/rtl/rtx_ack_table.sv $root/rtl/rtx_ack_unit.sv $root/rtl/rtx_timeout.sv

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=/var/cache/borkum_rtx/work/fwd
+work=${BUILD_DIR:-$root/build/unit/fwd}
 mkdir -p "$work"
 cd "$root"
 verilator --binary --timing -Wno-fatal -j 4 --threads 1 --assert \
