@@ -280,7 +280,8 @@ packet with records still unacknowledged, marks the packet again and is not coun
 the quiet time after a core reset are dropped and not counted.
 
 A packet whose records are not all acknowledged ``TIMEOUT`` ticks after it closed is marked for replay,
-as if it had been NACKed.
+as if it had been NACKed. ``TIMEOUTS`` counts each packet that the timeout marks, once, and not a packet that
+a NACK has already marked.
 
 Completion
 ----------

@@ -4,11 +4,18 @@ module borkum_rtx_tb;
   import rtx_tb_pkg::*;
 
   // clocks
+  // The generators drive the functional clock ports. In shift mode they stop low, and the bench's own
+  // clocks follow scan_clk, as every domain of the design does.
   real core_period = 1.0;
-  logic clk_core = 0;
-  logic clk_hif = 0;
-  logic clk_ring = 0;
+  bit stop_clocks = 0;
+  logic scan_mode = 0;
+  logic core_clock = 0;
+  logic hif_clock = 0;
+  logic ring_clock = 0;
   logic scan_clk = 0;
+  wire clk_core = scan_mode ? scan_clk : core_clock;
+  wire clk_hif = scan_mode ? scan_clk : hif_clock;
+  wire clk_ring = scan_mode ? scan_clk : ring_clock;
 
   // clk_hif and clk_ring start off the clk_core grid so that no two edges meet
   initial begin
@@ -18,7 +25,7 @@ module borkum_rtx_tb;
     end
     forever begin
       #(core_period / 2.0);
-      clk_core = ~clk_core;
+      core_clock = stop_clocks ? 1'b0 : ~core_clock;
     end
   end
 
@@ -26,7 +33,7 @@ module borkum_rtx_tb;
     #0.17;
     forever begin
       #(HIF_PERIOD / 2.0);
-      clk_hif = ~clk_hif;
+      hif_clock = stop_clocks ? 1'b0 : ~hif_clock;
     end
   end
 
@@ -34,11 +41,12 @@ module borkum_rtx_tb;
     #0.33;
     forever begin
       #(RING_PERIOD / 2.0);
-      clk_ring = ~clk_ring;
+      ring_clock = stop_clocks ? 1'b0 : ~ring_clock;
     end
   end
 
   initial begin
+    #0.41;
     forever begin
       #(SCAN_PERIOD / 2.0);
       scan_clk = ~scan_clk;
@@ -49,7 +57,7 @@ module borkum_rtx_tb;
   logic         rst_core_n;
   logic         rst_hif_n;
   logic         rst_ring_n;
-  logic [15:0]  scan_out;
+  logic [17:0]  scan_out;
   logic         rec_valid;
   logic         rec_ready;
   logic [255:0] rec_data;
@@ -69,16 +77,16 @@ module borkum_rtx_tb;
   logic [47:0]  ring_out_data;
 
   borkum_rtx dut (
-    .clk_core       (clk_core),
-    .clk_hif        (clk_hif),
-    .clk_ring       (clk_ring),
+    .clk_core       (core_clock),
+    .clk_hif        (hif_clock),
+    .clk_ring       (ring_clock),
     .scan_clk       (scan_clk),
     .rst_core_n     (rst_core_n),
     .rst_hif_n      (rst_hif_n),
     .rst_ring_n     (rst_ring_n),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_en        (1'b0),
-    .scan_in        (16'd0),
+    .scan_in        (18'd0),
     .scan_out       (scan_out),
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
@@ -186,6 +194,8 @@ module borkum_rtx_tb;
       "window": u_loss.window();
       "resets": u_resets.resets();
       "ring": u_resets.ring();
+      "store": u_loss.store();
+      "scan": u_resets.scan();
       default: u_score.error($sformatf("unknown test %s", test));
     endcase
     stop();

@@ -36,6 +36,7 @@ module rtx_tb_acker (
   real late_delay_ns = 2000.0;
   int stale_permille = 0;
   int replay_loss_permille = 0;
+  bit lose_fresh = 0;
   int gap_permille = 0;
   int periodic_nack = 0;
 
@@ -112,6 +113,9 @@ module rtx_tb_acker (
     end
     if (!replay) begin
       fresh_packets++;
+      if (lose_fresh) begin
+        return;
+      end
       if (periodic_nack > 0 && fresh_packets % periodic_nack == 0) begin
         push(due, ack_word(seq, full & ~(1 << roll(count)), 1));
         return;

@@ -232,6 +232,7 @@ module rtx_tb_control (
     timeout_ticks = 32;
     tick_div = 64;
     u_score.timeout_min_ns = ((timeout_ticks - 1) * tick_div - 8) * core_period;
+    u_score.timeout_settings_reset();
   endfunction
 
   // a divider below 8 counts as 8
@@ -239,18 +240,63 @@ module rtx_tb_control (
     return (tick_div < TICK_DIV_MIN) ? TICK_DIV_MIN : tick_div;
   endfunction
 
+  // Until both writes are done either register may hold its old value, so the shorter of each pair is
+  // in force for the timeout count meanwhile.
   task automatic set_timeout(input int ticks, input int divider);
+    int old_ticks;
+    int old_cycles;
     if (ticks > TIMEOUT_MAX) begin
       u_score.error($sformatf("bench sets TIMEOUT %0d, above its field", ticks));
     end
+    old_ticks = timeout_ticks;
+    old_cycles = tick_cycles();
     timeout_ticks = ticks;
     tick_div = divider;
+    u_score.timeout_setting((old_ticks == 0 || (ticks != 0 && ticks < old_ticks)) ? ticks : old_ticks,
+                            (tick_cycles() < old_cycles) ? tick_cycles() : old_cycles);
     u_ring.write(REG_TIMEOUT, ticks);
     u_ring.write(REG_TICK_DIV, divider);
+    u_score.timeout_setting(ticks, tick_cycles());
     if (ticks == 0) begin
       u_score.timeout_min_ns = -1.0;
     end else begin
       u_score.timeout_min_ns = ((ticks - 1) * tick_cycles() - 8) * core_period;
+    end
+  endtask
+
+  task automatic expect_timeouts(input string what, input logic [31:0] count_before, input int count);
+    logic [31:0] value;
+    u_ring.read(REG_TIMEOUTS, value);
+    if (value - count_before != count) begin
+      u_score.error($sformatf("%s: TIMEOUTS rose by %0d, expected %0d", what, value - count_before, count));
+    end
+  endtask
+
+  // shift mode: the functional clocks stop low, then scan_mode changes while scan_clk is low
+  task automatic enter_shift();
+    borkum_rtx_tb.stop_clocks = 1;
+    #(2.0 * RING_PERIOD);
+    @(negedge borkum_rtx_tb.scan_clk);
+    #(SCAN_PERIOD / 4.0);
+    borkum_rtx_tb.scan_mode = 1;
+  endtask
+
+  task automatic leave_shift();
+    @(negedge borkum_rtx_tb.scan_clk);
+    #(SCAN_PERIOD / 4.0);
+    borkum_rtx_tb.scan_mode = 0;
+    borkum_rtx_tb.stop_clocks = 0;
+  endtask
+
+  // let the host send what it was given
+  task automatic wait_host(input real limit_ns);
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    while (!u_source.idle() && $realtime < give_up) begin
+      wait_hif(8);
+    end
+    if (!u_source.idle()) begin
+      u_score.error($sformatf("the host could not send its records in %0.0f ns", limit_ns));
     end
   endtask
 
@@ -293,8 +339,11 @@ module rtx_tb_control (
       u_score.error($sformatf("NEXT_RSN %0d, expected %0d", value, u_score.next_rsn));
     end
     u_ring.read(REG_TIMEOUTS, value);
-    if (value < u_score.replays_by_timeout) begin
-      u_score.error($sformatf("TIMEOUTS %0d, %0d replays came from timeouts", value, u_score.replays_by_timeout));
+    low = u_score.replays_by_timeout;
+    high = u_score.timeouts_high();
+    if (value < low || value > high) begin
+      u_score.error($sformatf("TIMEOUTS %0d, expected %0d to %0d (%0d replays came from timeouts)", value, low, high,
+                              u_score.replays_by_timeout));
     end
     if (!u_score.completions_lossy) begin
       u_ring.read(REG_ACK_DROPPED, value);

@@ -93,10 +93,12 @@ module rtx_tb_loss;
     int dropped;
     logic [31:0] drops_before;
     logic [31:0] drops_after;
+    logic [31:0] timeouts_before;
     realtime start;
 
     u_score.note({"case ", name});
     u_control.set_timeout(0, 64);
+    u_ring.read(REG_TIMEOUTS, timeouts_before);
     u_acker.rtt_ns = 50.0;
     u_source.length_mode = LENGTH_FIXED;
     u_source.fixed_length = 8;
@@ -141,6 +143,7 @@ module rtx_tb_loss;
       u_score.error($sformatf("%s: ACK_DROPPED rose by %0d, expected %0d", name, drops_after - drops_before,
                               dropped));
     end
+    u_control.expect_timeouts(name, timeouts_before, 0);
   endtask
 
   // an ack for a packet whose first flit has left but which has not closed clears nothing
@@ -177,22 +180,39 @@ module rtx_tb_loss;
   task automatic timeout_cases();
     longint packets;
     int seq;
+    int fresh;
+    int waited;
+    int count;
+    logic [31:0] timeouts_before;
     u_source.fixed_length = 36;
 
     // a TICK_DIV of 0 counts as 8: six lost packets at staggered times, each replayed in time
     u_score.note("case tick_div_zero");
     u_control.set_timeout(40, 0);
-    u_acker.automatic_acks = 0;
+    u_ring.read(REG_TIMEOUTS, timeouts_before);
+    u_acker.lose_fresh = 1;
     packets = u_receiver.packets_received;
     for (int i = 0; i < 6; i++) begin
+      fresh = u_acker.fresh_packets;
       u_source.generate_left = 1;
-      wait_packets(packets + i + 1, 1000.0, "tick_div_zero");
+      waited = 0;
+      while (u_acker.fresh_packets == fresh && waited < 1000) begin
+        u_control.wait_core(1);
+        waited++;
+      end
       u_control.wait_core(37);
     end
-    u_acker.automatic_acks = 1;
     u_control.wait_core(40 * TICK_DIV_MIN + TIMEOUT_SLACK_CYCLES + 200);
-    for (int i = 0; i < 6; i++) begin
-      seq = u_receiver.seq_log[packets + i];
+    u_acker.lose_fresh = 0;
+
+    // the six fresh packets, with the replays of the first ones between them
+    count = 0;
+    for (longint k = packets; k < u_receiver.seq_log.size() && count < 6; k++) begin
+      seq = u_receiver.seq_log[k];
+      if (u_score.pkt_replay[seq]) begin
+        continue;
+      end
+      count++;
       if (!u_score.pkt_replayed_ns.exists(seq)) begin
         u_score.error($sformatf("tick_div_zero: lost packet %0d not replayed %0.1f ns after it was sent", seq,
                                 $realtime - u_score.pkt_end_ns[seq]));
@@ -203,11 +223,16 @@ module rtx_tb_loss;
                                 seq, u_score.pkt_replayed_ns[seq] - u_score.pkt_end_ns[seq]));
       end
     end
+    if (count != 6) begin
+      u_score.error($sformatf("tick_div_zero: %0d fresh packets, expected 6", count));
+    end
     wait_done(1000.0, "tick_div_zero");
+    u_control.expect_timeouts("tick_div_zero", timeouts_before, 6);
 
     // a TIMEOUT of 0 disables the timeout
     u_score.note("case timeout_off");
     u_control.set_timeout(0, 1);
+    u_ring.read(REG_TIMEOUTS, timeouts_before);
     u_acker.automatic_acks = 0;
     packets = u_receiver.packets_received;
     u_source.generate_left = 1;
@@ -220,6 +245,7 @@ module rtx_tb_loss;
     u_acker.automatic_acks = 1;
     u_acker.push($realtime, ack_word(seq, 0, 1));
     wait_done(1000.0, "timeout off");
+    u_control.expect_timeouts("timeout_off", timeouts_before, 0);
     u_control.drain(2000.0);
     u_control.check_counters(0);
   endtask
@@ -284,13 +310,16 @@ module rtx_tb_loss;
   task automatic window();
     longint first;
     logic [31:0] status;
+    logic [31:0] timeouts_before;
     int live;
     u_control.power_on();
     u_ring.write(REG_IDLE_CLOSE, 0);
     u_control.set_timeout(40, 64);
     u_acker.rtt_ns = 200.0;
 
-    // every entry live, the tail lost and a later packet NACKed: the tail times out and is taken over
+    // every entry live, the tail lost and a later packet NACKed: the tail times out and is taken over,
+    // and the NACKed packet, marked already, is not counted by its own timeout
+    u_ring.read(REG_TIMEOUTS, timeouts_before);
     fill_window("full_window_deadlock", 1, first);
     live = (window_entries > 255) ? 255 : window_entries;
     u_ring.read(REG_STATUS, status);
@@ -310,6 +339,7 @@ module rtx_tb_loss;
       u_score.error($sformatf("full_window_deadlock: STATUS %h while the tail holds the window", status));
     end
     wait_done(6000.0, "full_window_deadlock");
+    u_control.expect_timeouts("full_window_deadlock", timeouts_before, 1);
 
     // the tail NACKed while it owes a completion read behind held completions
     fill_window("replay_window_full_tail_lost", 4, first);
@@ -362,8 +392,88 @@ module rtx_tb_loss;
     end
     wait_done(6000.0, "replay_fresh_entry_race");
 
+    // every entry holds a lost packet, and each packet is counted once by its timeout
+    u_ring.read(REG_TIMEOUTS, timeouts_before);
+    fill_window("timeout_every_entry", 1, first);
+    u_acker.automatic_acks = 1;
+    wait_done(8000.0, "timeout_every_entry");
+    u_control.expect_timeouts("timeout_every_entry", timeouts_before, window_entries);
+
     u_source.min_gap = 0;
     u_control.drain(6000.0);
+    u_control.check_counters(0);
+  endtask
+
+  // Records of lost packets are held in the store while every other one is freed by a partial ack, so
+  // that no two neighbouring slots are free below the held block. Two-beat records then need a pair of
+  // slots, and the held records are NACKed and replayed. Record slots are allocated in order when the
+  // records come a few cycles apart, but the offset of the held block is not known, so each run is made
+  // with either half freed.
+  localparam int HELD_RECORDS = 336;
+
+  task automatic store();
+    longint first;
+    longint count;
+    int index;
+    int mask;
+    u_control.power_on();
+    u_control.set_timeout(0, 64);
+    u_ring.write(REG_IDLE_CLOSE, 15);
+    u_acker.rtt_ns = 100.0;
+    for (int half = 0; half < 2; half++) begin
+      u_score.note($sformatf("case store_fragment %0d", half));
+      first = u_receiver.packets_received;
+      u_acker.automatic_acks = 0;
+      u_source.length_mode = LENGTH_FIXED;
+      u_source.fixed_length = 24 + 4 * half;
+      u_source.min_gap = 2;
+      u_source.generate_left = HELD_RECORDS;
+      u_source.enable = 1;
+      wait_packets(first + HELD_RECORDS / MAX_RECORDS, 6000.0, "store_fragment");
+      while (!u_source.idle()) begin
+        u_control.wait_core(8);
+      end
+      u_control.wait_core(100);
+      count = u_receiver.packets_received - first;
+
+      // free every other record
+      index = 0;
+      for (longint k = first; k < first + count; k++) begin
+        mask = 0;
+        for (int i = 0; i < u_receiver.count_log[k]; i++) begin
+          if ((index + i) % 2 == half) begin
+            mask |= 1 << i;
+          end
+        end
+        index += u_receiver.count_log[k];
+        u_acker.push($realtime, ack_word(u_receiver.seq_log[k], mask, 0));
+      end
+      u_control.wait_core(200 + 2 * index);
+
+      // two-beat records into the fragmented store
+      u_acker.automatic_acks = 1;
+      u_source.fixed_length = 64;
+      u_source.min_gap = 6;
+      u_source.generate_left = 24;
+      wait_packets(first + count + 3, 2000.0, "store_fragment");
+      u_control.wait_core(100);
+
+      // the held records come back intact
+      for (longint k = first; k < first + count; k++) begin
+        u_acker.push($realtime + 2 * (k - first), ack_word(u_receiver.seq_log[k], 0, 1));
+      end
+      wait_done(6000.0, "store_fragment");
+    end
+
+    // the same store with mixed traffic and random losses after it
+    u_source.min_gap = 0;
+    u_source.length_mode = LENGTH_MIX;
+    u_control.set_timeout(20, 16);
+    u_acker.loss_permille = 50;
+    u_acker.partial_nack_permille = 100;
+    u_source.generate_left = 600;
+    u_control.wait_host(8000.0);
+    u_control.drain(8000.0);
     u_control.check_counters(0);
   endtask
 

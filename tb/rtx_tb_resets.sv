@@ -249,6 +249,7 @@ module rtx_tb_resets;
     u_source.length_mode = LENGTH_MIX;
     u_source.generate_left = 200;
     u_source.enable = 1;
+    u_control.wait_host(3000.0);
     u_control.drain(3000.0);
     u_control.check_counters(1);
 
@@ -269,6 +270,45 @@ module rtx_tb_resets;
     u_ring.access(0, REG_ID, 32'd0, RING_EITHER, err, data);
     u_control.resume(1, 0);
     check_read(REG_IDLE_CLOSE, 4, 32'hffff_ffff);
+    u_control.check_counters(1);
+  endtask
+
+  // Shift mode with scan_en low: the functional clocks stop and every domain runs on scan_clk, so ring
+  // words, register accesses, records, flits, acks and completions all move on its edges.
+  task automatic scan();
+    logic [31:0] data;
+    u_control.power_on();
+    u_acker.rtt_ns = 200.0;
+    u_ring.background_permille = 500;
+    u_source.length_mode = LENGTH_MIX;
+    u_source.generate_left = 100;
+    u_source.enable = 1;
+    u_control.wait_host(3000.0);
+    u_control.drain(3000.0);
+
+    u_score.note("case shift_mode");
+    u_control.enter_shift();
+    check_read(REG_ID, ID_VALUE, 32'hffff_ffff);
+    u_ring.write(REG_IDLE_CLOSE, 2);
+    check_read(REG_IDLE_CLOSE, 2, 32'hffff_ffff);
+    u_source.gap_permille = 200;
+    u_source.beat_gap_permille = 100;
+    u_sink.low_permille = 200;
+    u_source.generate_left = 80;
+    u_source.enable = 1;
+    u_control.wait_host(10000.0);
+    u_control.drain(20000.0);
+    u_control.check_counters(1);
+    u_control.leave_shift();
+
+    // functional mode again
+    u_score.note("case shift_mode_exit");
+    u_ring.write(REG_IDLE_CLOSE, 4);
+    check_read(REG_IDLE_CLOSE, 4, 32'hffff_ffff);
+    u_source.generate_left = 200;
+    u_source.enable = 1;
+    u_control.wait_host(3000.0);
+    u_control.drain(4000.0);
     u_control.check_counters(1);
   endtask
 

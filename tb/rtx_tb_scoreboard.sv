@@ -58,6 +58,14 @@ module rtx_tb_scoreboard;
   realtime pkt_replayed_ns [int];
   int unsigned pkt_tag [int];
   int pkt_first_ack [int];
+  realtime pkt_close_low_ns [int];
+  realtime pkt_settled_ns [int];
+  bit pkt_by_timeout [int];
+
+  // TIMEOUT and TICK_DIV (in cycles) since the last core reset, each from the time it may take effect
+  realtime setting_from_ns [$];
+  int setting_ticks [$];
+  int setting_cycles [$];
 
   // packet being received
   int current_seq = 0;
@@ -185,6 +193,7 @@ module rtx_tb_scoreboard;
     current_origin_index = -1;
     current_records = 0;
     pkt_replay[seq] = replay;
+    pkt_close_low_ns[seq] = 0.0;
     pkt_acked[seq] = 0;
     pkt_nacked[seq] = 0;
     pkt_retired[seq] = 0;
@@ -219,6 +228,10 @@ module rtx_tb_scoreboard;
         return;
       end
       void'(fresh_queue.pop_front());
+      // a packet closes after its last record was taken from the host
+      if (rec_accept_ns[tag] > pkt_close_low_ns[current_seq]) begin
+        pkt_close_low_ns[current_seq] = rec_accept_ns[tag];
+      end
       rec_state[tag] = REC_SENT;
       rec_seq[tag] = current_seq;
       rec_index[tag] = index;
@@ -251,8 +264,10 @@ module rtx_tb_scoreboard;
       end
       pkt_retired[origin] = 1;
       pkt_replayed_ns[origin] = $realtime;
+      pkt_close_low_ns[current_seq] = pkt_close_low_ns[origin];
       if (!pkt_nacked[origin]) begin
         replays_by_timeout++;
+        pkt_by_timeout[origin] = 1;
         if (timeout_min_ns < 0.0) begin
           error($sformatf("packet %0d replayed without a NACK while the timeout is off", origin));
         end else if ($realtime - pkt_end_ns[origin] < timeout_min_ns) begin
@@ -351,14 +366,83 @@ module rtx_tb_scoreboard;
     end
     // a NACK that leaves records unacknowledged marks the packet, also when it is marked already
     if (nack && (full & ~pkt_acked[seq]) != 0) begin
-      if (fresh_bits == 0) begin
+      // A packet that was never marked cannot have been picked, so the NACK certainly marks it.
+      if (fresh_bits == 0 && (pkt_nacked[seq] || timeout_possible(seq, at))) begin
         acks_marking++;
         acks_renack += pkt_nacked[seq];
       end
       pkt_nacked[seq] = 1;
+      if (!pkt_settled_ns.exists(seq)) begin
+        pkt_settled_ns[seq] = at;
+      end
     end else if (fresh_bits == 0) begin
       acks_certain_drop++;
     end
+    if ((full & ~pkt_acked[seq]) == 0 && !pkt_settled_ns.exists(seq)) begin
+      pkt_settled_ns[seq] = at;
+    end
+  endfunction
+
+  // timeout count
+  // An accepted ack reaches the ack table within a few cycles, and a timeout marks only a packet that is
+  // neither marked nor fully acknowledged, so a packet can be counted only while it is unsettled.
+  localparam int ACK_APPLY_CYCLES = 16;
+
+  function automatic void timeout_setting(input int ticks, input int cycles);
+    setting_from_ns.push_back($realtime);
+    setting_ticks.push_back(ticks);
+    setting_cycles.push_back(cycles);
+  endfunction
+
+  function automatic void timeout_settings_reset();
+    setting_from_ns.delete();
+    setting_ticks.delete();
+    setting_cycles.delete();
+    timeout_setting(32, 64);
+  endfunction
+
+  // whether the packet's age can have reached the shortest timeout in force before it settled
+  function automatic bit timeout_possible(input int seq, input realtime settled);
+    realtime start;
+    realtime finish;
+    int ticks;
+    int cycles;
+    start = pkt_close_low_ns[seq];
+    finish = settled + ACK_APPLY_CYCLES * u_control.core_period;
+    ticks = 0;
+    cycles = 0;
+    for (int i = 0; i < setting_from_ns.size(); i++) begin
+      if (setting_from_ns[i] > finish) begin
+        break;
+      end
+      if (i + 1 < setting_from_ns.size() && setting_from_ns[i + 1] <= start) begin
+        continue;
+      end
+      if (setting_ticks[i] != 0 && (ticks == 0 || setting_ticks[i] < ticks)) begin
+        ticks = setting_ticks[i];
+      end
+      if (cycles == 0 || setting_cycles[i] < cycles) begin
+        cycles = setting_cycles[i];
+      end
+    end
+    if (ticks == 0) begin
+      return 0;
+    end
+    return finish - start >= ((ticks - 1) * cycles - 8) * u_control.core_period;
+  endfunction
+
+  // every packet replayed without a NACK was marked by its timeout, and any other packet may have been
+  // marked and then fully acknowledged before the pick, or NACKed after the mark
+  function automatic int timeouts_high();
+    int count;
+    count = replays_by_timeout;
+    foreach (pkt_count[seq]) begin
+      if (!pkt_by_timeout.exists(seq)
+          && timeout_possible(seq, pkt_settled_ns.exists(seq) ? pkt_settled_ns[seq] : $realtime)) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   // host side
@@ -442,6 +526,9 @@ module rtx_tb_scoreboard;
     pkt_replayed_ns.delete();
     pkt_tag.delete();
     pkt_first_ack.delete();
+    pkt_close_low_ns.delete();
+    pkt_settled_ns.delete();
+    pkt_by_timeout.delete();
     expected_seq = -1;
     seq_missing.delete();
     next_rsn = 0;

@@ -42,9 +42,12 @@ Structure
      - The runs
 
 ``clk_core`` has the period given by ``+period_ns`` (1.0 ns), ``clk_hif`` 1.25 ns, ``clk_ring`` and
-``scan_clk`` 10 ns. The clocks start at offsets so that no two edges meet. ``scan_mode``, ``scan_en`` and
-``scan_in`` are held at 0. Every run starts with all three resets at their minimum length and the resume
-protocol, and ends with a drain in which the host stops and every record must complete.
+``scan_clk`` 10 ns. The clocks start at offsets so that no two edges meet. ``scan_en`` and ``scan_in``
+are held at 0, and ``scan_mode`` is 0 except in the shift-mode part of ``+test=scan``. There the three
+functional clocks stop low, ``scan_mode`` rises while ``scan_clk`` is low, and the bench's own models are
+clocked from ``scan_clk`` as every domain of the design is. Every run starts with all three resets at
+their minimum length and the resume protocol, and ends with a drain in which the host stops and every
+record must complete.
 
 Checks
 ------
@@ -79,14 +82,23 @@ These checks are active in every run.
   is busy or the core is in reset. A request cancelled by a ring reset gets no response. The bench sends
   no word in the three cycles after ``rst_ring_n`` rises, whose words are not forwarded.
 * End of run: every record completes, ``PACKETS``, ``REPLAYS``, ``LEN_ERRORS`` and ``NEXT_RSN`` equal the
-  bench's counts since the last core reset, ``TIMEOUTS`` covers every replay that no NACK explains,
-  ``ACK_DROPPED`` lies in the range that the accepted acks allow (exactly when no timeout can race an
-  ack), and ``STATUS`` shows no live entry and no pending replay.
+  bench's counts since the last core reset, ``TIMEOUTS`` and ``ACK_DROPPED`` lie in the ranges below,
+  and ``STATUS`` shows no live entry and no pending replay.
 
 The fabric model sends the ack of a packet a round trip after its last flit. A duplicate ack, an ack for a
 packet already replayed and an ack outside the window count as dropped. An ack that covers new records is
 dropped exactly when no completion comes of it. A NACK that covers nothing new marks the packet and is not
-counted, and acks taken in the quiet time are not counted.
+counted, and acks taken in the quiet time are not counted. Such a NACK is counted as possibly dropped only
+when a replay pick may have taken the packet first, which needs an earlier NACK or a timeout that may
+have passed. ``ACK_DROPPED`` is checked exactly in the runs without such NACKs.
+
+``TIMEOUTS`` counts a packet once, when its timeout marks it. A packet that a NACK has already marked, or
+whose records are all acknowledged, is not counted, so a packet can be counted only while it is
+unsettled. Every packet replayed without a NACK sets the low end of the range. Any other packet may add
+one if its age, from the latest host transfer of its records (a packet cannot close earlier) to the ack
+that settled it plus 16 cycles, reaches ``((TIMEOUT - 1) * tick - 8)`` cycles for the shortest
+``TIMEOUT`` and tick in force in that time. The named cases below with a stated ``TIMEOUTS`` rise check
+it exactly.
 
 Runs
 ----
@@ -111,19 +123,19 @@ Runs
    * - ``+test=loss``
      - Lost packets, NACKs with and without records, partial acks, duplicate, late and stale acks, lost
        replays and timeouts, then the race sweeps, an ack for an open packet and the timeout settings
-     - 23 µs
+     - 26 µs
    * - ``+test=cplstall``
      - ``cpl_ready`` held low under back-to-back acks of 8-record packets mixed with dropped acks, a run
        of dropped acks, then ``cpl_ready`` mostly low under traffic
      - 10 µs
    * - ``+test=window``
-     - The window filled five times with one-record packets, each followed by one of the window cases
-     - 18 µs
+     - The window filled six times with one-record packets, each followed by one of the window cases
+     - 25 µs
    * - ``+test=resets``
      - Each reset alone in traffic at its minimum length and at each cycle offset of a two-beat record,
        accesses in the first cycle after each reset, the resets together and overlapping, and the resume
        protocol after each
-     - 25 µs
+     - 24 µs
    * - ``+test=ring``
      - Reset values, reads and writes, read-only, write-only and unknown addresses, a busy node, traffic
        with counter checks, and accesses during a core reset, with half the ring slots carrying words for
@@ -134,9 +146,19 @@ Runs
        each and the largest latency printed as ``FIGURE latency_max_ns``, then the completion rate of
        8-byte records
      - 6 µs
+   * - ``+test=store``
+     - The store fragmented by held records with every other slot freed, two-beat records into it and
+       replays of the held records, twice with either half freed, then mixed traffic with losses and
+       partial NACKs on a short timeout
+     - 13 µs
+   * - ``+test=scan``
+     - Traffic in functional mode, then shift mode with ``scan_en`` at 0: ring words for other nodes,
+       register accesses, records, packets, acks and completions on ``scan_clk`` alone, then functional
+       mode again
+     - 8 µs
 
-Every run takes a ``+seed``, which sets the bench's own random generators. All eight runs together take
-under 3 s of wall time on the RTL.
+Every run takes a ``+seed``, which sets the bench's own random generators. All ten runs together take
+under 2 s of wall time on the RTL.
 
 The latency of a fresh record, from the ``clk_hif`` edge that takes its last beat to the ``clk_core`` edge
 that samples its first granule on ``flit_data``, is held to 16.5 ns. This is two ``clk_hif`` cycles for
@@ -182,7 +204,8 @@ Named cases
      - loss
      - A NACK for record 2 of an 8-record packet, then an ack for records 3 to 7 0 to 15 cycles later,
        across the pick and the hand-over: each record completes once, the replay holds exactly the records
-       left, and ``ACK_DROPPED`` counts exactly the acks that came after the pick
+       left, ``ACK_DROPPED`` counts exactly the acks that came after the pick, and ``TIMEOUTS`` (off)
+       does not rise
    * - ``replay_ack_race``
      - loss
      - The same with the second ack covering every record left, so that an ack before the pick leaves no
@@ -193,14 +216,16 @@ Named cases
    * - ``tick_div_zero``
      - loss
      - With ``TICK_DIV`` 0 (taken as 8) and ``TIMEOUT`` 40, six lost packets are each replayed within 320
-       cycles and one scan of the entries
+       cycles and one scan of the entries, and ``TIMEOUTS`` rises by 6
    * - ``timeout_off``
      - loss
-     - With ``TIMEOUT`` 0, a lost packet is not replayed until it is NACKed
+     - With ``TIMEOUT`` 0, a lost packet is not replayed until it is NACKed, and ``TIMEOUTS`` does not
+       rise
    * - ``full_window_deadlock``
      - window
      - Every entry live, the tail lost and the sixth packet NACKed: no fresh packet opens, ``STATUS`` shows
-       the live entries and a pending replay, the tail times out and everything completes
+       the live entries and a pending replay, the tail times out and everything completes. ``TIMEOUTS``
+       rises by 1, because the NACKed packet is still marked when its own timeout passes
    * - ``replay_window_full_tail_lost``
      - window
      - Every entry live and the tail, holding four records, NACKed for two of them while its completions
@@ -216,6 +241,22 @@ Named cases
      - window
      - In a full window each freed entry is wanted by a fresh packet and by the pick of a NACKed packet
        0 to 7 cycles apart
+   * - ``timeout_every_entry``
+     - window
+     - Every entry holds a lost one-record packet. Each times out and is replayed once, and ``TIMEOUTS``
+       rises by exactly the number of entries
+   * - ``store_fragment``
+     - store
+     - 336 one-beat records held by lost packets, every other one freed by a partial ack, so that no two
+       neighbouring slots below the held block are free. 24 two-beat records follow, then every held
+       record is NACKed and must come back intact. Run once with each half freed, since the slot of the
+       first held record is not known
+   * - ``shift_mode``
+     - scan
+     - With the functional clocks stopped and ``scan_mode`` at 1, every ring word for another node leaves
+       one ``scan_clk`` cycle after it arrives, ``ID`` and ``IDLE_CLOSE`` are read and written, and 80
+       records of mixed lengths are sent, packed, acknowledged and completed, with the counters checked
+       exactly
    * - ``latency_bound``
      - latency
      - Every record's latency is within 16.5 ns
@@ -250,6 +291,41 @@ Named cases
    * - ``ring_during_core_reset``
      - ring
      - Requests during a core reset get an error at once, one in flight at its start is answered
+
+Mutants
+-------
+
+Three mutants of the sign-off draw change no port under any input that the interface allows, so no test
+is written for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Place
+     - Reason
+   * - 8
+     - ``rtl/rtx_retx_sched.sv:268``, the core reset of the store read request
+     - The request is loaded from ``fetch_start || second_beat_q``, and both are 0 from the second cycle
+       of a core reset. The mutant can therefore issue one store read in the second cycle of the
+       reset, whose data register is not loaded because ``read_pending_q`` is held in reset. The read
+       changes no bank, and a write that it delays belongs to a record that the reset discards. The
+       synchronized reset lasts at least 32 cycles at its minimum length, so only a reset pulse of one
+       cycle, which the interface forbids, could show it.
+   * - 23
+     - ``rtl/rtx_link_reset_core.sv:91``, the ingress FIFO's report of a host-interface reset
+     - The top ORs this report with the completion FIFO's own, which is made the same way, and with
+       the synchronized host-interface reset level. The report follows ``hif_req`` through three flops,
+       and ``hif_req`` rises one ``clk_hif`` cycle after the reset that the level shows through two. The
+       level is therefore already 1 when the report rises, and stays 1 for the rest of the reset, at
+       least 32 ``clk_hif`` cycles. A later report needs a new ``hif_req``, which only a new
+       host-interface reset raises.
+   * - 26
+     - ``rtl/rtx_clock_gate.sv:8``, the ack-table gate of entries 128 to 143 held open
+     - In a cycle with no ack, retire, mark or close selecting an entry its next bitmap and pending bit
+       equal its present ones (a pending entry always has records left), and its close tick loads only
+       on a close. The extra edges reload the same values, which costs only power.
 
 Debugging
 ---------
