@@ -11,6 +11,10 @@ SYNTH_VTS ?= R L
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 export THREADS PLATFORM_DIR SYNTH_VTS DONT_USE_CELLS
 
+# The router's tree builder spends skew on timing unless its own -max_skew bounds it.
+CLOCK_TREE_OPTIONS = -max_skew $(CLOCK_MAX_SKEW)
+export CLOCK_TREE_OPTIONS
+
 # synthesis: $(1) is the output folder
 define run_synthesis
 	mkdir -p $(1)
