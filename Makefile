@@ -24,15 +24,20 @@ include tools/flow.mk
 
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
-export DESIGN_TOP SYNTH_DIR FLOW_DIR SDC_FUNC SDC_SHIFT MACROS LAYOUT_VTS LAYOUT_DONT_USE
+OFFSETS_FILE = flow/offsets.tsv
+export DESIGN_TOP SYNTH_DIR FLOW_DIR SDC_FUNC SDC_SHIFT MACROS LAYOUT_VTS LAYOUT_DONT_USE CLOCK_VT
 export MACRO_HALO MACRO_EDGE_CLEARANCE STORE_PIN_CHANNEL REGFILE_PIN_CHANNEL MANIFEST_PIN_CHANNEL
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH
+export CLOCK_ROOT_BUFFER CLOCK_BUFFERS SRAM_CLOCK_BUFFER CLOCK_MAX_SKEW CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_DELAY_BUFFER CLOCK_BALANCE_STEP CLOCK_PORT_BUFFER CLOCK_SELECT_REACH CLOCK_SELECT_BUFFER
+export OFFSET_MIN_SLACK OFFSETS_FILE SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT FILL_CELLS ROUTE_SETUP_MISS ROUTE_HOLD_MISS
 
 # every layout stage reads the libraries by these settings
 LAYOUT_WORDS = $(LAYOUT_VTS) $(LAYOUT_DONT_USE) $(MACROS)
 
 LEF_DIR = $(PLATFORM_DIR)/lef
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,$(LAYOUT_VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ROUTED_CELL_LEFS = $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_$(CLOCK_VT)_1x_220121a.lef
 MACRO_LEFS = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 # a hash file is rewritten only when the content of its inputs or its words change, so a stage
@@ -131,12 +136,134 @@ $(FLOW_DIR)/reports/8_timing_%.rpt: $(FLOW_DIR)/8_detail_place.odb flow/timing_r
 
 place: $(FLOW_DIR)/8_detail_place.odb $(FLOW_DIR)/reports/8_timing_func.rpt $(FLOW_DIR)/reports/8_timing_shift.rpt
 
-# picture of the placed layout
-$(FLOW_DIR)/borkum_rtx_placed.png: $(FLOW_DIR)/8_detail_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -log $(FLOW_DIR)/logs/picture.log flow/picture.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+# clock tree
+$(FLOW_DIR)/9_clock_tree.hash: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call update_hash,$(LAYOUT_WORDS) $(CLOCK_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) \
+	  $(SRAM_CLOCK_BUFFER) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(OFFSET_MIN_SLACK) $(CLOCK_DELAY_BUFFER) $(CLOCK_BALANCE_STEP) $(CLOCK_PORT_BUFFER) $(CLOCK_SELECT_REACH) $(CLOCK_SELECT_BUFFER) $(CLOCK_TREE_OPTIONS))
 
-picture: $(FLOW_DIR)/borkum_rtx_placed.png
+$(FLOW_DIR)/9_clock_tree.odb: $(FLOW_DIR)/9_clock_tree.hash
+	$(call run_stage,flow/clock_tree.tcl,$(FLOW_DIR)/logs/9_clock_tree.log)
+
+clock_tree: $(FLOW_DIR)/9_clock_tree.odb
+
+# setup and hold repair
+$(FLOW_DIR)/10_repair.hash: $(FLOW_DIR)/9_clock_tree.odb flow/repair.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call update_hash,$(LAYOUT_WORDS) $(CLOCK_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
+
+$(FLOW_DIR)/10_repair.odb: $(FLOW_DIR)/10_repair.hash
+	$(call run_stage,flow/repair.tcl,$(FLOW_DIR)/logs/10_repair.log)
+
+repair: $(FLOW_DIR)/10_repair.odb
+
+# global route, with repair on its wires
+$(FLOW_DIR)/11_global_route.hash: $(FLOW_DIR)/10_repair.odb flow/global_route.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call update_hash,$(LAYOUT_WORDS) $(CLOCK_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) \
+	  $(ROUTE_SETUP_MISS) $(ROUTE_HOLD_MISS))
+
+$(FLOW_DIR)/11_global_route.odb: $(FLOW_DIR)/11_global_route.hash
+	$(call run_stage,flow/global_route.tcl,$(FLOW_DIR)/logs/11_global_route.log)
+
+global_route: $(FLOW_DIR)/11_global_route.odb
+
+# fill, detailed route, final DEF and netlist
+$(FLOW_DIR)/12_detail_route.hash: $(FLOW_DIR)/11_global_route.odb flow/detail_route.tcl flow/scenes.tcl FORCE
+	$(call update_hash,$(LAYOUT_WORDS) $(CLOCK_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FILL_CELLS))
+
+$(FLOW_DIR)/12_detail_route.odb: $(FLOW_DIR)/12_detail_route.hash
+	$(call run_stage,flow/detail_route.tcl,$(FLOW_DIR)/logs/12_detail_route.log)
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/12_detail_route.odb
+
+detail_route: $(FLOW_DIR)/12_detail_route.odb
+
+# extraction and the final timing reports
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/12_detail_route.odb flow/final_report.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(call run_stage,flow/final_report.tcl,$(FLOW_DIR)/logs/13_final_report.log)
+
+# targets that sign-off has no figure for: clock insertion, skew and offsets, hold cells, SLVT share
+$(FLOW_DIR)/reports/13_clock_targets.rpt: export CLOCK_DB = $(FLOW_DIR)/12_detail_route.odb
+$(FLOW_DIR)/reports/13_clock_targets.rpt: export CLOCK_SDC = $(SDC_FUNC)
+$(FLOW_DIR)/reports/13_clock_targets.rpt: export CLOCK_SPEF = $(FLOW_DIR)/final.spef
+$(FLOW_DIR)/reports/13_clock_targets.rpt: export CLOCK_OFFSETS = $(OFFSETS_FILE)
+$(FLOW_DIR)/reports/13_clock_targets.rpt: $(FLOW_DIR)/final.spef scripts/clock_targets.tcl $(OFFSETS_FILE)
+	$(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(FLOW_DIR)/logs/13_clock_targets.log scripts/clock_targets.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/13_clock_targets.log; exit 1; }
+	grep -v "^\[\|^read \|^wrote \|generated-by" $(FLOW_DIR)/logs/13_clock_targets.log > $@
+
+$(FLOW_DIR)/reports/13_cell_targets.rpt: $(FLOW_DIR)/final.def scripts/cell_targets.py
+	python3 scripts/cell_targets.py --def $(FLOW_DIR)/final.def --floorplan-def $(FLOW_DIR)/4_scan_swap.def \
+	  --lef $(TECH_LEF) $(ROUTED_CELL_LEFS) $(MACRO_LEFS) > $@ || { cat $@; exit 1; }
+
+# GDS: the DEF streamed with the cells' layouts by KLayout
+# The macros are abstracts with no layout in the kit, so their cells may stay empty. A run-time
+# copy of the kit's technology file names the LEF files from the DEF's folder, as KLayout reads them.
+CELL_GDS = $(foreach vt,$(LAYOUT_VTS) $(CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fake.*
+
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/settings.mk
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(ROUTED_CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FLOW_DIR)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@! grep -q "ERROR" $(FLOW_DIR)/logs/gds.log || { grep ERROR $(FLOW_DIR)/logs/gds.log | head; rm -f $@; exit 1; }
+
+gds: $(FLOW_DIR)/final.gds
+
+# hand-off views for the NIC top
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_CORNERS = SS FF
+
+$(HANDOFF_DIR)/views_func.sdc: $(SDC_FUNC)
+	mkdir -p $(dir $@)
+	sed '/set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: export HANDOFF_CORNER = $*
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: export HANDOFF_SDC = $(HANDOFF_DIR)/views_func.sdc
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: export HANDOFF_DIR := $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/views_func.sdc flow/handoff_timing.tcl
+	$(call run_stage,flow/handoff_timing.tcl,$(FLOW_DIR)/logs/handoff_$*.log)
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: export HANDOFF_DIR := $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/12_detail_route.odb flow/handoff_views.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	mkdir -p $(dir $@)
+	$(call run_stage,flow/handoff_views.tcl,$(FLOW_DIR)/logs/handoff_views.log)
+
+handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
+         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) $(OFFSETS_FILE)
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v
+	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+	cp $(OFFSETS_FILE) $(HANDOFF_DIR)/$(DESIGN_TOP)_offsets.tsv
+	@ls -l $(HANDOFF_DIR)
+
+final-report: $(FLOW_DIR)/final.spef $(FLOW_DIR)/reports/13_clock_targets.rpt $(FLOW_DIR)/reports/13_cell_targets.rpt
+	@cat $(FLOW_DIR)/reports/13_slack.rpt $(FLOW_DIR)/reports/13_clock_targets.rpt $(FLOW_DIR)/reports/13_cell_targets.rpt
+
+# pictures: one of the layout and one of its congestion for each
+define draw_layout
+	PICTURE_DEF=$(1) PICTURE_STEM=$(2) PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -log $(FLOW_DIR)/logs/picture.log flow/picture.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+endef
+
+$(FLOW_DIR)/borkum_rtx_placed.png: $(FLOW_DIR)/8_detail_place.odb flow/picture.tcl
+	$(call draw_layout,$(FLOW_DIR)/8_detail_place.def,$(FLOW_DIR)/borkum_rtx_placed,900)
+
+$(FLOW_DIR)/borkum_rtx_routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	$(call draw_layout,$(FLOW_DIR)/final.def,$(FLOW_DIR)/borkum_rtx_routed,900)
+
+# the README's picture is committed, so it is drawn small
+README_PICTURE_WIDTH = 320
+
+doc/borkum_rtx.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	$(call draw_layout,$(FLOW_DIR)/final.def,$(FLOW_DIR)/borkum_rtx_small,$(README_PICTURE_WIDTH))
+	cp $(FLOW_DIR)/borkum_rtx_small.png $@
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is $$(stat -c %s $@) bytes, over 300 kB"; exit 1; }
+
+picture: $(FLOW_DIR)/borkum_rtx_placed.png $(FLOW_DIR)/borkum_rtx_routed.png doc/borkum_rtx.png
 
 # checks of a landing: synthesis through global placement, its reports, and equivalence
 CI_MODES = func shift
@@ -172,4 +299,6 @@ test-checks:
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-.PHONY: all synth floorplan place picture ci-flow check-floorplan test-checks clean-flow FORCE
+.PHONY: all synth floorplan place clock_tree repair global_route detail_route final-report gds handoff picture ci-flow check-floorplan test-checks clean-flow FORCE
+
+-include mk/*.mk

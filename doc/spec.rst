@@ -160,6 +160,16 @@ the store address. Offsets go on the SRAM clock pins only, early by at most 80 p
 the path that needs it in the offset list that goes to the NIC top. Port registers stay at the mean
 arrival.
 
+Each domain clock passes a port buffer and its scan mux beside its port, and its tree starts at the mux
+output. The tree is built of SLVT buffers, which are the only SLVT cells of the block. In shift mode the
+three trees are balanced through ``scan_clk``, because paths between domains are timed on one clock
+there.
+
+In the routed layout both read paths meet the clock at SS by more than 400 ps without an offset, so the
+offset list (``flow/offsets.tsv``, written by the clock tree step) holds no pin, and each SRAM clock pin
+takes the arrival of the register leaf beside it. The clock tree step stops the flow when either path
+comes within 50 ps of its clock, so that an offset is chosen for it first.
+
 Scan
 ----
 

@@ -80,9 +80,11 @@ set x [expr {$x + $store_width + $store_channel}]
 place $bank1_hi $x $core_y0 R0
 
 # manifest stack
+# The pair keeps a halo apart, so that wires into the lowest pins of the upper macro keep their
+# spacing to the obstruction of the lower one.
 set x [expr {$core_x1 - [width $manifest_lo]}]
 place $manifest_lo $x $core_y0 R0
-place $manifest_hi $x [expr {$core_y0 + [height $manifest_lo]}] R0
+place $manifest_hi $x [expr {$core_y0 + [height $manifest_lo] + $halo}] R0
 
 # ingress regfiles
 # A 2 x 2 block flush with the west edge, centred above the south band. rf0 and rf1 hold the
@@ -95,7 +97,8 @@ set regfile_width [width [lindex $regfiles 0]]
 set regfile_height [height [lindex $regfiles 0]]
 set regfile_channel $::env(REGFILE_PIN_CHANNEL)
 set band_top [expr {$core_y0 + $band_height}]
-set row_pitch [expr {ceil($regfile_height / 0.048) * 0.048}]
+# Stacked regfiles keep a halo apart, like the manifest pair.
+set row_pitch [expr {ceil(($regfile_height + $halo) / 0.048) * 0.048}]
 set block_bottom [on_track [expr {($band_top + $core_y1) / 2 - $row_pitch}]]
 foreach inst $regfiles index {0 1 2 3} {
   set x [expr {$core_x0 + ($index % 2) * ($regfile_width + $regfile_channel)}]

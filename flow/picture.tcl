@@ -1,12 +1,12 @@
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $::env(LAYOUT_VTS) {
+foreach vt [concat $::env(LAYOUT_VTS) $::env(CLOCK_VT)] {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
 }
-read_def $::env(FLOW_DIR)/8_detail_place.def
+read_def $::env(PICTURE_DEF)
 
 # views, drawn by the viewer, which closes after them
 gui::show {
@@ -18,12 +18,12 @@ gui::show {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 900 $::env(FLOW_DIR)/borkum_rtx_placed.png
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_STEM).png
 
   gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
   gui::set_heatmap RUDY ShowLegend 1
-  save_image -width 900 $::env(FLOW_DIR)/borkum_rtx_congestion.png
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_STEM)_congestion.png
 } false

@@ -114,7 +114,7 @@ while {[llength $loads] > $tree_fanout} {
   foreach group [groups $loads $tree_fanout] {
     set name scan_en_tree_${level}_[llength $inputs]
     set buffer [odb::dbInst_create $block $tree_buffer $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set sum_x 0
     set sum_y 0
     foreach iterm $group {
@@ -136,6 +136,9 @@ foreach iterm $loads {
   $iterm connect $scan_enable
 }
 
+# Case analysis keeps scan_en out of the port buffering after global placement, so the port gets
+# its buffer here, ahead of the tree and the clock gates that it drives directly.
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_port
 
 detailed_placement
 check_placement

@@ -24,8 +24,9 @@ EAST_PIN_LAYERS = M4 M6
 NORTH_PIN_LAYERS = M5 M7
 
 # routing
+# CLOCK_LAYERS holds the clock nets that reach no register or macro, the trunks of the trees.
 SIGNAL_LAYERS = M2-M7
-CLOCK_LAYERS = M4-M7
+CLOCK_LAYERS = M5-M6
 
 # placement
 PLACE_DENSITY = 0.62
@@ -33,3 +34,33 @@ PLACE_DENSITY = 0.62
 # scan
 SCAN_CHAINS = clk_core:16 clk_hif:1 clk_ring:1
 SCAN_MAX_LENGTH = 900
+
+# clock tree
+# The tree is built of SLVT buffers, which keeps clk_core's insertion delay within its 350 ps at
+# SS; with LVT it came to the limit. Data cells stay off SLVT after the tree.
+CLOCK_VT = SL
+CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+CLOCK_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
+CLOCK_MAX_SKEW = 40
+CLOCK_CLUSTER_SIZE = 40
+CLOCK_CLUSTER_DIAMETER = 60
+OFFSET_MIN_SLACK = 50
+
+# timing repair after the tree, at SS and FF together
+# The SRAMs ask 50 ps of hold at every input, which their Liberty states; the margin covers the
+# difference between estimated and extracted wires.
+SETUP_MARGIN = 20
+HOLD_MARGIN = 15
+HOLD_BUFFER_PERCENT = 15
+CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+CLOCK_BALANCE_STEP = 30
+
+# routing and fill
+# Detailed routing starts only from global routes without overflow and within these misses (ps).
+ROUTE_SETUP_MISS = 20
+ROUTE_HOLD_MISS = 5
+FILL_CELLS = $(foreach vt,$(LAYOUT_VTS) $(CLOCK_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_SL
+CLOCK_SELECT_REACH = 20
+CLOCK_SELECT_BUFFER = BUFx12f_ASAP7_75t_R

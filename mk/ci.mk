@@ -1,0 +1,33 @@
+# checks of every landing, as .ci/run calls them through make ci
+SIGNOFF_CONFIG = signoff/borkum_rtx.toml
+CI_CORES ?= 12
+
+ci-model-tests:
+	python3 -m pytest -q tests/test_model.py
+
+unit:
+	BUILD_DIR=$(BUILD)/unit/ack sh tests/unit/ack/run.sh
+	BUILD_DIR=$(BUILD)/unit/fwd sh tests/unit/fwd/run.sh
+	BUILD_DIR=$(BUILD)/unit/infra sh tests/unit/infra/run.sh
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(FLOW_DIR)/8_detail_place.def --out $(BUILD)/signoff/ci_early
+
+ci: ci-model-tests unit test-checks test-cell-targets test-xprop ci-flow check-floorplan ci-early ci-function
+
+.PHONY: ci ci-model-tests unit ci-function ci-early
+
+# the whole sign-off: every stage from the committed files to GDS and the hand-off views, the sign-off
+# command, then the project's own checks of the targets that it does not measure; every part runs, and
+# the target fails if any part failed
+signoff:
+	$(MAKE) gds handoff final-report
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) || status=1; \
+	$(MAKE) targets test-targets || status=1; \
+	exit $$status
+
+.PHONY: signoff
