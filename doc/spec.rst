@@ -117,6 +117,8 @@ packer, which sends them in a replay packet under a new sequence number.
 
 .. include:: spec/model.rst
 
+.. include:: spec/bench.rst
+
 Floorplan
 ---------
 

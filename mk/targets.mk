@@ -8,7 +8,7 @@ CLOCK_DB ?= $(FLOW_DIR)/9_clock_tree.odb
 CLOCK_OFFSETS ?= flow/offsets.tsv
 CELL_DEF ?= $(FLOW_DIR)/final.def
 FLOORPLAN_DEF ?= $(FLOW_DIR)/4_scan_swap.def
-SCAN_NETLIST ?= $(FLOW_DIR)/$(DESIGN_TOP).v
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.rpt
 
 # clock tree of clk_core

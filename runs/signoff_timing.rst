@@ -23,12 +23,12 @@ The second run passed all three checks::
   PASS  clocks       16 of 16 items passed, 906 s
   figures: period_ns=1 setup_slack_ns=0.13834 hold_slack_ns=0.010083
 
-==================  ==============  ================  ================  ==============
-Run                 slack           electrical        clocks            insertion, ps
-==================  ==============  ================  ================  ==============
-route_manifest_halo 36 of 36        10 of 13          not finished      317.8
-slvt_clock_tree     36 of 36        13 of 13          16 of 16          283.8
-==================  ==============  ================  ================  ==============
+====================  ==============  ================  ================  ==============
+Run                   slack           electrical        clocks            insertion, ps
+====================  ==============  ================  ================  ==============
+route_manifest_halo   36 of 36        10 of 13          not finished      317.8
+slvt_clock_tree       36 of 36        13 of 13          16 of 16          283.8
+====================  ==============  ================  ================  ==============
 
 The paths that touch the macros rest on their typical-only timing views, so their slack is an
 estimate. The first run's clock check was stopped before it ended, once the layout had changed.

@@ -1,5 +1,5 @@
 Ack side
-========
+--------
 
 The ack side keeps one entry per outstanding packet, applies the fabric's selective acks to it,
 replays the records that were lost, and sends one completion per record to the host. It consists
@@ -9,7 +9,7 @@ of the ack table (``rtx_ack_table``), the ack unit (``rtx_ack_unit``), the timeo
 ``clk_core_g`` and reset by the synchronous core reset.
 
 Ack table
----------
+~~~~~~~~~
 
 The table holds ENTRIES entries (160 to 256, parameter ``ENTRIES``) of 16 flops each.
 
@@ -55,7 +55,7 @@ A close overrides all three. A close only names an entry reserved and not yet cl
 bitmap is zero, so an ack or mark in the same cycle finds nothing to do.
 
 Window
-------
+~~~~~~
 
 The window is the range of live sequence numbers from the tail (oldest live packet) to the head
 (next packet to open). The table keeps the tail and head sequence numbers, the tail and head
@@ -92,7 +92,7 @@ read. A completion request granted in this time computes its sequence number fro
 which now maps the entry to the replay, so the completion unit subtracts ENTRIES for this entry.
 
 Ack pipeline
-------------
+~~~~~~~~~~~~
 
 Cycle a is the cycle after the edge on which ``ack_valid`` and ``ack_ready`` were both high.
 
@@ -130,7 +130,7 @@ current cycle. The second place is for the ack that transfers on the edge where 
 updated.
 
 Timeout
--------
+~~~~~~~
 
 The tick counter advances every TICK_DIV cycles (0 taken as 1). The scan reads one entry a cycle,
 in entry order. In the next cycle it computes the age (tick minus send tick, modulo 128), and an
@@ -141,7 +141,7 @@ can be missed unless TIMEOUT <= 128 - ceil(ENTRIES / TICK_DIV). The reset values
 meet this for every ENTRIES.
 
 Retransmit scheduler
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The oldest pending entry is found by a rotated priority search over the pending flags, starting
 at the tail entry. The first cycle finds the first pending entry of each group of 16, once among
@@ -178,7 +178,7 @@ replay, and the scheduler stays busy until the table sees the replay packet clos
 ``retx_pending`` is high while any entry is pending or the scheduler is not idle.
 
 Completion unit
----------------
+~~~~~~~~~~~~~~~
 
 The request queue holds 16 requests of 16 bits (entry and cleared bits). A request is popped
 into the read stage and presented to the manifest until granted. Two cycles after the grant the
@@ -202,7 +202,7 @@ completion bits   value
 ================  ===================================================================
 
 Manifest
---------
+~~~~~~~~
 
 The manifest has one port, shared by three users with fixed priority: packer write, retransmit
 read, completion read. A grant is combinational in the cycle of the request. The macros sample
@@ -211,14 +211,14 @@ so ``mf_rd_data`` is valid two cycles after the grant with ``mf_rd_valid`` and `
 (0 for the scheduler, 1 for the completion unit).
 
 Reset
------
+~~~~~
 
 The core reset clears the window (tail and head at sequence number 0 and entry 0), every bitmap
 and pending flag, the request queue, the word places, the place count and the scheduler.
 ``ack_ready`` is low during the reset. The quiet time that follows is described above.
 
 Counters
---------
+~~~~~~~~
 
 ===================  ==================================================
 pulse                event
@@ -230,7 +230,7 @@ pulse                event
 ===================  ==================================================
 
 Assertions
-----------
+~~~~~~~~~~
 
 The RTL asserts that the live entries never exceed ENTRIES, that a pending entry has records
 left, that no record is both cleared by an ack and copied by a retire, that a tail pick in a full
@@ -239,7 +239,7 @@ every close names an open entry, that no place count exceeds 16 and no request o
 queued one, and that the manifest is never written at an entry that still owes a completion read.
 
 Unit testbench
---------------
+~~~~~~~~~~~~~~
 
 ``tests/unit/ack/run.sh`` builds the six units with stand-ins for the packer, the store and the
 completion FIFO, and runs at ENTRIES = 256, 200 and 160. The stand-ins check that every record is

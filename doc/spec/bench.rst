@@ -1,5 +1,5 @@
 Testbench
-=========
+---------
 
 The top-level testbench ``borkum_rtx_tb`` drives the block only through its ports and checks every rule
 of the interface document that can be observed there. The design is instantiated once as ``dut`` with its
@@ -11,7 +11,7 @@ the repository root. Each run is selected by ``+test=NAME`` and ``+seed=N``, and
 is ``BENCH PASS``. A failure prints ``ERROR`` lines, ``BENCH FAIL`` and an ``$error``.
 
 Structure
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ their minimum length and the resume protocol, and ends with a drain in which the
 record must complete.
 
 Checks
-------
+~~~~~~
 
 These checks are active in every run.
 
@@ -101,7 +101,7 @@ that settled it plus 16 cycles, reaches ``((TIMEOUT - 1) * tick - 8)`` cycles fo
 it exactly.
 
 Runs
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +167,7 @@ to one cycle of phase, one cycle for a read behind the second beat of an earlier
 read cycle, the eight stages to the east port register and the sampling edge.
 
 Named cases
------------
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +293,7 @@ Named cases
      - Requests during a core reset get an error at once, one in flight at its start is answered
 
 Mutants
--------
+~~~~~~~
 
 Three mutants of the sign-off draw change no port under any input that the interface allows, so no test
 is written for them.
@@ -328,7 +328,7 @@ is written for them.
        on a close. The extra edges reload the same values, which costs only power.
 
 Debugging
----------
+~~~~~~~~~
 
 ``+trace_from_ns=T0 +trace_to_ns=T1`` prints every record taken, packet, flit with the bench's credit
 count, ack and completion in that window. ``+watchdog_ns=T`` sets the watchdog, 60 µs by default.

@@ -1,5 +1,5 @@
 Forward path
-============
+------------
 
 The forward path takes records from the beat register of the ingress FIFO, writes them into the
 record store, packs them with replayed records into packets and sends the packets out of the east
@@ -9,7 +9,7 @@ egress (``rtx_egress``). Every register is clocked by ``clk_core_g`` and reset b
 core reset.
 
 Record path stages
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Cycle k is the cycle in which the ingress regfile holds the address of the first beat, that is the
 cycle after ``fresh_rd``. With no replay pending and a credit available, a fresh record follows the
@@ -41,7 +41,7 @@ record that is not held by a replay or a stall be taken in cycle k+2. The assert
 credit count in every cycle from its read to the east port register.
 
 Packet assembly
----------------
+~~~~~~~~~~~~~~~
 
 Each cycle the packer takes at most one record. The retransmit record register has priority over
 the fresh record register. The choice and the fill count of the open flit (0 to 7 granules) are
@@ -77,7 +77,7 @@ records every five cycles, a packet of eight records takes nine flits, so the eg
 in 10 cycles.
 
 Packet close
-------------
+~~~~~~~~~~~~
 
 In the cycle after the close decision, ``close_valid`` is asserted with ``close_entry`` and
 ``close_bitmap`` (one bit per record, from bit 0), and ``mf_wr_req`` with ``mf_wr_entry`` and
@@ -86,7 +86,7 @@ base RSN is the RSN of its first record and each record offset is its RSN minus 
 replay packet the base is ``rtx_base_rsn`` and the offsets are ``rtx_rsn_offset``.
 
 Fresh record accounting
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The fresh record register is the head of a four-entry queue. A place is counted from the cycle of
 ``fresh_rd`` until the record is taken. ``fresh_ready`` (registered) is high while fewer than four
@@ -95,7 +95,7 @@ taken at the earliest three cycles later. ``rtx_ready`` is high while the retran
 register is empty, and a record is transferred when ``rtx_valid`` and ``rtx_ready`` are both high.
 
 Read admission
---------------
+~~~~~~~~~~~~~~
 
 A fresh record is taken in cycle k+2 only if every record read before it was taken on time, the
 flit queue has room for the flits it pushes, the ack table has an entry for a packet it opens, and
@@ -163,14 +163,14 @@ With 32-byte records read back to back behind a backlog, the admission leaves on
 per packet, so eight records are read in nine cycles while the host delivers eight in ten.
 
 CRC
----
+~~~
 
 The CRC stage computes the CRC-32 of the interface document over 256 bits per cycle. Granule 7 of a
 last flit is taken as zero, the result is inverted and placed in granule 7, and the running value
 returns to 0xFFFFFFFF for the next packet.
 
 Egress and credits
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``flit_credit`` is registered at the port. The credit counter is held at zero during the quiet time
 and loaded with FLIT_CREDITS (32) in the cycle after ``core_quiet`` falls, so credits returned
@@ -180,14 +180,14 @@ zero, ``egress_advance`` is low and the whole packer pipeline from the source ch
 stage holds. The fresh and retransmit record registers still accept records.
 
 Record store
-------------
+~~~~~~~~~~~~
 
 The store holds 512 slots of 256 bits in two banks (bank = slot bit 0, address = slot bits 8:1).
 Each bank is two 256x128 macros side by side (``u_bankB_lo`` bits 127:0, ``u_bankB_hi``
 bits 255:128).
 
 Slot allocation
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 A 512-bit in-use vector marks slots that are allocated or reserved as candidates. The search is
 pipelined over two cycles. The first cycle finds, in each group of 16 slots, the first free slot
@@ -204,7 +204,7 @@ the last slot of a group, and up to six slots are held as candidates.
 cycle. A freed slot can be picked three cycles later.
 
 Writes and reads
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 Every beat in the beat register is written to ``beat_slot``. A read request (``st_rd_req``) always
 takes its bank in the cycle of the request, and the read data is registered after the bank mux, so
@@ -216,7 +216,7 @@ consecutive cycles, which holds for the retransmit scheduler because the two bea
 in different banks.
 
 Assertions
-----------
+~~~~~~~~~~
 
 The RTL contains these assertions: the latency bound above, no write queue overflow, no fresh
 record without a place, no flit queue overflow, no candidate taken from an empty queue, no slot

@@ -1,5 +1,5 @@
 Clocks, resets and crossings
-============================
+----------------------------
 
 The infrastructure units carry records and completions between ``clk_hif`` and ``clk_core``, reach
 the registers from ``clk_ring``, and hold the clock, reset and memory wrappers that every other unit
@@ -9,7 +9,7 @@ both sides of their crossing and one reset handshake (``rtx_link_reset_hif`` and
 (``rtx_csr``) on ``clk_core``.
 
 Clocks and modes
-----------------
+~~~~~~~~~~~~~~~~
 
 Each domain clock passes one clock mux at the top, and all logic of the domain is clocked from the
 mux output.
@@ -50,7 +50,7 @@ word on a write, and return the old word when a read meets a write of the same a
 kit's own model of the SRAMs ORs a write into the word, so it is not used.
 
 Resets
-------
+~~~~~~
 
 Each domain reset passes ``rtx_reset_sync`` (three flops, no asynchronous reset) and is active
 high and synchronous from its output (``core_rst``, ``hif_rst``, ``ring_rst``). The raw reset
@@ -80,7 +80,7 @@ Resets shorter than these are still handled correctly by the interlocked handsha
 then stay not ready until the handshakes end, which can be after the reset.
 
 FIFO reset handshake
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 Both FIFOs are held in reset while either domain is. The hif side of each FIFO owns ``hif_req``,
 the core side owns ``core_req`` and ``core_ack``, and each passes the other's levels through
@@ -128,7 +128,7 @@ A reset of one domain alone has these effects on the crossings:
 After a reset the host starts again with the first beat of a record.
 
 Quiet time and pause
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 The top holds three core registers. ``core_quiet`` is set by the core reset and falls 1,024 cycles
 after the reset ends. ``ingress_pause`` is set by the core reset and by a hif reset, and is cleared
@@ -150,14 +150,14 @@ ends after ``core_rst`` (three ``clk_hif`` cycles against three ``clk_core`` cyc
 set as well.
 
 Ingress FIFO
-------------
+~~~~~~~~~~~~
 
 The FIFO holds 64 beats of 256 bits in four ``rtx_regfile_64x64`` (``u_rf0`` holds bits 63:0 up to
 ``u_rf3`` with bits 255:192). They are written on ``clk_hif`` and read on ``clk_core`` at the same
 address.
 
 Host-interface side
-~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^
 
 A beat is taken on an edge with ``rec_valid`` and ``rec_ready`` at 1 into the port register, and is
 written into the regfiles on the next edge. ``rec_ready`` is registered. It is high only while the
@@ -171,7 +171,7 @@ two-beat record moves it by two and its Gray code would change in two bits at on
 beat pointer steps by one per cycle and comes back to the hif side in Gray code.
 
 Core side
-~~~~~~~~~
+^^^^^^^^^
 
 The read controller keeps its own beat pointer and a count of records read. A record is read when a
 whole record is in the FIFO, the packer admits it (``fresh_ready``), the store has slots
@@ -202,7 +202,7 @@ consecutive cycles. The RSN counts from 0 after a core reset and is shown as ``N
 below 8 is taken as 8 and a length above 64 as 64 in ``beat_len``.
 
 Completion FIFO
----------------
+~~~~~~~~~~~~~~~
 
 The completion FIFO holds 16 completions of 64 bits in gated flops, written on ``clk_core`` and read
 on ``clk_hif`` through 5-bit Gray pointers. ``cq_ready`` is registered and counts the entry that a
@@ -212,7 +212,7 @@ this load enable, so one completion leaves in every ``clk_hif`` cycle while ``cp
 FIFO is not empty. Completions leave in the order they were pushed.
 
 Register ring
--------------
+~~~~~~~~~~~~~
 
 The ring node registers the ring word at the port, and its output register takes either the word
 (forwarded one ``clk_ring`` cycle later), an empty slot, an error answer or a pending response. The

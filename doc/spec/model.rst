@@ -1,5 +1,5 @@
 Replay model checks
-===================
+-------------------
 
 The replay rules of the ack side are checked by two Murphi models under Rumur. The message model
 (``model/messages.m``) covers the sender, a lossy fabric and the receiver at the level of whole
@@ -11,7 +11,7 @@ Each rule that the models needed and that the rest of this specification leaves 
 `Rules fixed by the models`_. Every rule is part of the specification, and the RTL follows it.
 
 Message model
--------------
+~~~~~~~~~~~~~
 
 The sender is reduced to its message behaviour. The packer opens a packet on a free entry at the
 window head, takes records, closes the packet, writes the manifest word and sends the packet. The
@@ -75,7 +75,7 @@ The checks are:
   since Murphi has no fairness. A state with no rule enabled is also reported (stuck deadlock).
 
 Pipeline model
---------------
+~~~~~~~~~~~~~~
 
 One rule firing is one clk_core cycle. The rule's parameters are the inputs of the cycle: an ack at
 the port (for a live packet with any mask of its records and an optional nack, or for a sequence
@@ -158,7 +158,7 @@ without a place, that the places count the acks in flight plus the queue, and th
 present can still complete (``liveness``).
 
 Rules fixed by the models
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ Rules fixed by the models
      - see `Counterexamples`_; this is a requirement on the fabric
 
 Counterexamples
----------------
+~~~~~~~~~~~~~~~
 
 Each counterexample is kept as a variant that restores the rule as the plan first stated it. Each
 variant is one constant in its model, and ``make -C model model-counterexamples`` runs all of them and
@@ -226,7 +226,7 @@ The last variant is not a fault of the plan. It shows that the place count is ch
 spare places are needed.
 
 Full window with the tail lost
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The plan lets the scheduler pick the tail at any time because retiring it frees an entry, but the
 tail leaves the window only after its manifest reads, and one of them is the replay read that follows
@@ -253,7 +253,7 @@ testbench case runs ENTRIES = 160 with one-record packets and a full window, los
 a later packet, and checks that the tail is replayed under its own entry and every record completes.
 
 Entry reused before its completion read
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The plan's owed-read test looked at the request queue and the manifest users, but a request is in the
 table's result register for one cycle before it reaches the queue. The model stops after these cycles:
@@ -274,7 +274,7 @@ case acknowledges the last record of the tail packet while the completion unit i
 every freed slot.
 
 Old ack after a core reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Sequence numbers and RSNs start again from 0 after a core reset, and the ack carries nothing that tells
 the two periods apart. The model stops after these steps:
@@ -298,7 +298,7 @@ hand-over) and ``replay_fresh_entry_race`` (a replay pick and a fresh open in th
 entry free).
 
 Run times
----------
+~~~~~~~~~
 
 Runs on 4 threads, with the verifier compiled by ``cc -O2 -mcx16``.
 
@@ -325,7 +325,7 @@ Runs on 4 threads, with the verifier compiled by ``cc -O2 -mcx16``.
 The states a variant explores before its error vary with the order of the threads. Most of each passing run is spent proving the liveness property after the state space is explored.
 
 What the models leave out
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Neither model has flits, the CRC, the rotator, egress credits, the store banks and write queue, the
 ingress FIFO, the hif side, the ring or the registers. Timers are nondeterministic: a timeout, an idle
