@@ -14,3 +14,4 @@ trunks_planned_m5_m6,detailed route,67.0,0.0,10.2,0,0,,361.3
 slvt_clock_tree,detailed route,129.5,0.0,10.9,0,0,18693,283.8
 rebuilt_from_synthesis,detailed route,134.8,0.0,6.5,0,0,18797,306.3
 sram_leaves_ungated,detailed route,135.7,0.0,13.4,0,0,18843,293.6
+signoff_pass,signoff,142.5,0.0,12.3,0,0,10733,305.3
