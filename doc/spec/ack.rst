@@ -132,13 +132,13 @@ updated.
 Timeout
 ~~~~~~~
 
-The tick counter advances every TICK_DIV cycles (0 taken as 1). The scan reads one entry a cycle,
-in entry order. In the next cycle it computes the age (tick minus send tick, modulo 128), and an
-entry with records left, not yet pending, and an age of at least TIMEOUT is marked. The mark
-reaches the table two cycles after the read and is merged as above. TIMEOUT = 0 disables the
-scan. Because the age wraps at 128 ticks and each entry is visited every ENTRIES cycles, a timeout
-can be missed unless TIMEOUT <= 128 - ceil(ENTRIES / TICK_DIV). The reset values (32 and 64)
-meet this for every ENTRIES.
+The tick counter advances every TICK_DIV cycles, values below 8 being taken as 8. The scan reads one
+entry a cycle, in entry order. In the next cycle it computes the age (tick minus send tick, modulo
+128), and an entry with records left, not yet pending, and an age of at least TIMEOUT (6 bits) is
+marked. The mark reaches the table two cycles after the read and is merged as above. TIMEOUT = 0
+disables the scan. The age wraps at 128 ticks, and each entry is visited every ENTRIES cycles, at
+most 256 cycles or 32 ticks of 8 cycles. An entry therefore reaches its timeout at an age below
+63 + 33 ticks, so no timeout is missed.
 
 Retransmit scheduler
 ~~~~~~~~~~~~~~~~~~~~
