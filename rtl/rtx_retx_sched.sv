@@ -154,9 +154,11 @@ module rtx_retx_sched #(
   logic [15:0]  base_q;
   logic [103:0] records_q;
 
-  // the reused entry now maps to the replay's sequence number
+  // The reused entry maps to the replay's sequence number once the tail has stepped past it, which
+  // happens at the end of the pick's result cycle: a completion read in that cycle still sees the
+  // old tail, so the sequence correction applies from the drain state on.
   assign sched_entry = state_q == RESULT ? pick_old_entry : old_entry_q;
-  assign reuse_drain = (state_q == RESULT && pick_valid && pick_reuse) || state_q == DRAIN;
+  assign reuse_drain = state_q == DRAIN;
   assign mf_rx_req = state_q == READ;
   assign mf_rx_entry = old_entry_q;
 
