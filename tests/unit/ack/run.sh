@@ -6,12 +6,14 @@ root=$(cd "$here/../../.." && pwd)
 work=${BUILD_DIR:-$root/build/unit/ack}
 seed=${SEED:-1}
 
-sources="$root/rtl/rtx_ack_table.sv $root/rtl/rtx_ack_unit.sv $root/rtl/rtx_timeout.sv
-  $root/rtl/rtx_retx_sched.sv $root/rtl/rtx_completion.sv $root/rtl/rtx_manifest.sv"
+rtl=${RTL_DIR:-$root/rtl}
+
+sources="$rtl/rtx_ack_table.sv $rtl/rtx_ack_unit.sv $rtl/rtx_timeout.sv
+  $rtl/rtx_retx_sched.sv $rtl/rtx_completion.sv $rtl/rtx_manifest.sv"
 
 # wrappers with the macro and clock gate simulation models
-sources="$sources $root/rtl/rtx_clock_gate.sv $root/rtl/rtx_sram_256x64.sv
-  $root/rtl/models/icg_model.sv $root/rtl/models/fakeram_256x64.sv"
+sources="$sources $rtl/rtx_clock_gate.sv $rtl/rtx_sram_256x64.sv
+  $rtl/models/icg_model.sv $rtl/models/fakeram_256x64.sv"
 
 status=0
 for entries in 256 200 160; do

@@ -180,6 +180,7 @@ module tb_ack;
   int reuse_picks = 0;
   int ack_in_pick = 0;
   int ack_in_handover = 0;
+  int read_at_reuse = 0;
   int ready_low_cycles = 0;
 
   int  rec_slot [int];
@@ -462,6 +463,8 @@ module tb_ack;
           && u_ack.s_entry_q == u_table.retire_entry_q) ack_in_pick++;
       if (u_sched.state_q >= 4'd3 && u_sched.state_q <= 4'd7
           && u_ack.s_valid_q && u_ack.s_in_q && u_ack.s_entry_q == u_sched.old_entry_q) ack_in_handover++;
+      if (u_sched.state_q == 4'd3 && pick_valid && pick_reuse && mf_cp_gnt
+          && u_completion.read_entry_q == pick_old_entry) read_at_reuse++;
     end
   end
 
@@ -746,6 +749,24 @@ module tb_ack;
     end
     close_at_open = 1'b0;
     ack_everything("repeated_tail_ack");
+
+    // full window, a completion read of the tail granted in the cycle of its reuse pick
+    for (int p = 0; p < 12; p++) fresh_queue.push_back(2);
+    for (int p = 12; p < ENTRIES; p++) fresh_queue.push_back(1);
+    wait_fresh();
+    if (live_count != 9'(ENTRIES)) fail("window did not fill");
+    for (int d = 0; d < 12; d++) begin
+      int s;
+      s = int'(u_table.tail_seq_q);
+      send_ack(s, 0, 1'b1);
+      while (ack_queue.size() > 0) cycles(1);
+      cycles(d);
+      send_ack(s, 1, 1'b0);
+      wait_acks();
+      cycles(60);
+    end
+    ack_everything("read_at_reuse_pick");
+    if (read_at_reuse == 0) fail("no completion read of the tail met its reuse pick");
     one_beat = 1'b0;
 
     // (b) core reset in mid-traffic, old acks during the quiet time
@@ -759,8 +780,8 @@ module tb_ack;
     wait_fresh();
     ack_everything("after_reset");
 
-    $display("coverage: reuse picks %0d, ack at pick %0d, ack in hand-over %0d",
-      reuse_picks, ack_in_pick, ack_in_handover);
+    $display("coverage: reuse picks %0d, ack at pick %0d, ack in hand-over %0d, read at reuse pick %0d",
+      reuse_picks, ack_in_pick, ack_in_handover, read_at_reuse);
     if (errors == 0) begin
       $display("PASS tb_ack ENTRIES=%0d", ENTRIES);
     end else begin
