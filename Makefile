@@ -201,6 +201,7 @@ CELL_GDS = $(foreach vt,$(LAYOUT_VTS) $(CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5
 GDS_ALLOW_EMPTY = fake.*
 
 $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/settings.mk
+	mkdir -p $(dir $@)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(ROUTED_CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FLOW_DIR)
 
