@@ -134,6 +134,10 @@ $(FLOW_DIR)/reports/8_timing_%.rpt: export CHECK_SDC = constraints/borkum_rtx_$*
 $(FLOW_DIR)/reports/8_timing_%.rpt: $(FLOW_DIR)/8_detail_place.odb flow/timing_report.tcl constraints/borkum_rtx_%.sdc
 	$(call run_stage,flow/timing_report.tcl,$(FLOW_DIR)/logs/8_timing_$*.log)
 
+# the placed netlist with its scan chains, for the equivalence check
+$(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detail_place.odb flow/placed_netlist.tcl
+	$(call run_stage,flow/placed_netlist.tcl,$(FLOW_DIR)/logs/8_placed_netlist.log)
+
 place: $(FLOW_DIR)/8_detail_place.odb $(FLOW_DIR)/reports/8_timing_func.rpt $(FLOW_DIR)/reports/8_timing_shift.rpt
 
 # clock tree

@@ -4,7 +4,8 @@ TARGETS_DIR = $(BUILD)/targets
 TARGET_LEFS = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
 # inputs from the flow
-CLOCK_DB ?= $(FLOW_DIR)/9_clock_tree.odb
+CLOCK_DB ?= $(FLOW_DIR)/12_detail_route.odb
+CLOCK_SPEF ?= $(FLOW_DIR)/final.spef
 CLOCK_OFFSETS ?= flow/offsets.tsv
 CELL_DEF ?= $(FLOW_DIR)/final.def
 FLOORPLAN_DEF ?= $(FLOW_DIR)/4_scan_swap.def
@@ -13,10 +14,12 @@ SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.rpt
 
 # clock tree of clk_core
 clock-targets: export CLOCK_DB := $(CLOCK_DB)
+clock-targets: export CLOCK_SPEF := $(CLOCK_SPEF)
 clock-targets: export CLOCK_SDC := $(SDC_FUNC)
 clock-targets: export CLOCK_OFFSETS := $(CLOCK_OFFSETS)
 clock-targets:
 	@test -f $(CLOCK_DB) || { echo "FAIL no clock tree database $(CLOCK_DB)"; exit 1; }
+	@test -f $(CLOCK_SPEF) || { echo "FAIL no parasitics $(CLOCK_SPEF)"; exit 1; }
 	@test -f $(CLOCK_OFFSETS) || { echo "FAIL no offset list $(CLOCK_OFFSETS)"; exit 1; }
 	$(call run_stage,scripts/clock_targets.tcl,$(TARGETS_DIR)/clock_targets.log)
 	@sed -n '/^clk_core at SS/,$$p' $(TARGETS_DIR)/clock_targets.log
