@@ -1,18 +1,18 @@
-# equivalence of the synthesized netlist with the RTL
+# equivalence of the placed netlist, the last of the landing flow, with the RTL
 # The checker refuses paths through links and inputs in its working folder, so it runs in the
 # resolved build folder with its inputs one level below. Scan outputs are tied low in the RTL and
-# driven by the chains later, so they are taken off both sides; scan_en is held at 0.
+# driven by the stitched chains, so they are taken off both sides; scan_en is held at 0.
 EQUIV_DIR = $(abspath $(shell readlink -f $(BUILD)))/equivalence
 EQUIV_LIBS = $(foreach vt,$(SYNTH_VTS),$(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-$(BUILD)/equivalence/inputs.hash: $(BUILD)/synth/$(DESIGN_TOP).v $(RTL_FILES) tools/equivalence.mk scripts/remove_ports.py FORCE
+$(BUILD)/equivalence/inputs.hash: $(BUILD)/flow/8_detail_place.v $(RTL_FILES) tools/equivalence.mk scripts/remove_ports.py FORCE
 	$(call update_hash,$(SYNTH_VTS))
 
 $(BUILD)/equivalence/result: $(BUILD)/equivalence/inputs.hash
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/exit_code && mkdir -p $(EQUIV_DIR)/in
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	python3 scripts/remove_ports.py --top $(DESIGN_TOP) --port scan_out $(BUILD)/synth/$(DESIGN_TOP).v $(EQUIV_DIR)/in/netlist.v
+	python3 scripts/remove_ports.py --top $(DESIGN_TOP) --port scan_out $(BUILD)/flow/8_detail_place.v $(EQUIV_DIR)/in/netlist.v
 	TMPDIR=/tmp $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
 	@{ echo "input_paths:"; \
