@@ -136,6 +136,13 @@ Model and synthesis findings
        and holds its manifest read until the completion reads the entry owes are granted. The model allows
        the hand-over only when no completion read is owed, so the design's order is not model-checked
      - message model variant ``tail_takeover``, ``full_window_deadlock``, ack unit bench
+   * - In that hand-over a completion read of the old tail entry granted in the pick's result cycle
+       took one window off its sequence number, although the tail steps past the entry only at the end
+       of that cycle, so the host was told of a record one window old
+     - high
+     - The correction applies from the drain state on, after the tail has stepped. Found after the RTL
+       freeze, so the freeze moved to the corrected design
+     - ack unit bench case ``read_at_reuse_pick``
    * - An ack that clears the tail's last record leaves its request in the table's result register for
        one cycle, the tail leaves, and a fresh packet's manifest write replaces the word before the
        completion read
@@ -146,8 +153,8 @@ Model and synthesis findings
    * - At 256 entries synthesis gave 66,465 cells and 16,122 flops against a plan of 50,000 cells and
        11,000 flops, and 13,712 ``clk_core`` flops at 160 entries do not fit fourteen chains of 900
      - medium
-     - ``ENTRIES`` is 160, the nearest to the planned size. Sixteen ``clk_core`` chains of 857 flops and one
-       each for ``clk_hif`` and ``clk_ring``, with ``scan_in`` and ``scan_out`` 18 bits wide
+     - ``ENTRIES`` is 160, the nearest to the planned size. Sixteen ``clk_core`` chains of at most 859
+       flops and one each for ``clk_hif`` and ``clk_ring``, with ``scan_in`` and ``scan_out`` 18 bits wide
      - ``runs/synthesis_entries.rst``, ``check_floorplan.py``
    * - With ``TICK_DIV`` 0 and ``TIMEOUT`` 100 the 7-bit age wrapped before the scan came round, and a
        lost packet was never replayed

@@ -15,3 +15,4 @@ slvt_clock_tree,detailed route,129.5,0.0,10.9,0,0,18693,283.8
 rebuilt_from_synthesis,detailed route,134.8,0.0,6.5,0,0,18797,306.3
 sram_leaves_ungated,detailed route,135.7,0.0,13.4,0,0,18843,293.6
 signoff_pass,signoff,142.5,0.0,12.3,0,0,10733,305.3
+reuse_fix_rebuilt,signoff,85.6,0.0,11.6,0,0,10639,307.3
