@@ -133,16 +133,17 @@ Model and synthesis findings
        replay read, which follows the pick, and the pick needs a free entry
      - high
      - A tail pick in a full window hands the tail's own entry to the replay. The design does so at once
-       and holds its manifest read until the completion reads the entry owes are granted. The model allows
-       the hand-over only when no completion read is owed, so the design's order is not model-checked
+       and holds its manifest read until the completion reads the entry owes are granted. The message
+       model allows the hand-over only when no completion read is owed. The pipeline model checks the
+       design's order in its reduced run, which leaves out the progress check
      - message model variant ``tail_takeover``, ``full_window_deadlock``, ack unit bench
    * - In that hand-over a completion read of the old tail entry granted in the pick's result cycle
        took one window off its sequence number, although the tail steps past the entry only at the end
-       of that cycle, so the host was told of a record one window old
+       of that cycle, so the completion carried a sequence number one window too low
      - high
      - The correction applies from the drain state on, after the tail has stepped. Found after the RTL
        freeze, so the freeze moved to the corrected design
-     - ack unit bench case ``read_at_reuse_pick``
+     - pipeline model variant ``reuse_sequence``, ack unit bench case ``read_at_reuse_pick``
    * - An ack that clears the tail's last record leaves its request in the table's result register for
        one cycle, the tail leaves, and a fresh packet's manifest write replaces the word before the
        completion read

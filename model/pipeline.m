@@ -8,10 +8,12 @@ const
   SPARE : 2;
   QUIET : 2;
   RESETS : 0;
+  PROGRESS : 1;
 
-  -- rule switches: 1 is the rule of the specification, 0 reproduces a counterexample
+  -- rule switches: these values are the rules of the specification, and each variant changes one
   OWED_INCLUDES_RESULT : 1;
   TAIL_TAKEOVER : 1;
+  DRAIN_IN_PICK_CYCLE : 0;
 
 type
   entry_t : 0..ENTRIES-1;
@@ -57,11 +59,12 @@ type
     gen : gen_t;
   end;
 
-  read_state_t : enum { IDLE, REQUEST, WAIT1, WAIT2, BUSY };
+  read_state_t : enum { IDLE, RESULT, DRAIN, REQUEST, WAIT1, WAIT2, BUSY };
   completion_r : record
     state : read_state_t;
     request : request_r;
     word : word_r;
+    seq_ok : boolean;
   end;
 
   sched_r : record
@@ -89,6 +92,7 @@ var
   live : 0..ENTRIES;
   table : array [entry_t] of entry_r;
   manifest : array [entry_t] of word_r;
+  word_seq : array [entry_t] of seq_t;
   port : ack_r;
   decode : ack_r;
   result : request_r;
@@ -133,13 +137,27 @@ begin
   return m;
 end;
 
+function entry_offset(e : entry_t) : entry_t;
+begin
+  return (e + ENTRIES - entry_of(tail)) % ENTRIES;
+end;
+
 -- manifest reads an entry still owes
-function owes_read(e : entry_t) : boolean;
+function owes_completion(e : entry_t) : boolean;
 begin
   return (exists q : queue_t do q < queued & queue[q].entry = e end)
     | (cpl.state = REQUEST & cpl.request.entry = e)
-    | (sched.state = REQUEST & sched.old = e)
     | (OWED_INCLUDES_RESULT = 1 & result_valid & result.entry = e);
+end;
+
+function sched_owes(e : entry_t) : boolean;
+begin
+  return (sched.state = RESULT | sched.state = DRAIN | sched.state = REQUEST) & sched.old = e;
+end;
+
+function owes_read(e : entry_t) : boolean;
+begin
+  return owes_completion(e) | sched_owes(e);
 end;
 
 function pickable(e : entry_t) : boolean;
@@ -158,7 +176,7 @@ begin
   if live < ENTRIES then
     return true;
   end;
-  return TAIL_TAKEOVER = 1 & table[e].seq = tail & !owes_read(e);
+  return TAIL_TAKEOVER = 1 & table[e].seq = tail;
 end;
 
 procedure clear_ack(var a : ack_r);
@@ -197,6 +215,7 @@ begin
   cpl.state := IDLE;
   undefine cpl.request;
   undefine cpl.word;
+  undefine cpl.seq_ok;
 end;
 
 procedure clear_packer();
@@ -231,6 +250,7 @@ begin
     table[e].gen := 0;
   end;
   undefine manifest;
+  undefine word_seq;
   clear_ack(port);
   clear_ack(decode);
   result_valid := false;
@@ -286,6 +306,9 @@ ruleset ack : 0..ENTRIES+1; k : 0..(1 << PACKET_RECORDS) - 1; nack : boolean;
   var picked : boolean;
       pick : entry_t;
       takeover : boolean;
+      reuse : boolean;
+      drained : boolean;
+      correct : boolean;
       closing : boolean;
       rtx_valid : boolean;
       mf_write : boolean;
@@ -316,6 +339,8 @@ ruleset ack : 0..ENTRIES+1; k : 0..(1 << PACKET_RECORDS) - 1; nack : boolean;
       end;
     end;
     takeover := picked & live = ENTRIES;
+    reuse := sched.state = RESULT;
+    drained := sched.state = DRAIN & !owes_completion(sched.old);
 
     rtx_valid := sched.state = BUSY;
     closing := false;
@@ -328,7 +353,7 @@ ruleset ack : 0..ENTRIES+1; k : 0..(1 << PACKET_RECORDS) - 1; nack : boolean;
     mf_retx := !mf_write & sched.state = REQUEST;
     mf_cpl := !mf_write & !mf_retx & cpl.state = REQUEST;
 
-    leave := live > 0 & !takeover;
+    leave := live > 0;
     if leave then
       e := entry_of(tail);
       leave := table[e].state = LIVE & !any(table[e].bitmap) & !owes_read(e);
@@ -431,8 +456,17 @@ ruleset ack : 0..ENTRIES+1; k : 0..(1 << PACKET_RECORDS) - 1; nack : boolean;
       undefine queue[queued];
       popped := true;
     elsif cpl.state = REQUEST & mf_cpl then
-      assert manifest[cpl.request.entry].gen = cpl.request.gen "completion reads the word of a later packet";
-      cpl.word := manifest[cpl.request.entry];
+      e := cpl.request.entry;
+      assert manifest[e].gen = cpl.request.gen "completion reads the word of a later packet";
+      cpl.word := manifest[e];
+
+      -- sequence number from the window of the grant cycle
+      correct := sched.state = DRAIN | (DRAIN_IN_PICK_CYCLE = 1 & sched.state = RESULT);
+      s := (tail + entry_offset(e)) % SEQS;
+      if correct & e = sched.old then
+        s := (s + SEQS - ENTRIES) % SEQS;
+      end;
+      cpl.seq_ok := s = word_seq[e];
       cpl.state := WAIT1;
     elsif cpl.state = WAIT1 then
       cpl.state := WAIT2;
@@ -447,6 +481,7 @@ ruleset ack : 0..ENTRIES+1; k : 0..(1 << PACKET_RECORDS) - 1; nack : boolean;
         end;
       end;
       assert pos < cpl.word.count "completion for a position the packet does not have";
+      assert cpl.seq_ok "completion under a wrong sequence number";
       r := cpl.word.rsn[pos];
       sl := cpl.word.slot[pos];
       assert records[r] = PRESENT "record completed twice";
@@ -474,8 +509,10 @@ ruleset ack : 0..ENTRIES+1; k : 0..(1 << PACKET_RECORDS) - 1; nack : boolean;
     places := places - taken + release + (popped ? 1 : 0);
     ack_ready := places >= SPARE | quiet > 0;
 
-    -- scheduler: manifest read and hand-over
-    if sched.state = REQUEST & mf_retx then
+    -- scheduler: drain, manifest read and hand-over
+    if drained then
+      sched.state := REQUEST;
+    elsif sched.state = REQUEST & mf_retx then
       assert manifest[sched.old].gen = sched.gen "replay reads the word of a later packet";
       sched.word := manifest[sched.old];
       sched.state := WAIT1;
@@ -515,6 +552,7 @@ ruleset ack : 0..ENTRIES+1; k : 0..(1 << PACKET_RECORDS) - 1; nack : boolean;
       assert !owes_read(e) "manifest word rewritten before a read it owes";
       manifest[e] := packer.word;
       manifest[e].gen := table[e].gen;
+      word_seq[e] := table[e].seq;
       table[e].state := LIVE;
       for i : pos_t do
         table[e].bitmap[i] := i < packer.word.count;
@@ -532,16 +570,27 @@ ruleset ack : 0..ENTRIES+1; k : 0..(1 << PACKET_RECORDS) - 1; nack : boolean;
       live := live - 1;
     end;
 
-    if picked then
-      if takeover then
-        clear_entry(pick);
-        tail := (tail + 1) % SEQS;
-        live := live - 1;
-      end;
+    -- A tail takeover steps the tail only at the end of the pick's result cycle, so a completion
+    -- read of the old tail granted in that cycle still maps to the old sequence number.
+    if reuse then
+      clear_entry(sched.old);
+      tail := (tail + 1) % SEQS;
+      live := live - 1;
       reserve(e, s);
       sched.entry := e;
       sched.seq := s;
-      sched.state := REQUEST;
+      sched.state := DRAIN;
+    end;
+
+    if picked then
+      if takeover then
+        sched.state := RESULT;
+      else
+        reserve(e, s);
+        sched.entry := e;
+        sched.seq := s;
+        sched.state := REQUEST;
+      end;
     end;
 
     if fresh & quiet = 0 & records[next_rsn] = ABSENT
@@ -604,7 +653,7 @@ begin
   if sched.state != IDLE then
     for i : pos_t do
       if sched.copy[i] then
-        if sched.state = REQUEST then
+        if sched_owes(sched.old) then
           if manifest[sched.old].rsn[i] = r then
             n := n + 1;
           end;
@@ -654,5 +703,6 @@ invariant "a record belongs to exactly one owner"
 invariant "places count the acks in flight and the queue"
   places + queued + (decode.valid ? 1 : 0) + (result_valid ? 1 : 0) = QUEUE;
 
+-- PROGRESS = 0 leaves the check out, for sizes whose liveness proof does not finish in time
 liveness "every record completes"
-  forall r : rsn_t do records[r] = ABSENT end;
+  PROGRESS = 0 | forall r : rsn_t do records[r] = ABSENT end;

@@ -4,8 +4,9 @@ Replay model checks
 The replay rules of the ack side are checked by two Murphi models under Rumur. The message model
 (``model/messages.m``) covers the sender, a lossy fabric and the receiver at the level of whole
 packets and acks. The pipeline model (``model/pipeline.m``) covers the ack table and its users cycle
-by cycle. Both run with ``make model`` on 4 threads, and each must finish within 300 s. A model that
-reports an error, times out or cannot be built fails the target.
+by cycle, and is run a second time at larger sizes (`Reduced run with a third record`_). All three
+runs are made by ``make model`` on 4 threads, and each must finish within 300 s. A run that reports an
+error, times out or cannot be built fails the target.
 
 Each rule that the models needed and that the rest of this specification leaves open is stated in
 `Rules fixed by the models`_. Every rule is part of the specification, and the RTL follows it.
@@ -96,20 +97,30 @@ completion FIFO.
    * - places
      - free completion request places and the registered ack_ready
    * - completion
-     - request queue, completion unit (request, manifest grant, two cycles of read, one completion a cycle)
+     - request queue, completion unit (request, manifest grant, two cycles of read, one completion a
+       cycle), whether the sequence number computed at the grant was right
    * - scheduler
-     - retired entry, copy of its bitmap, reserved replay entry and sequence number, manifest read, hand-over
+     - result cycle, drain, manifest read and hand-over, retired entry, copy of its bitmap, reserved
+       replay entry and sequence number
    * - packer
      - source (fresh or replay), reserved entry, records taken
    * - manifest
-     - one word per entry: record count, RSN and slot of each record
+     - one word per entry: record count, RSN and slot of each record, and the sequence number of the
+       packet that wrote it
    * - store
      - slot in-use bits and the record each slot holds
 
 The cycle applies these rules from the plan as given:
 
-- The scheduler reads, clears and retires the picked entry in the table cycle of the pick, keeps the
-  copy and reserves the replay's entry in the same cycle.
+- The scheduler reads, clears and retires the picked entry in the table cycle of the pick and keeps
+  the copy. With a free entry, the replay's entry is reserved in the same cycle.
+- A tail pick in a full window (tail takeover) has a result cycle after the table cycle. The tail steps
+  past the entry at the end of the result cycle, and the entry is reserved again for the replay at the
+  head sequence number. The scheduler then drains, and its manifest read waits until the old entry owes
+  no completion read.
+- A completion read takes its sequence number from the window of its grant cycle, as the tail
+  sequence number plus the offset of the entry from the tail entry. ENTRIES is subtracted for a read
+  of the reused entry while the scheduler drains, because the tail has then passed the entry.
 - Writers of one entry in one cycle are merged as retire, then ack, then replay-pending.
 - A fresh packet is granted an entry only when the scheduler does not reserve in that cycle.
 - The packer takes no fresh record while the replay is being handed over and closes an open fresh
@@ -134,16 +145,16 @@ The cycle applies these rules from the plan as given:
      - records a packet
    * - RECORDS
      - 2
-     - record sequence numbers in use at once (they wrap, so traffic never ends)
+     - record sequence numbers in use at once (they wrap, so traffic never ends), 3 in the reduced run
    * - SLOTS
      - 2
-     - store slots
+     - store slots, 3 in the reduced run
    * - SEQS
      - 4
      - sequence numbers
    * - QUEUE
      - 3
-     - completion request queue, with SPARE = 2 places kept by ack_ready
+     - completion request queue, with SPARE = 2 places kept by ack_ready, 2 in the reduced run
    * - RESETS
      - 0
      - core resets (1 adds the reset and a quiet time of QUIET = 2 cycles)
@@ -153,9 +164,25 @@ them reaches a later packet in the same entry. The checks are ownership as in th
 the result register and the completion unit as owners), that no ack clears bits of a later packet in
 its entry, that the completion unit and the replay read the word of their own packet, that no manifest
 word is rewritten while a read of it is owed, that the replay and the completion find each record in
-its slot, that each record completes once, that the request queue never overflows and no ack enters
-without a place, that the places count the acks in flight plus the queue, and that every record
-present can still complete (``liveness``).
+its slot, that each record completes once, that every completion carries the sequence number of the
+packet whose word it read, that the request queue never overflows and no ack enters without a place,
+that the places count the acks in flight plus the queue, and that every record present can still
+complete (``liveness``).
+
+Reduced run with a third record
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At the default sizes the tail never owes a completion read when it is taken over. It would have to
+hold two records, one of them acknowledged and not yet read, while a later packet fills the window,
+and that packet needs a third record and slot. The drain and a completion read granted in the pick's
+result cycle are therefore checked by a second run, ``make model-pipeline-reuse``, with RECORDS = 3,
+SLOTS = 3 and QUEUE = 2.
+
+This state space has 1.9 million states. The liveness proof of a state space this large does not
+finish within the time limit, and with QUEUE = 3 the exploration alone had not finished after 3.2
+million states. The run therefore sets PROGRESS = 0 and leaves out the check that every record can
+still complete. Every other check is made. QUEUE = 2 holds the acks between the port register and the
+completion unit to two, so traffic that needs three acks in flight is covered only by the default run.
 
 Rules fixed by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,8 +197,9 @@ Rules fixed by the models
      - a replay packet holds 1 to 8 records, so an empty pick would reserve an entry for nothing
    * - A timeout marks an entry only when its merged bitmap is not clear.
      - same as above
-   * - With a full window, a pick of the tail passes the tail's own entry to the replay in the pick cycle
-       (tail takeover, see `Counterexamples`_).
+   * - With a full window, a pick of the tail passes the tail's own entry to the replay at the end of
+       the pick's result cycle (tail takeover, see `Counterexamples`_). The replay's manifest read waits
+       until the entry owes no completion read.
      - the tail owes its replay read, so it cannot leave before the pick
    * - The manifest reads an entry owes include the table's result register, the request queue, the
        completion unit's request until its grant and the scheduler's read until its grant.
@@ -185,6 +213,9 @@ Rules fixed by the models
        completion unit pops the ack's request.
      - the count must equal the acks in flight plus the queue; one spare place is not enough (the
        ``ack_spare`` variant overflows)
+   * - The sequence number of a completion read of the reused entry is taken one window back only while
+       the scheduler drains, not in the pick's result cycle.
+     - the tail steps at the end of the result cycle (see `Counterexamples`_)
    * - Nothing of a packet is delivered after the packet 65,536 sequence numbers later has opened.
      - otherwise a late ack aliases a live packet; this is a requirement on the fabric
    * - Every packet sent and every ack returned before a core reset is delivered or dropped before the
@@ -194,9 +225,9 @@ Rules fixed by the models
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-Each counterexample is kept as a variant that restores the rule as the plan first stated it. Each
-variant is one constant in its model, and ``make -C model model-counterexamples`` runs all of them and
-passes only if each stops on its error.
+Each counterexample is kept as a variant that restores the rule as it was first written. Each variant
+is one constant in its model (with the sizes of the reduced run where it needs them), and ``make -C
+model model-counterexamples`` runs all of them and passes only if each stops on its error.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +242,7 @@ passes only if each stops on its error.
      - ``replay_window_full_tail_lost``
    * - ``owed_result``
      - pipeline, OWED_INCLUDES_RESULT = 0
-     - manifest word rewritten before a read it owes
+     - completion under a wrong sequence number
      - ``entry_reuse_owed_read``
    * - ``quiet_fabric``
      - message, QUIET_COVERS_FABRIC = 0
@@ -221,9 +252,13 @@ passes only if each stops on its error.
      - pipeline, SPARE = 1
      - ack accepted without a place
      - ``ack_ready_two_places``
+   * - ``reuse_sequence``
+     - pipeline, DRAIN_IN_PICK_CYCLE = 1, RECORDS = 3, SLOTS = 3, QUEUE = 2
+     - completion under a wrong sequence number
+     - ``read_at_reuse_pick``
 
-The last variant is not a fault of the plan. It shows that the place count is checked and that two
-spare places are needed.
+The ``ack_spare`` variant is not a fault of the plan. It shows that the place count is checked and that
+two spare places are needed.
 
 Full window with the tail lost
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -245,12 +280,14 @@ open a packet. Nothing else can happen, and record 0 is never replayed.
 
 The fix is the tail takeover. When the window is full and the oldest replay-pending entry is the tail,
 the pick retires the tail, advances the tail by one, and reserves the same entry for the replay at the
-head sequence number in the same cycle. The takeover is allowed only while the tail owes no completion
-read, and otherwise the pick waits for those reads. The replay's manifest read of the entry is always
-granted before the replay packet's close writes it, because the close follows the last record, which
-comes from that read. Acks for the old sequence number are outside the window from the pick on. The
-testbench case runs ENTRIES = 160 with one-record packets and a full window, loses the tail, acknowledges
-a later packet, and checks that the tail is replayed under its own entry and every record completes.
+head sequence number. In the message model the pick waits while the tail owes a completion read. The
+RTL and the pipeline model pick at once, step the tail at the end of the pick's result cycle and hold
+the replay's manifest read until those completion reads are granted. The replay's manifest read of the
+entry is always granted before the replay packet's close writes it, because the close follows the last
+record, which comes from that read. Acks for the old sequence number are outside the window once the
+tail has stepped. The testbench case runs ENTRIES = 160 with one-record packets and a full window,
+loses the tail, acknowledges a later packet, and checks that the tail is replayed under its own entry
+and every record completes.
 
 Entry reused before its completion read
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -272,6 +309,32 @@ register, the request queue, and the completion unit's request until its read is
 case acknowledges the last record of the tail packet while the completion unit is busy, with IDLE_CLOSE
 = 0 and a record waiting so that a fresh packet opens at once, and checks every completion's RSN and
 every freed slot.
+
+Since the model carries the completion's sequence number, the variant now stops on a shorter trace,
+before any rewrite. The tail leaves one cycle after the ack, and the completion read granted later maps
+the entry from the new tail, one window after its packet (sequence number 2 instead of 0).
+
+Completion read in the reuse pick's result cycle
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The completion unit first took the reused entry one window back from the pick's result cycle on. The
+tail steps only at the end of that cycle, so a completion read of the old tail granted in it maps the
+entry to offset 0 from the tail, which is already right. The model (reduced sizes) stops after these
+cycles:
+
+#. Sequence number 0 opens in entry 0 with records 0 and 1 and closes. Record 0 is acknowledged.
+#. Cycle n: the ack's request is in the result register, a timeout marks entry 0 replay-pending, and
+   sequence number 1 opens in entry 1 with record 2. The window is full.
+#. Cycle n+1: the completion unit pops the request, and the scheduler retires the tail for a takeover.
+#. Cycle n+2, the pick's result cycle: the completion read of entry 0 is granted. The tail is still
+   sequence number 0, but ENTRIES is subtracted, which gives 2. The tail steps at the end of the cycle.
+#. Cycle n+5: record 0 completes under sequence number 2.
+
+The fix takes the entry one window back only while the scheduler drains, from the cycle after the
+result cycle. A read in the drain finds the entry at offset ENTRIES - 1 from the new tail, and
+subtracting ENTRIES gives the old number. The testbench case nacks the tail of a full window and
+acknowledges one of its records at twelve different delays, so that a completion read of the tail is
+granted in the result cycle of its reuse pick, and checks the sequence number of every completion.
 
 Old ack after a core reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -314,15 +377,21 @@ Runs on 4 threads, with the verifier compiled by ``cc -O2 -mcx16``.
      - 107 s
      - no error
    * - ``pipeline``
-     - 282,226
-     - 116 s
+     - 294,276
+     - 110 s
      - no error
+   * - ``pipeline_reuse``
+     - 1,873,815
+     - 105 s
+     - no error (no progress check)
    * - each variant
-     - 100 to 40,000
+     - 1,000 to 40,000
      - under 3 s
      - its error
 
-The states a variant explores before its error vary with the order of the threads. Most of each passing run is spent proving the liveness property after the state space is explored.
+The states a variant explores before its error vary with the order of the threads. Most of the
+``messages`` and ``pipeline`` runs is spent proving the liveness property after the state space is
+explored.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,17 +401,20 @@ ingress FIFO, the hif side, the ring or the registers. Timers are nondeterminist
 close and room in the completion FIFO can happen in any cycle, so no TIMEOUT, TICK_DIV or IDLE_CLOSE
 value is checked. The send tick and the timeout scan are reduced to that mark.
 
-The sizes are far below the design's. ENTRIES is 2, a packet holds 2 records, and sequence numbers
-wrap at 4, with the aliasing bound above standing in for 16 bits. The completion request queue holds
-2 (message model) or 3 (pipeline model) requests instead of 16, with the same two spare places. Rules
-that depend on ENTRIES being large, such as the window mapping at ENTRIES = 160 (offset from the tail),
-are reduced to the entry being the sequence number modulo ENTRIES.
+The sizes are far below the design's. ENTRIES is 2, a packet holds 2 records, and sequence numbers wrap
+at 4, with the aliasing bound above standing in for 16 bits. The completion request queue holds 2
+(message model) or 3 (pipeline model, 2 in the reduced run) requests instead of 16, with the same two
+spare places. Rules that depend on ENTRIES being large, such as the window mapping at ENTRIES = 160
+(offset from the tail), are reduced to the entry being the sequence number modulo ENTRIES.
 
 The pipeline model's acks are never lost, so it shows no deadlock of the kind in `Full window with
-the tail lost`_, which the message model covers. Its store read for the hand-over is folded into
-the cycle the packer takes the record, and its ack path has one decode stage and one result stage,
-which may be shorter than the RTL's. A longer ack path needs the owed-read test to cover each added stage. The
-pipeline model is run without a core reset (RESETS = 0). With the reset, three RSNs and a queue of
+the tail lost`_, which the message model covers. Its store read for the hand-over is folded into the
+cycle the packer takes the record, and its ack path has one decode stage and one result stage, which
+may be shorter than the RTL's. A longer ack path needs the owed-read test to cover each added stage.
+Only a tail takeover has a result cycle in the pipeline model. A pick with a free entry reserves the
+replay's entry in its table cycle, one cycle before the RTL does.
+
+The pipeline model is run without a core reset (RESETS = 0). With the reset, three RSNs and a queue of
 four it did not finish within the time limit, and RESETS = 1 has not been run at the present sizes.
 The quiet time with old acks is therefore checked only in the message model, which has no cycle
 timing.
