@@ -64,6 +64,14 @@ windows, and the 51,939 markers of 14 rules that stock blocks break too were not
 over all modules and two in control logic survive (8, 23, 26 and 96, 109), the same as before; the bench
 section of the specification gives the reason for each that cannot reach a port.
 
+The ``rtl`` check notes that 64 of its 44,892 compare points (``u_crc.crc_q`` and the registers
+around it) rest on 20,000 random cycles rather than a proof.
+
+``make signoff`` was then run in a clean clone of the same commit, with an empty home folder. It
+rebuilt every stage from synthesis to GDS and the hand-off views, gave ``SIGNOFF PASS`` (29 checks
+passed, as it makes no record) and passed every one of the project's own target checks and their bad
+input tests, in 24 minutes on this machine. ``make ci`` in another clean clone passed in 7 minutes.
+
 The project's own checks on the same layout: ``make final-report`` and ``make clock-targets`` on the
 routed database with its parasitics (insertion 307.3 ps, mean 297.3 ps, skew 62.6 ps, no offsets),
 ``make cell-targets`` (hold buffers 5.98% of cell area, SLVT 0.86%, utilization 52.99%, outline 1.5000),
