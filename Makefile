@@ -219,7 +219,7 @@ gds: $(FLOW_DIR)/final.gds
 
 # hand-off views for the NIC top
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_CORNERS = SS FF
+HANDOFF_CORNERS = SS TT FF
 
 $(HANDOFF_DIR)/views_func.sdc: $(SDC_FUNC)
 	mkdir -p $(dir $@)
@@ -242,6 +242,7 @@ handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(HAND
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v
 	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
 	cp $(OFFSETS_FILE) $(HANDOFF_DIR)/$(DESIGN_TOP)_offsets.tsv
+	cp $(FLOW_DIR)/reports/scan_chains.rpt $(HANDOFF_DIR)/$(DESIGN_TOP)_scan_chains.tsv
 	@ls -l $(HANDOFF_DIR)
 
 final-report: $(FLOW_DIR)/final.spef $(FLOW_DIR)/reports/13_clock_targets.rpt $(FLOW_DIR)/reports/13_cell_targets.rpt

@@ -147,8 +147,8 @@ its taps, with a 2 um halo and soft blockages in the pin channels.
    * - North strip
      - Ring node and registers under the ring pins. ``clk_core`` enters at the north centre
 
-Pins are on M4 and M6 on the west and east edges and on M5 and M7 on the north edge. Signals route on M1
-to M7. The power grid has M1 and M2 rails, M5 and M6 straps (also over the macros, down to their M4
+Pins are on M4 and M6 on the west and east edges and on M5 and M7 on the north edge. Signals route on M2
+to M7, and M1 holds only the cells' own pins and the rails. The power grid has M1 and M2 rails, M5 and M6 straps (also over the macros, down to their M4
 pins), and M8 and M9 straps that form the block's supply pins and carry nothing else.
 
 Clock tree and skew
@@ -176,7 +176,7 @@ Scan
 ----
 
 Eighteen chains, each within one clock domain: sixteen on ``clk_core``, one on ``clk_hif`` and one on
-``clk_ring``, none longer than 900 flops. The 13,712 ``clk_core`` flops do not fit the fourteen chains
-that the plan had. Flops are swapped to scan flops after the floorplan and stitched
+``clk_ring``, none longer than 900 flops. The 13,742 ``clk_core`` flops of the routed design do not fit
+the fourteen chains that the plan had. Flops are swapped to scan flops after the floorplan and stitched
 by location after the first global placement. No chain ends on the first stage of a synchronizer. SRAM and
 register-file enables are forced off while ``scan_en`` is 1.
