@@ -76,6 +76,7 @@ module rtx_tb_loss;
     u_sink.low_permille = 0;
     race_sweep("replay_race", 0);
     race_sweep("replay_ack_race", 1);
+    tail_release_sweep();
     open_packet_ack();
     timeout_cases();
   endtask
@@ -144,6 +145,104 @@ module rtx_tb_loss;
                               dropped));
     end
     u_control.expect_timeouts(name, timeouts_before, 0);
+  endtask
+
+  // A packet alone in the window is NACKed at successive cycles against a STATUS read. Its replay is
+  // live from the cycle after the pick's result cycle, and the NACKed packet until the end of the cycle
+  // after the replay's manifest read is granted. With no close competing the read is granted at once,
+  // so both are live for two cycles and exactly two consecutive offsets find them.
+  localparam int RELEASE_OFFSETS = 32;
+
+  // time since the last clk_core edge, taken modulo the period
+  function automatic real core_phase(input realtime at);
+    return at - u_control.core_period * $floor(at / u_control.core_period);
+  endfunction
+
+  function automatic bit same_phase(input real first, input real second);
+    real apart;
+    apart = (first > second) ? first - second : second - first;
+    if (apart > u_control.core_period / 2.0) begin
+      apart = u_control.core_period - apart;
+    end
+    return apart < 0.01;
+  endfunction
+
+  task automatic tail_release_sweep();
+    longint packets;
+    int seq;
+    int live;
+    int both;
+    int first_both;
+    bit one_before;
+    bit one_after;
+    string seen;
+    logic [31:0] status;
+    real phase;
+    int edges;
+
+    u_score.note("case replay_tail_release");
+    u_control.set_timeout(0, 64);
+    u_source.length_mode = LENGTH_FIXED;
+    u_source.fixed_length = 8;
+    u_source.gap_permille = 0;
+    u_acker.automatic_acks = 0;
+    both = 0;
+    first_both = -1;
+    one_before = 0;
+    one_after = 0;
+    seen = "";
+    phase = -1.0;
+    for (int offset = 0; offset < RELEASE_OFFSETS; offset++) begin
+      packets = u_receiver.packets_received;
+      u_source.generate_left = 1;
+      u_source.enable = 1;
+      wait_packets(packets + 1, 1000.0, "replay_tail_release");
+      seq = u_receiver.seq_log[packets];
+      u_control.wait_core(40);
+
+      // Each pass starts on a ring edge at the phase of clk_core of the first, so that an offset is the
+      // same number of core cycles ahead of the cycle in which the read samples STATUS.
+      edges = 0;
+      do begin
+        u_control.wait_ring(1);
+        edges++;
+        if (phase < 0.0) begin
+          phase = core_phase($realtime);
+        end
+      end while (!same_phase(core_phase($realtime), phase) && edges < 200);
+      if (edges == 200) begin
+        u_score.error("replay_tail_release: no ring edge at the phase of the first pass");
+      end
+      u_acker.push($realtime + offset * u_control.core_period, ack_word(seq, 0, 1));
+      u_ring.read(REG_STATUS, status);
+      live = status[15:8];
+      seen = {seen, $sformatf(" %0d", live)};
+      if (live == 2) begin
+        both++;
+        if (first_both < 0) begin
+          first_both = offset;
+        end else if (offset != first_both + both - 1) begin
+          u_score.error($sformatf("replay_tail_release: two live entries at offsets %0d and %0d, apart", first_both,
+                                  offset));
+        end
+      end else if (live == 1) begin
+        one_before |= both == 0;
+        one_after |= both != 0;
+      end else begin
+        u_score.error($sformatf("replay_tail_release: STATUS %h at offset %0d shows %0d live entries", status,
+                                offset, live));
+      end
+
+      wait_packets(packets + 2, 1000.0, "replay_tail_release");
+      u_acker.push($realtime, ack_word(u_receiver.seq_log[packets + 1], 1, 0));
+      wait_done(1000.0, "replay_tail_release");
+    end
+    u_acker.automatic_acks = 1;
+    $display("replay_tail_release: live entries by offset:%s", seen);
+    if (both != 2 || !one_before || !one_after) begin
+      u_score.error($sformatf("replay_tail_release: %0d offsets found two live entries, expected 2 between offsets with one",
+                              both));
+    end
   endtask
 
   // an ack for a packet whose first flit has left but which has not closed clears nothing

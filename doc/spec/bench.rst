@@ -122,8 +122,9 @@ Runs
      - 11 µs
    * - ``+test=loss``
      - Lost packets, NACKs with and without records, partial acks, duplicate, late and stale acks, lost
-       replays and timeouts, then the race sweeps, an ack for an open packet and the timeout settings
-     - 26 µs
+       replays and timeouts, then the race sweeps, the release sweep, an ack for an open packet and the
+       timeout settings
+     - 32 µs
    * - ``+test=cplstall``
      - ``cpl_ready`` held low under back-to-back acks of 8-record packets mixed with dropped acks, a run
        of dropped acks, then ``cpl_ready`` mostly low under traffic
@@ -158,7 +159,7 @@ Runs
      - 8 µs
 
 Every run takes a ``+seed``, which sets the bench's own random generators. All ten runs together take
-under 2 s of wall time on the RTL.
+about 4 s of wall time on the RTL, one after another.
 
 The latency of a fresh record, from the ``clk_hif`` edge that takes its last beat to the ``clk_core`` edge
 that samples its first granule on ``flit_data``, is held to 16.5 ns. This is two ``clk_hif`` cycles for
@@ -210,6 +211,13 @@ Named cases
      - loss
      - The same with the second ack covering every record left, so that an ack before the pick leaves no
        replay at all
+   * - ``replay_tail_release``
+     - loss
+     - A packet alone in the window is NACKed at 32 successive cycle offsets against a ``STATUS`` read,
+       each pass starting at the same phase of ``clk_core`` against ``clk_ring``. Exactly two consecutive
+       offsets read two live entries, because the replay is live from the cycle after the pick's result
+       cycle and the NACKed packet until the end of the cycle after the replay's manifest read is
+       granted, which with no close competing is the first cycle after the result cycle
    * - ``ack_open_packet``
      - loss
      - An ack for a packet whose first flit has left but which has not closed is dropped and counted
@@ -295,7 +303,7 @@ Named cases
 Mutants
 ~~~~~~~
 
-Three mutants of the sign-off draw change no port under any input that the interface allows, so no test
+Four mutants of the sign-off draw change no port under any input that the interface allows, so no test
 is written for them.
 
 .. list-table::
@@ -326,6 +334,20 @@ is written for them.
      - In a cycle with no ack, retire, mark or close selecting an entry its next bitmap and pending bit
        equal its present ones (a pending entry always has records left), and its close tick loads only
        on a close. The extra edges reload the same values, which costs only power.
+   * - 109
+     - ``rtl/rtx_link_reset_core.sv:71``, the settle count of the ingress FIFO's core-side reset link
+     - The count goes from 0 to 3, so the core side passes from ``LINK_SETTLE`` to ``LINK_RUN`` after
+       two cycles instead of four. ``settle_q`` has no other reader, both states leave for
+       ``LINK_HALT`` on the same condition and count alike for ``hif_reset_seen``, so only ``run`` in
+       the third and fourth cycles of ``LINK_SETTLE`` differs. ``run`` enables only ``fresh_rd``, which
+       also needs ``available_q``. The core enters ``LINK_SETTLE`` after the synchronized ``hif_req``
+       is 0, the host side clears its record count no later than the edge on which it drops
+       ``hif_req``, and the core's read count is 0 from ``LINK_ACKED``, so ``available_q`` is 0 from
+       the second cycle of ``LINK_SETTLE``. A new record is counted only in ``LINK_RUN`` of the host
+       side, which needs ``core_ack`` to have fallen, and ``core_ack`` falls on the edge that enters
+       ``LINK_SETTLE``. The count then passes two synchronizer flops, ``record_bin_q`` and
+       ``available_q``, so ``available_q`` rises in the fifth cycle of ``LINK_SETTLE`` at the earliest,
+       when the unmutated link is in ``LINK_RUN`` as well.
 
 Debugging
 ~~~~~~~~~
