@@ -10,7 +10,7 @@ completion sequence number, the last change to ``rtl/``. The ack unit bench case
 fails on the earlier scheduler and passes on the corrected one.
 
 From then on the bench passes every run with the latency assertion on, coverage passes (98.5% of lines,
-98.1% of branches), the mutant check catches 27 of 30 over all modules and 18 of 20 in control logic,
+98.1% of branches), the mutant check catches 27 of 30 over all modules and 19 of 20 in control logic,
 and the layout rebuilt from synthesis passed the whole sign-off (``runs/signoff_pass.rst``). A later
 change to the design is an ECO: a script on the routed database, with any RTL change as a patch applied
 to a copy, and its own sign-off configuration with a ``[frozen]`` table.

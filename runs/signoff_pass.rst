@@ -42,7 +42,7 @@ worst hold path ``u_store.st_rd_data[214]`` to the scan input of ``u_store.g_que
      - 11.6 ps
    * - Mutants caught, all modules and control
      - 27 of 30, 18 of 20
-     - 27 of 30, 18 of 20
+     - 27 of 30, 19 of 20
    * - Lines and branches covered
      - not recorded
      - 98.5%, 98.1%
@@ -60,9 +60,14 @@ The power and the IR drop rest on the macros' Liberty and the specification's fi
 2.0 mW a macro, so they are estimates, as are the timing paths that touch a macro. The drop was computed
 with the supplies fed over the block's M9 pin shapes, as the sign-off command does for a block without
 listed sources, and the NIC top's own drop comes on top of it. The DRC deck ran on 74 of the die's 368
-windows, and the 51,939 markers of 14 rules that stock blocks break too were not judged. Three mutants
-over all modules and two in control logic survive (8, 23, 26 and 96, 109), the same as before; the bench
-section of the specification gives the reason for each that cannot reach a port.
+windows, and the 51,939 markers of 14 rules that stock blocks break too were not judged.
+
+The first run on this layout left mutants 8, 23 and 26 over all modules and 96 and 109 in control logic
+alive, as before. Mutant 96 releases the tail one or two cycles before the replay's manifest read is
+granted, which shows only in the live-entry count of ``STATUS``, so the loss run gained the case
+``replay_tail_release``. The whole sign-off was run again on the same layout with that bench and passed
+with the same figures, catching 19 of 20 control mutants. The bench section of the specification gives
+the reason why each of the four survivors (8, 23, 26, 109) cannot change a port.
 
 The ``rtl`` check notes that 64 of its 44,892 compare points (``u_crc.crc_q`` and the registers
 around it) rest on 20,000 random cycles rather than a proof.
