@@ -1,5 +1,9 @@
 DESIGN_TOP = borkum_rtx
-BUILD ?= build
+
+# speed grade: empty for the 1.0 GHz grade, borkum_rtx; GRADE=g1100 builds the 1.1 GHz grade,
+# borkum_rtx-g1100, in a folder of its own with the settings of flow/grades/g1100.mk
+GRADE ?=
+BUILD ?= build$(if $(GRADE),/$(GRADE))
 RTL_LIST ?= rtl/files.f
 SDC_FUNC = constraints/borkum_rtx_func.sdc
 SDC_SHIFT = constraints/borkum_rtx_shift.sdc
@@ -19,6 +23,9 @@ space := $(subst ,, )
 comma := ,
 
 include flow/settings.mk
+ifneq ($(GRADE),)
+include flow/grades/$(GRADE).mk
+endif
 include tools/flow.mk
 -include model/model.mk
 
@@ -33,7 +40,7 @@ export CLOCK_ROOT_BUFFER CLOCK_BUFFERS SRAM_CLOCK_BUFFER CLOCK_MAX_SKEW CLOCK_CL
 export OFFSET_MIN_SLACK OFFSETS_FILE SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN HOLD_BUFFER_PERCENT FILL_CELLS ROUTE_SETUP_MISS ROUTE_HOLD_MISS
 
 # every layout stage reads the libraries by these settings
-LAYOUT_WORDS = $(LAYOUT_VTS) $(LAYOUT_DONT_USE) $(MACROS)
+LAYOUT_WORDS = $(LAYOUT_VTS) $(LAYOUT_DONT_USE) $(MACROS) $(CLK_CORE_PERIOD)
 
 LEF_DIR = $(PLATFORM_DIR)/lef
 TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -55,7 +62,7 @@ all: place picture
 
 # synthesis
 $(SYNTH_DIR)/inputs.hash: $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/flow.mk FORCE
-	$(call update_hash,$(SYNTH_VTS) $(DONT_USE_CELLS) $(MACROS))
+	$(call update_hash,$(SYNTH_VTS) $(DONT_USE_CELLS) $(MACROS) $(CLK_CORE_PERIOD))
 
 $(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/inputs.hash
 	@test -n "$(RTL_FILES)" || { echo "no RTL listed in $(RTL_LIST)"; exit 1; }
@@ -64,10 +71,19 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/inputs.hash
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 # floorplan: outline, macros and taps, pins
+# A grade with RELEASED_FLOORPLAN set takes the outline and pins of release 1.0 as they are, so that
+# it drops into the NIC top in place of the 1.0 GHz grade; its starting utilization is checked instead.
+ifeq ($(RELEASED_FLOORPLAN),)
 $(FLOW_DIR)/outline.tcl: $(SYNTH_DIR)/$(DESIGN_TOP).v scripts/floorplan.py flow/settings.mk
 	mkdir -p $(dir $@)
 	python3 scripts/floorplan.py --cells $(SYNTH_DIR)/cells.rpt --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --utilization $(CORE_UTILIZATION) --aspect $(OUTLINE_RATIO) --margin $(CORE_MARGIN) -o $@
+else
+$(FLOW_DIR)/outline.tcl: $(SYNTH_DIR)/$(DESIGN_TOP).v $(RELEASED_FLOORPLAN)/outline.tcl scripts/floorplan.py
+	mkdir -p $(dir $@)
+	python3 scripts/floorplan.py --cells $(SYNTH_DIR)/cells.rpt --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --fixed $(RELEASED_FLOORPLAN)/outline.tcl --utilization $(CORE_UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE) -o $@
+endif
 
 $(FLOW_DIR)/1_floorplan.hash: $(SYNTH_DIR)/$(DESIGN_TOP).v $(FLOW_DIR)/outline.tcl $(SDC_FUNC) flow/floorplan.tcl flow/libraries.tcl FORCE
 	$(call update_hash,$(LAYOUT_WORDS))
@@ -81,10 +97,17 @@ $(FLOW_DIR)/2_macros.hash: $(FLOW_DIR)/1_floorplan.odb flow/macros.tcl flow/libr
 $(FLOW_DIR)/2_macros.odb: $(FLOW_DIR)/2_macros.hash
 	$(call run_stage,flow/macros.tcl,$(FLOW_DIR)/logs/2_macros.log)
 
+ifeq ($(RELEASED_FLOORPLAN),)
 $(FLOW_DIR)/pins.tcl: $(FLOW_DIR)/2_macros.odb scripts/pins.py flow/settings.mk
 	mkdir -p $(dir $@)
 	python3 scripts/pins.py --def $(FLOW_DIR)/2_macros.def --lef $(MACRO_LEFS) \
 	  --west $(WEST_PIN_LAYERS) --east $(EAST_PIN_LAYERS) --north $(NORTH_PIN_LAYERS) -o $@
+else
+$(FLOW_DIR)/pins.tcl: $(FLOW_DIR)/2_macros.odb $(RELEASED_FLOORPLAN)/pins.tcl $(RELEASED_FLOORPLAN)/macros.tsv scripts/released_floorplan.py
+	mkdir -p $(dir $@)
+	python3 scripts/released_floorplan.py check --def $(FLOW_DIR)/2_macros.def --floorplan $(RELEASED_FLOORPLAN)
+	cp $(RELEASED_FLOORPLAN)/pins.tcl $@
+endif
 
 $(FLOW_DIR)/3_pins.hash: $(FLOW_DIR)/2_macros.odb $(FLOW_DIR)/pins.tcl flow/pins.tcl flow/libraries.tcl FORCE
 	$(call update_hash,$(LAYOUT_WORDS))

@@ -6,7 +6,15 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# clk_core's period in ps: 1000 for the 1.0 GHz grade (borkum_rtx). The 1.1 GHz grade
+# (borkum_rtx-g1100) sets CLK_CORE_PERIOD to 909, through the flow's grade settings and the mode
+# variables of its sign-off configuration; nothing else in the constraints differs between grades.
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+  set clk_core_period $::env(CLK_CORE_PERIOD)
+} else {
+  set clk_core_period 1000
+}
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name clk_hif -period 1250 [get_ports clk_hif]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -1,5 +1,6 @@
 # checks of every landing, as .ci/run calls them through make ci
 SIGNOFF_CONFIG = signoff/borkum_rtx.toml
+SIGNOFF_GRADE = $(if $(GRADE),-D grade=$(GRADE))
 SIGNOFF_FLAGS ?=
 CI_CORES ?= 12
 
@@ -12,10 +13,10 @@ unit:
 	BUILD_DIR=$(BUILD)/unit/infra sh tests/unit/infra/run.sh
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 ci-early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(FLOW_DIR)/8_detail_place.def --out $(BUILD)/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) --early $(FLOW_DIR)/8_detail_place.def --out $(BUILD)/signoff/ci_early
 
 ci: ci-model-tests unit test-checks test-cell-targets test-xprop test-hold-cells test-check-views test-pictures ci-flow check-floorplan ci-early ci-function
 
@@ -26,9 +27,9 @@ ci: ci-model-tests unit test-checks test-cell-targets test-xprop test-hold-cells
 # copy of the layout; every part runs, and the target fails if any part failed; SIGNOFF_FLAGS=--release
 # applies the release bars
 signoff:
-	$(MAKE) gds handoff final-report
+	$(MAKE) gds handoff final-report grade-files
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) targets test-targets || status=1; \
 	$(MAKE) eco-function || status=1; \
 	exit $$status

@@ -1,14 +1,23 @@
-include = "signoff/borkum_rtx.limits.toml"
-design = "design.json"
+# The speed grade is a variable: the 1.0 GHz grade is the default and keeps the name borkum_rtx;
+# 'signoff run signoff/borkum_rtx.toml -D grade=g1100' signs off the 1.1 GHz grade, borkum_rtx-g1100.
+# Each grade's file under signoff/grades/ names its build folder, its design description and its
+# clk_core period, and adds its own goals.
+include = ["signoff/borkum_rtx.limits.toml", "signoff/grades/$grade.toml"]
+name = "borkum_rtx$suffix"
+design = "$design"
+
+[vars]
+grade = "g1000"
 
 [files]
-synth = "build/synth/borkum_rtx.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/borkum_rtx.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/borkum_rtx_func.sdc"]
+vars = { CLK_CORE_PERIOD = "$clk_core_period" }
 
 [[mode]]
 name = "shift"

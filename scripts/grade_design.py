@@ -1,0 +1,41 @@
+#!/usr/bin/env python3
+"""Write a speed grade's design description from design.json.
+
+Only clk_core's period and target change, and every bench run gets the grade's clk_core period as
++period_ns, so that the bench's figures (latency, ingress rate) are measured at the grade's clock.
+"""
+import argparse
+import json
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--clock", default="clk_core")
+    parser.add_argument("--period-ns", type=float, required=True)
+    parser.add_argument("-o", "--output", required=True)
+    arguments = parser.parse_args()
+
+    with open(arguments.design) as handle:
+        design = json.load(handle)
+    clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == arguments.clock]
+    if len(clocks) != 1:
+        sys.exit(f"FAIL {arguments.design}: {len(clocks)} clocks on port {arguments.clock}, expected 1")
+    clocks[0]["period_ns"] = arguments.period_ns
+    clocks[0]["target_ns"] = arguments.period_ns
+    plusargs = design.get("bench", {}).get("plusargs")
+    if not plusargs:
+        sys.exit(f"FAIL {arguments.design}: the bench has no plusargs")
+    period = f"+period_ns={arguments.period_ns:g}"
+    for index, line in enumerate(plusargs):
+        if "+period_ns=" in line:
+            sys.exit(f"FAIL {arguments.design}: bench run {index} already sets the period")
+        plusargs[index] = f"{line} {period}"
+    with open(arguments.output, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main()
