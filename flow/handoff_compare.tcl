@@ -6,11 +6,16 @@ set ::clock_tree_built 1
 read_sdc $::env(COMPARE_SDC)
 read_spef $::env(FLOW_DIR)/final.spef
 
+# setup and hold from each input, late and early to each output
 set report $::env(COMPARE_REPORT)
 file delete $report
 foreach port $::env(COMPARE_INPUTS) {
-  report_checks -path_delay max -from [get_ports $port] -format full_clock_expanded -fields {slew cap} -digits 3 >> $report
+  foreach side {max min} {
+    report_checks -path_delay $side -from [get_ports $port] -format full_clock_expanded -fields {slew cap} -digits 3 >> $report
+  }
 }
 foreach port $::env(COMPARE_OUTPUTS) {
-  report_checks -path_delay max -to [get_ports $port] -format full_clock_expanded -fields {slew cap} -digits 3 >> $report
+  foreach side {max min} {
+    report_checks -path_delay $side -to [get_ports $port] -format full_clock_expanded -fields {slew cap} -digits 3 >> $report
+  }
 }

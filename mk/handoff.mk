@@ -16,7 +16,7 @@ HANDOFF_RC = nominal
 OFFSET_EVIDENCE ?= $(FLOW_DIR)/reports/offset_evidence.tsv
 HANDOFF_SCAN_ORDER ?= $(HANDOFF_WORK)/scan_order.tsv
 
-HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner).lib))
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 HANDOFF_FILES = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP)_$(HANDOFF_RC).spef $(HANDOFF_LIBS) \
   $(HANDOFF_SDCS) $(DESIGN_TOP)_offsets.tsv $(DESIGN_TOP)_scan_chains.tsv
@@ -38,19 +38,27 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(ROUTED_DB) flow/handoff_views.tcl
 	mkdir -p $(dir $@)
 	$(call run_stage,flow/handoff_views.tcl,$(FLOW_DIR)/logs/handoff_views.log)
 
-# timing models, one corner per session
+# timing models, one mode and one corner per session
 # The models are written from the constraints without set_driving_cell, because the driver of the
 # clock port would otherwise be counted into every arc.
-$(HANDOFF_WORK)/model_func.sdc: $(SDC_FUNC)
-	mkdir -p $(dir $@)
-	sed '/set_driving_cell/d' $< > $@
+MODE_SDC_func = $(SDC_FUNC)
+MODE_SDC_shift = $(SDC_SHIFT)
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: export HANDOFF_CORNER = $*
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: export HANDOFF_SDC = $(HANDOFF_WORK)/model_func.sdc
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: export HANDOFF_DIR := $(HANDOFF_DIR)
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(ROUTED_DB) $(FLOW_DIR)/final.spef $(HANDOFF_WORK)/model_func.sdc flow/handoff_timing.tcl flow/corner_libraries.tcl
-	mkdir -p $(dir $@)
-	$(call run_stage,flow/handoff_timing.tcl,$(FLOW_DIR)/logs/handoff_$*.log)
+define handoff_model_rule
+$(HANDOFF_WORK)/model_$(1).sdc: $(MODE_SDC_$(1))
+	mkdir -p $$(dir $$@)
+	sed '/set_driving_cell/d' $$< > $$@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib: export HANDOFF_MODE = $(1)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib: export HANDOFF_CORNER = $$*
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib: export HANDOFF_SDC = $(HANDOFF_WORK)/model_$(1).sdc
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib: export HANDOFF_DIR := $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib: $(ROUTED_DB) $(FLOW_DIR)/final.spef $(HANDOFF_WORK)/model_$(1).sdc \
+                                         flow/handoff_timing.tcl flow/corner_libraries.tcl
+	mkdir -p $$(dir $$@)
+	$$(call run_stage,flow/handoff_timing.tcl,$(FLOW_DIR)/logs/handoff_$(1)_$$*.log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model_rule,$(mode))))
 
 # constraints of both modes at each corner, with the port budgets as plain delays
 $(HANDOFF_WORK)/arrivals_%.done: export HANDOFF_CORNER = $*
@@ -118,7 +126,8 @@ test-check-views:
 	@mkdir -p $(BAD_VIEWS_OUT)
 	$(PYTHON_EXE) $(BAD_VIEWS)/outline.py $(BAD_VIEWS_OUT)/block.gds
 	@if $(PYTHON_EXE) scripts/check_views.py --top block --gds $(BAD_VIEWS_OUT)/block.gds --lef $(BAD_VIEWS)/block.lef \
-	    --netlist $(BAD_VIEWS)/block.v --liberty $(BAD_VIEWS)/block_SS.lib --sdc $(BAD_VIEWS)/block_func_SS.sdc \
+	    --netlist $(BAD_VIEWS)/block.v --liberty $(BAD_VIEWS)/block_SS.lib $(BAD_VIEWS)/block_shift_SS.lib $(BAD_VIEWS)/block_shift_FF.lib \
+	    --sdc $(BAD_VIEWS)/block_func_SS.sdc \
 	    --scan-chains $(BAD_VIEWS)/block_scan_chains.tsv \
 	    --offsets $(BAD_VIEWS)/block_offsets.tsv --manifest $(BAD_VIEWS)/MANIFEST.tsv > $(BAD_VIEWS_OUT)/check.log 2>&1; then \
 	  echo "check_views.py passed $(BAD_VIEWS)"; exit 1; \
@@ -132,6 +141,8 @@ test-check-views:
 	@grep -q "^FAIL MANIFEST.tsv: block.v checksum" $(BAD_VIEWS_OUT)/check.log
 	@grep -q "^FAIL block_offsets.tsv: u_mem/clk is on no instance of the netlist" $(BAD_VIEWS_OUT)/check.log
 	@grep -q "^FAIL block_scan_chains.tsv: chain 0 position 0 is f1 in the list, f0 in the netlist" $(BAD_VIEWS_OUT)/check.log
+	@grep -q "^FAIL block_shift_FF.lib: library block_shift_SS, not block_shift_FF" $(BAD_VIEWS_OUT)/check.log
+	@grep -q "^FAIL clock to output: the shift FF model (106.7 ps) is not faster than the shift SS model (96.7 ps)" $(BAD_VIEWS_OUT)/check.log
 	@if $(PYTHON_EXE) scripts/check_views.py --top block --gds $(BAD_VIEWS_OUT)/none.gds --lef $(BAD_VIEWS)/block.lef \
 	    --netlist $(BAD_VIEWS)/block.v --liberty $(BAD_VIEWS)/block_SS.lib --sdc $(BAD_VIEWS)/block_func_SS.sdc \
 	    --scan-chains $(BAD_VIEWS)/block_scan_chains.tsv \
@@ -141,46 +152,90 @@ test-check-views:
 	@grep -q "^FAIL cannot read .*none.gds" $(BAD_VIEWS_OUT)/missing.log
 	@echo "check_views.py rejects tests/cases/bad_views and a missing GDS"
 
-# each model against the block's own timing at its corner, for a few port arcs
-COMPARE_INPUTS = rec_valid rec_data[0] ack_valid ack_data[0]
-COMPARE_OUTPUTS = flit_valid flit_data[0] cpl_valid cpl_data[0]
-export COMPARE_INPUTS COMPARE_OUTPUTS
+# each model against the block's own timing at its corner, for a few port arcs of each mode
+COMPARE_INPUTS_func = rec_valid rec_data[0] ack_valid ack_data[0]
+COMPARE_OUTPUTS_func = flit_valid flit_data[0] cpl_valid cpl_data[0]
+COMPARE_INPUTS_shift = scan_en scan_in[0] scan_in[16] scan_in[17]
+COMPARE_OUTPUTS_shift = scan_out[0] scan_out[15] scan_out[16] scan_out[17]
 
-$(HANDOFF_WORK)/compare_%.rpt: export HANDOFF_CORNER = $*
-$(HANDOFF_WORK)/compare_%.rpt: export COMPARE_SDC = $(HANDOFF_WORK)/model_func.sdc
-$(HANDOFF_WORK)/compare_%.rpt: export COMPARE_REPORT = $@
-$(HANDOFF_WORK)/compare_%.rpt: $(ROUTED_DB) $(FLOW_DIR)/final.spef $(HANDOFF_WORK)/model_func.sdc flow/handoff_compare.tcl
-	$(call run_stage,flow/handoff_compare.tcl,$(FLOW_DIR)/logs/handoff_compare_$*.log)
+# Largest difference of a model arc from the block's own path, in ps. An output arc is read between
+# two load indexes of its table, which leaves it up to about 1 ps off the block. An arc of another
+# corner or of the other (early or late) side is off by 10 ps or more.
+COMPARE_TOLERANCE = 2
+
+define handoff_compare_rules
+COMPARE_PATTERNS_$(1) = $(foreach kind,compare constraints standalone context,$(HANDOFF_WORK)/$(kind)_$(1)_%.rpt)
+$$(COMPARE_PATTERNS_$(1)): export HANDOFF_MODE = $(1)
+$$(COMPARE_PATTERNS_$(1)): export HANDOFF_CORNER = $$*
+$$(COMPARE_PATTERNS_$(1)): export COMPARE_INPUTS = $(COMPARE_INPUTS_$(1))
+$$(COMPARE_PATTERNS_$(1)): export COMPARE_OUTPUTS = $(COMPARE_OUTPUTS_$(1))
+$$(COMPARE_PATTERNS_$(1)): export COMPARE_REPORT = $$@
+
+# the block under the model's own constraints
+$(HANDOFF_WORK)/compare_$(1)_%.rpt: export COMPARE_SDC = $(HANDOFF_WORK)/model_$(1).sdc
+$(HANDOFF_WORK)/compare_$(1)_%.rpt: $(ROUTED_DB) $(FLOW_DIR)/final.spef $(HANDOFF_WORK)/model_$(1).sdc flow/handoff_compare.tcl
+	$$(call run_stage,flow/handoff_compare.tcl,$(FLOW_DIR)/logs/handoff_compare_$(1)_$$*.log)
 
 # the same paths under the block's constraints and under the hand-off SDC of that corner
-$(HANDOFF_WORK)/constraints_%.rpt: export HANDOFF_CORNER = $*
-$(HANDOFF_WORK)/constraints_%.rpt: export COMPARE_SDC = $(SDC_FUNC)
-$(HANDOFF_WORK)/constraints_%.rpt: export COMPARE_REPORT = $@
-$(HANDOFF_WORK)/constraints_%.rpt: $(ROUTED_DB) $(FLOW_DIR)/final.spef $(SDC_FUNC) flow/handoff_compare.tcl
-	$(call run_stage,flow/handoff_compare.tcl,$(FLOW_DIR)/logs/handoff_constraints_$*.log)
+$(HANDOFF_WORK)/constraints_$(1)_%.rpt: export COMPARE_SDC = $(MODE_SDC_$(1))
+$(HANDOFF_WORK)/constraints_$(1)_%.rpt: $(ROUTED_DB) $(FLOW_DIR)/final.spef $(MODE_SDC_$(1)) flow/handoff_compare.tcl
+	$$(call run_stage,flow/handoff_compare.tcl,$(FLOW_DIR)/logs/handoff_constraints_$(1)_$$*.log)
 
-$(HANDOFF_WORK)/standalone_%.rpt: export HANDOFF_CORNER = $*
-$(HANDOFF_WORK)/standalone_%.rpt: export COMPARE_SDC = $(HANDOFF_DIR)/$(DESIGN_TOP)_func_$*.sdc
-$(HANDOFF_WORK)/standalone_%.rpt: export COMPARE_REPORT = $@
-$(HANDOFF_WORK)/standalone_%.rpt: $(ROUTED_DB) $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_func_%.sdc flow/handoff_compare.tcl
-	$(call run_stage,flow/handoff_compare.tcl,$(FLOW_DIR)/logs/handoff_standalone_$*.log)
+$(HANDOFF_WORK)/standalone_$(1)_%.rpt: export COMPARE_SDC = $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_$$*.sdc
+$(HANDOFF_WORK)/standalone_$(1)_%.rpt: $(ROUTED_DB) $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.sdc flow/handoff_compare.tcl
+	$$(call run_stage,flow/handoff_compare.tcl,$(FLOW_DIR)/logs/handoff_standalone_$(1)_$$*.log)
 
 # the model alone, in a netlist that holds only it, under the same hand-off SDC
+$(HANDOFF_WORK)/context_$(1)_%.rpt: export HANDOFF_DIR := $(HANDOFF_DIR)
+$(HANDOFF_WORK)/context_$(1)_%.rpt: export CONTEXT_NETLIST = $(HANDOFF_WORK)/context.v
+$(HANDOFF_WORK)/context_$(1)_%.rpt: export COMPARE_SDC = $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_$$*.sdc
+$(HANDOFF_WORK)/context_$(1)_%.rpt: $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.sdc \
+                                     $(HANDOFF_WORK)/context.v flow/handoff_context.tcl
+	$$(call run_stage,flow/handoff_context.tcl,$(FLOW_DIR)/logs/handoff_context_$(1)_$$*.log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_compare_rules,$(mode))))
+
 $(HANDOFF_WORK)/context.v: $(HANDOFF_DIR)/$(DESIGN_TOP).v scripts/handoff_wrapper.py
 	python3 scripts/handoff_wrapper.py --netlist $< --top $(DESIGN_TOP) -o $@
 
-$(HANDOFF_WORK)/context_%.rpt: export HANDOFF_CORNER = $*
-$(HANDOFF_WORK)/context_%.rpt: export HANDOFF_DIR := $(HANDOFF_DIR)
-$(HANDOFF_WORK)/context_%.rpt: export CONTEXT_NETLIST = $(HANDOFF_WORK)/context.v
-$(HANDOFF_WORK)/context_%.rpt: export COMPARE_SDC = $(HANDOFF_DIR)/$(DESIGN_TOP)_func_$*.sdc
-$(HANDOFF_WORK)/context_%.rpt: export COMPARE_REPORT = $@
-$(HANDOFF_WORK)/context_%.rpt: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_func_%.sdc $(HANDOFF_WORK)/context.v \
-                               flow/handoff_context.tcl
-	$(call run_stage,flow/handoff_context.tcl,$(FLOW_DIR)/logs/handoff_context_$*.log)
+COMPARE_REPORTS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach kind,compare constraints standalone context,\
+  $(HANDOFF_WORK)/$(kind)_$(mode)_$(corner).rpt)))
+compare_ports = $(foreach mode,$(HANDOFF_MODES),'$(mode)=$(subst $(space),$(comma),$(strip $(COMPARE_$(1)_$(mode))))')
 
-compare-views: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare_$(corner).rpt $(HANDOFF_WORK)/constraints_$(corner).rpt \
-                 $(HANDOFF_WORK)/standalone_$(corner).rpt $(HANDOFF_WORK)/context_$(corner).rpt $(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+compare-views: $(COMPARE_REPORTS) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LIBS)) scripts/compare_views.py
 	python3 scripts/compare_views.py --dir $(HANDOFF_WORK) --handoff $(HANDOFF_DIR) --top $(DESIGN_TOP) \
-	  --corners $(HANDOFF_CORNERS) --load 5 --sdc $(HANDOFF_WORK)/model_func.sdc -o $(HANDOFF_WORK)/compare_views.tsv
+	  --corners $(HANDOFF_CORNERS) --inputs $(call compare_ports,INPUTS) --outputs $(call compare_ports,OUTPUTS) \
+	  --load 5 --tolerance $(COMPARE_TOLERANCE) -o $(HANDOFF_WORK)/compare_views.tsv
 
-.PHONY: handoff check-views test-check-views compare-views
+# the comparison must reject a hold arc moved in the model, a missing report and a missing arc
+# The moved arc passes at a 10 ps tolerance, so that the later runs fail on what is missing alone.
+BAD_COMPARE = tests/cases/bad_compare
+BAD_COMPARE_OUT = $(BUILD)/tests/bad_compare
+BAD_COMPARE_ARGS = --handoff $(BAD_COMPARE) --top block --corners SS --outputs func=dout --load 5
+
+test-compare-views:
+	@rm -rf $(BAD_COMPARE_OUT) && mkdir -p $(BAD_COMPARE_OUT)/missing
+	@if python3 scripts/compare_views.py --dir $(BAD_COMPARE) $(BAD_COMPARE_ARGS) --inputs func=din --tolerance $(COMPARE_TOLERANCE) \
+	    -o $(BAD_COMPARE_OUT)/check.tsv > $(BAD_COMPARE_OUT)/check.log 2>&1; then \
+	  echo "compare_views.py passed $(BAD_COMPARE)"; exit 1; \
+	fi
+	@grep -q "^FAIL hold din v, func SS: model 25.0 ps, block 20.0 ps" $(BAD_COMPARE_OUT)/check.log
+	@cp $(BAD_COMPARE)/* $(BAD_COMPARE_OUT)/missing/ && rm $(BAD_COMPARE_OUT)/missing/context_func_SS.rpt
+	@if python3 scripts/compare_views.py --dir $(BAD_COMPARE_OUT)/missing $(BAD_COMPARE_ARGS) --inputs func=din --tolerance 10 \
+	    -o $(BAD_COMPARE_OUT)/missing.tsv > $(BAD_COMPARE_OUT)/missing.log 2>&1; then \
+	  echo "compare_views.py passed without context_func_SS.rpt"; exit 1; \
+	fi
+	@grep -q "^FAIL cannot read .*context_func_SS.rpt" $(BAD_COMPARE_OUT)/missing.log
+	@if python3 scripts/compare_views.py --dir $(BAD_COMPARE) $(BAD_COMPARE_ARGS) --inputs func=din,din_spare --tolerance 10 \
+	    -o $(BAD_COMPARE_OUT)/spare.tsv > $(BAD_COMPARE_OUT)/spare.log 2>&1; then \
+	  echo "compare_views.py passed without arcs of din_spare"; exit 1; \
+	fi
+	@grep -q "^FAIL compare_func_SS.rpt: 0 max paths from din_spare" $(BAD_COMPARE_OUT)/spare.log
+	@grep -q "^FAIL compare_func_SS.rpt: 0 min paths from din_spare" $(BAD_COMPARE_OUT)/spare.log
+	@for count in check:1 missing:1 spare:2; do \
+	  log=$(BAD_COMPARE_OUT)/$${count%:*}.log; \
+	  test $$(grep -c "^FAIL" $$log) -eq $${count#*:} || { cat $$log; exit 1; }; \
+	done
+	@echo "compare_views.py rejects $(BAD_COMPARE), a missing report and a missing arc"
+
+.PHONY: handoff check-views test-check-views compare-views test-compare-views

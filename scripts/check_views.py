@@ -386,22 +386,30 @@ def main():
         lef_name = os.path.basename(args.lef)
         compare_ports(netlist_name, netlist, lef_name, lef_ports)
 
-        corners = {}
+        # mean clock to output of each mode's models, by corner
+        modes = {}
         for path in args.liberty:
+            view = os.path.basename(path)
             ports, library, cell = read_liberty(path, args.top)
-            compare_ports(netlist_name, netlist, os.path.basename(path), ports)
-            corner = re.search(r"_(SS|TT|FF)$", library.name())
+            compare_ports(netlist_name, netlist, view, ports)
+            stem = os.path.splitext(view)[0]
+            # A top that reads two models under one library name keeps only the first.
+            if library.name() != stem:
+                fail(f"{view}: library {library.name()}, not {stem}")
+            name = re.fullmatch(re.escape(args.top) + r"(?:_(\w+?))?_(SS|TT|FF)", stem)
             delay = clock_to_output(library, cell)
             if delay is None:
-                fail(f"{os.path.basename(path)}: no clock-to-output arc")
-            elif corner:
-                corners[corner.group(1)] = delay
-                print(f"{os.path.basename(path)}: mean clock to output {delay:.1f} ps")
-        order = [corner for corner in ("SS", "TT", "FF") if corner in corners]
-        for slow, fast in zip(order, order[1:]):
-            if corners[fast] >= corners[slow]:
-                fail(f"clock to output: the {fast} model ({corners[fast]:.1f} ps) is not faster than the {slow} model "
-                     f"({corners[slow]:.1f} ps), so another corner's libraries were loaded")
+                fail(f"{view}: no clock-to-output arc")
+            elif name:
+                modes.setdefault(name.group(1) or "", {})[name.group(2)] = delay
+                print(f"{view}: mean clock to output {delay:.1f} ps")
+        for mode, corners in modes.items():
+            label = f"{mode} " if mode else ""
+            order = [corner for corner in ("SS", "TT", "FF") if corner in corners]
+            for slow, fast in zip(order, order[1:]):
+                if corners[fast] >= corners[slow]:
+                    fail(f"clock to output: the {label}{fast} model ({corners[fast]:.1f} ps) is not faster than the "
+                         f"{label}{slow} model ({corners[slow]:.1f} ps), so another corner's libraries were loaded")
 
         for path in args.sdc:
             count = check_sdc(path, netlist)
