@@ -32,15 +32,15 @@ include tools/flow.mk
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
 ROUTED_DB = $(FLOW_DIR)/13_eco_timing.odb
-OFFSETS_FILE = flow/offsets.tsv
+OFFSETS_FILE ?= flow/offsets.tsv
 export DESIGN_TOP SYNTH_DIR FLOW_DIR ROUTED_DB SDC_FUNC SDC_SHIFT MACROS LAYOUT_VTS LAYOUT_DONT_USE CLOCK_VT
 export MACRO_HALO MACRO_EDGE_CLEARANCE STORE_PIN_CHANNEL REGFILE_PIN_CHANNEL MANIFEST_PIN_CHANNEL
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH
 export CLOCK_ROOT_BUFFER CLOCK_BUFFERS SRAM_CLOCK_BUFFER CLOCK_MAX_SKEW CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_DELAY_BUFFER CLOCK_BALANCE_STEP CLOCK_PORT_BUFFER CLOCK_SELECT_REACH CLOCK_SELECT_BUFFER
-export OFFSET_MIN_SLACK OFFSETS_FILE SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN HOLD_BUFFER_PERCENT FILL_CELLS ROUTE_SETUP_MISS ROUTE_HOLD_MISS
+export WIRE_RC_SIGNAL LAYER_C_SCALE OFFSET_MIN_SLACK OFFSETS_FILE SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN HOLD_BUFFER_PERCENT FILL_CELLS ROUTE_SETUP_MISS ROUTE_HOLD_MISS
 
 # every layout stage reads the libraries by these settings
-LAYOUT_WORDS = $(LAYOUT_VTS) $(LAYOUT_DONT_USE) $(MACROS) $(CLK_CORE_PERIOD)
+LAYOUT_WORDS = $(LAYOUT_VTS) $(LAYOUT_DONT_USE) $(MACROS) $(CLK_CORE_PERIOD) $(WIRE_RC_SIGNAL) $(LAYER_C_SCALE)
 
 LEF_DIR = $(PLATFORM_DIR)/lef
 TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -130,7 +130,7 @@ $(FLOW_DIR)/5_power.hash: $(FLOW_DIR)/4_scan_swap.odb flow/power.tcl flow/librar
 $(FLOW_DIR)/5_power.odb: $(FLOW_DIR)/5_power.hash
 	$(call run_stage,flow/power.tcl,$(FLOW_DIR)/logs/5_power.log)
 
-$(FLOW_DIR)/6_global_place.hash: $(FLOW_DIR)/5_power.odb flow/global_place.tcl flow/libraries.tcl $(SDC_FUNC) FORCE
+$(FLOW_DIR)/6_global_place.hash: $(FLOW_DIR)/5_power.odb flow/global_place.tcl flow/wire_rc.tcl flow/libraries.tcl $(SDC_FUNC) FORCE
 	$(call update_hash,$(LAYOUT_WORDS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY))
 
 $(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/6_global_place.hash
@@ -147,7 +147,7 @@ $(FLOW_DIR)/7_scan_chains.hash: $(FLOW_DIR)/6_global_place.odb $(FLOW_DIR)/scan_
 $(FLOW_DIR)/7_scan_chains.odb: $(FLOW_DIR)/7_scan_chains.hash
 	$(call run_stage,flow/scan_chains.tcl,$(FLOW_DIR)/logs/7_scan_chains.log)
 
-$(FLOW_DIR)/8_detail_place.hash: $(FLOW_DIR)/7_scan_chains.odb flow/detail_place.tcl flow/libraries.tcl $(SDC_FUNC) FORCE
+$(FLOW_DIR)/8_detail_place.hash: $(FLOW_DIR)/7_scan_chains.odb flow/detail_place.tcl flow/wire_rc.tcl flow/libraries.tcl $(SDC_FUNC) FORCE
 	$(call update_hash,$(LAYOUT_WORDS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/8_detail_place.hash
@@ -155,7 +155,7 @@ $(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/8_detail_place.hash
 
 $(FLOW_DIR)/reports/8_timing_%.rpt: export CHECK_MODE = $*
 $(FLOW_DIR)/reports/8_timing_%.rpt: export CHECK_SDC = constraints/borkum_rtx_$*.sdc
-$(FLOW_DIR)/reports/8_timing_%.rpt: $(FLOW_DIR)/8_detail_place.odb flow/timing_report.tcl constraints/borkum_rtx_%.sdc
+$(FLOW_DIR)/reports/8_timing_%.rpt: $(FLOW_DIR)/8_detail_place.odb flow/timing_report.tcl flow/wire_rc.tcl constraints/borkum_rtx_%.sdc
 	$(call run_stage,flow/timing_report.tcl,$(FLOW_DIR)/logs/8_timing_$*.log)
 
 # the placed netlist with its scan chains, for the equivalence check
@@ -165,7 +165,7 @@ $(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detail_place.odb flow/placed_netlist
 place: $(FLOW_DIR)/8_detail_place.odb $(FLOW_DIR)/reports/8_timing_func.rpt $(FLOW_DIR)/reports/8_timing_shift.rpt
 
 # clock tree
-$(FLOW_DIR)/9_clock_tree.hash: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(FLOW_DIR)/9_clock_tree.hash: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/wire_rc.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call update_hash,$(LAYOUT_WORDS) $(CLOCK_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) \
 	  $(SRAM_CLOCK_BUFFER) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(OFFSET_MIN_SLACK) $(CLOCK_DELAY_BUFFER) $(CLOCK_BALANCE_STEP) $(CLOCK_PORT_BUFFER) $(CLOCK_SELECT_REACH) $(CLOCK_SELECT_BUFFER) $(CLOCK_TREE_OPTIONS))
 
@@ -191,7 +191,7 @@ $(FLOW_DIR)/9_scan_order.odb: $(FLOW_DIR)/9_scan_order.hash
 	$(call run_stage,flow/scan_order.tcl,$(FLOW_DIR)/logs/9_scan_order.log)
 
 # setup and hold repair
-$(FLOW_DIR)/10_repair.hash: $(FLOW_DIR)/9_scan_order.odb flow/repair.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(FLOW_DIR)/10_repair.hash: $(FLOW_DIR)/9_scan_order.odb flow/repair.tcl flow/wire_rc.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call update_hash,$(LAYOUT_WORDS) $(CLOCK_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
 
 $(FLOW_DIR)/10_repair.odb: $(FLOW_DIR)/10_repair.hash
@@ -200,7 +200,7 @@ $(FLOW_DIR)/10_repair.odb: $(FLOW_DIR)/10_repair.hash
 repair: $(FLOW_DIR)/10_repair.odb
 
 # global route, with repair on its wires
-$(FLOW_DIR)/11_global_route.hash: $(FLOW_DIR)/10_repair.odb flow/global_route.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(FLOW_DIR)/11_global_route.hash: $(FLOW_DIR)/10_repair.odb flow/global_route.tcl flow/wire_rc.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call update_hash,$(LAYOUT_WORDS) $(CLOCK_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) \
 	  $(ROUTE_SETUP_MISS) $(ROUTE_HOLD_MISS))
 

@@ -8,7 +8,7 @@ unset_dont_use *_ASAP7_75t_$::env(CLOCK_VT)
 
 read_scenes
 set_scene func_slow
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 

@@ -1,7 +1,7 @@
 source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/5_power.odb
 read_sdc $::env(SDC_FUNC)
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 

@@ -1,7 +1,7 @@
 source flow/scenes.tcl
 read_db $::env(FLOW_DIR)/9_scan_order.odb
 read_scenes
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_wire_rc -clock -layer M5
 set_dont_use [concat $::env(LAYOUT_DONT_USE) *_ASAP7_75t_$::env(CLOCK_VT)]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

@@ -1,7 +1,7 @@
 source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/8_detail_place.odb
 read_sdc $::env(CHECK_SDC)
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 
 set mode $::env(CHECK_MODE)

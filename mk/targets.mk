@@ -84,12 +84,17 @@ xprop:
 	  || { tail -20 $(TARGETS_DIR)/xprop.log; exit 1; }
 	@tail -4 $(TARGETS_DIR)/xprop.log
 
-targets: clock-targets clock-corners cell-targets scan-sim xprop hold-cells offset-evidence check-views
+# the 1.0 GHz grade gives release 1.0's final DEF again; another grade keeps its pins
+GRADE_TARGET = $(if $(GRADE),check-pins,check-release-def)
+
+targets: clock-targets clock-corners cell-targets scan-sim xprop hold-cells offset-evidence check-views compare-views \
+  leakage loop-report $(GRADE_TARGET)
 
 # each check must fail on its bad input
 TARGET_TESTS = $(BUILD)/tests/targets
 
-test-targets: test-clock-targets test-cell-targets test-scan-sim test-xprop test-hold-cells test-offset-evidence test-check-views
+test-targets: test-clock-targets test-cell-targets test-scan-sim test-xprop test-hold-cells test-offset-evidence test-check-views \
+  test-leakage
 	@echo "every target check rejects its bad input"
 
 test-clock-targets:

@@ -1,0 +1,3 @@
+VERSION 5.8 ;
+DESIGN borkum_rtx ;
+END DESIGN
