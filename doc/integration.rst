@@ -245,3 +245,40 @@ and write ``CTRL.resume`` before ingress starts again, and since both go over th
 ``rst_ring_n`` must have ended first. After a core reset the block drops acks and opens no
 packet for a quiet time of 1,024 ``clk_core`` cycles, and the fabric must deliver or drop every packet
 sent before the reset within that time.
+
+Speed grades
+------------
+
+The block comes in two speed grades, ``borkum_rtx`` with ``clk_core`` at 1.0 GHz (release 1.0) and
+``borkum_rtx-g1100`` with ``clk_core`` at 1.1 GHz, which is built by ``make GRADE=g1100``. Both have the
+same outline, pins and function, so either can be placed where the other was. ``clk_hif`` stays at
+800 MHz and ``clk_ring`` and ``scan_clk`` at 100 MHz in both. Every time that the block counts in
+``clk_core`` cycles is shorter at 1.1 GHz, and the interface document (section Cycle-counted times)
+gives each of them in ns for both grades.
+
+For the NIC top the binding one is the fabric drain after a core reset. The fabric must deliver or drop
+every flit, ack and credit sent before a core reset within 1,024 ``clk_core`` cycles of the rise of
+``rst_core_n``. The quiet time ends three cycles later, after the reset synchronizer, and these cycles
+are kept as margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 26 34
+
+   * - Grade
+     - ``clk_core`` period
+     - Minimum ``rst_core_n`` (32 cycles)
+     - Fabric drain bound (1,024 cycles)
+   * - ``borkum_rtx``
+     - 1.000 ns
+     - 32.00 ns
+     - 1,024 ns
+   * - ``borkum_rtx-g1100``
+     - 0.909 ns
+     - 29.09 ns
+     - 931 ns
+
+Both bounds are above the 600 ns fabric round trip that the record store is sized for (Borkum-RTX
+specification, section Sizes). A fabric that takes 1,000 ns to drain is still correct for
+``borkum_rtx`` only. At 1.1 GHz an old ack that arrives 950 ns after the reset is applied to the new
+packet of the same sequence number and completes records that were never delivered.

@@ -26,7 +26,7 @@ register.
      - in
      - 1
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz in ``borkum_rtx`` and 1.1 GHz in ``borkum_rtx-g1100``
    * - ``clk_hif``
      - in
      - 1
@@ -243,9 +243,9 @@ packet is picked for replay, so a fresh packet that opens while the replay is be
 first. Packets therefore leave in the order they close, which need not be the order of their sequence
 numbers.
 A packet never mixes fresh and replayed records, and a replay packet carries records of one earlier packet
-only. A packet closes after its eighth record, after ``IDLE_CLOSE`` cycles in which no record could be
-added, or when the next record comes from the other source. A replay packet closes after the last record
-of its replay.
+only. A packet closes after its eighth record, after ``IDLE_CLOSE`` ``clk_core`` cycles in which no
+record could be added, or when the next record comes from the other source. A replay packet closes after
+the last record of its replay.
 
 Ack flit
 --------
@@ -383,18 +383,21 @@ Registers
      - ``IDLE_CLOSE``
      - RW
      - 4
-     - Bits 3:0, cycles that an open fresh packet waits for another record (0 closes it at once)
+     - Bits 3:0, ``clk_core`` cycles that an open fresh packet waits for another record (0 closes it at
+       once). The reset value is 4 ns at 1.0 GHz and 3.64 ns at 1.1 GHz
    * - 0x05
      - ``TIMEOUT``
      - RW
      - 32
-     - Bits 5:0, ticks from close to replay of an unacknowledged packet (0 disables the timeout)
+     - Bits 5:0, ticks from close to replay of an unacknowledged packet (0 disables the timeout). With
+       the reset tick the reset value is 2,048 ns at 1.0 GHz and 1,862 ns at 1.1 GHz
    * - 0x06
      - ``TICK_DIV``
      - RW
      - 64
      - Bits 15:0, ``clk_core`` cycles per tick. Values below 8 are taken as 8, so that every entry is
-       checked within 32 ticks and a timeout is never missed
+       checked within 32 ticks and a timeout is never missed. The reset value gives a tick of 64 ns at
+       1.0 GHz and 58.18 ns at 1.1 GHz
    * - 0x07
      - ``ACK_DROPPED``
      - RO
@@ -429,9 +432,9 @@ Resets
 
 Each domain has its own reset, which is asynchronous at the port and synchronized inside. A reset takes
 effect three cycles of its domain's clock after its port falls, and ends three cycles after its port
-rises. The first cycle after a reset ends is the fourth rising edge of the domain clock after the port
-rises. Ring words that arrive in the three cycles before it are not forwarded. Each reset must be held
-for its minimum length while the clocks run.
+rises (for ``rst_core_n`` 3 ns at 1.0 GHz and 2.73 ns at 1.1 GHz). The first cycle after a reset ends
+is the fourth rising edge of the domain clock after the port rises. Ring words that arrive in the three
+cycles before it are not forwarded. Each reset must be held for its minimum length while the clocks run.
 
 .. list-table::
    :header-rows: 1
@@ -441,11 +444,12 @@ for its minimum length while the clocks run.
      - Minimum length
      - Effect of this reset alone
    * - ``rst_core_n``
-     - 32 ``clk_core`` cycles
+     - 32 ``clk_core`` cycles (32 ns at 1.0 GHz, 29.09 ns at 1.1 GHz)
      - Every record not yet completed is discarded, with its packets and entries. The ingress and
        completion FIFOs are emptied, and ``rec_ready`` and ``cpl_valid`` fall. After the reset a quiet
-       time of 1,024 ``clk_core`` cycles runs, in which acks are accepted and dropped, no packet is
-       opened and ``flit_credit`` is ignored. Ingress stays paused until the host resumes it
+       time of 1,024 ``clk_core`` cycles (1,024 ns at 1.0 GHz, 931 ns at 1.1 GHz) runs, in which acks
+       are accepted and dropped, no packet is opened and ``flit_credit`` is ignored. Ingress stays
+       paused until the host resumes it
    * - ``rst_hif_n``
      - 32 ``clk_hif`` cycles
      - The ingress and completion FIFOs are emptied, with any record not yet read by the core and any
@@ -465,8 +469,83 @@ After a core reset, and after a host-interface reset, the host resumes ingress a
 host sent before the reset and that never completed must be sent again.
 
 The quiet time is what keeps acks of packets sent before a core reset away from the new packets that
-reuse their sequence numbers, because an ack carries nothing else that tells them apart. The fabric must
-therefore deliver or drop everything sent before a core reset within the quiet time.
+reuse their sequence numbers, because an ack carries nothing else that tells them apart. The NIC top
+must therefore make the fabric deliver or drop everything sent before a core reset within the quiet
+time, as given under Cycle-counted times.
+
+Cycle-counted times
+-------------------
+
+The block is built in two speed grades with the same ports and function, ``borkum_rtx`` with
+``clk_core`` at 1.0 GHz (period 1.000 ns) and ``borkum_rtx-g1100`` at 1.1 GHz (period 0.909 ns).
+``clk_hif`` runs at 800 MHz and ``clk_ring`` and ``scan_clk`` at 100 MHz in both. Every time that the
+block counts in ``clk_core`` cycles is therefore shorter in the 1.1 GHz grade. Each time below is its
+cycle count multiplied by the period, to the ns above 100 ns and to 0.01 ns below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 10 10 44
+
+   * - Time
+     - ``clk_core`` cycles
+     - 1.0 GHz, ns
+     - 1.1 GHz, ns
+     - What it bounds
+   * - Quiet time after a core reset
+     - 1,024
+     - 1,024
+     - 931
+     - Time after the core reset ends in which acks are dropped, no packet opens and ``flit_credit`` is
+       ignored. The fabric must drain within it
+   * - Reset synchronizer of ``rst_core_n``
+     - 3
+     - 3.00
+     - 2.73
+     - Delay from a change of ``rst_core_n`` to its effect in the core
+   * - Minimum length of ``rst_core_n``
+     - 32
+     - 32.00
+     - 29.09
+     - Shortest core reset, with the clocks running
+   * - Fresh record latency
+     - 8
+     - 8.00
+     - 7.27
+     - From the core's read of a record's first beat in the ingress FIFO to its first granule in the
+       east port register, while no replay is pending and a credit is held
+   * - Record latency, port to port
+     - 14, plus 2 ``clk_hif`` cycles
+     - 16.50
+     - 15.23
+     - From the ``clk_hif`` edge that takes a record's last beat to the ``clk_core`` edge that samples
+       its first granule on ``flit_data``, under the same conditions
+   * - ``IDLE_CLOSE`` at its reset value
+     - 4
+     - 4.00
+     - 3.64
+     - Wait of an open fresh packet for another record
+   * - Tick, ``TICK_DIV`` at its reset value
+     - 64
+     - 64.00
+     - 58.18
+     - Unit of ``TIMEOUT``. The shortest tick, 8 cycles, is 8.00 ns and 7.27 ns
+   * - Timeout, ``TIMEOUT`` and ``TICK_DIV`` at their reset values
+     - 2,048
+     - 2,048
+     - 1,862
+     - From the close of a packet to its mark for replay when its records are not all acknowledged
+
+Software that needs a timeout or an idle close of a fixed length in ns must set ``TIMEOUT``,
+``TICK_DIV`` and ``IDLE_CLOSE`` for the grade, because the reset values give the shorter times above at
+1.1 GHz.
+
+The NIC top must make sure that the fabric delivers or drops every flit, ack and credit sent before a
+core reset within 1,024 ``clk_core`` cycles of the rise of ``rst_core_n``, that is within 1,024 ns for
+``borkum_rtx`` and within 931 ns for ``borkum_rtx-g1100``. The quiet time itself ends three cycles
+later, after the reset synchronizer, and these cycles are kept as margin. A fabric that drains in
+1,000 ns is correct for the 1.0 GHz grade only. At 1.1 GHz an old ack that arrives 950 ns after the
+reset is applied to the new packet of the same sequence number and completes records that were never
+delivered.
 
 Contention
 ----------
