@@ -4,6 +4,8 @@ DESIGN_TOP = borkum_rtx
 # borkum_rtx-g1100, in a folder of its own with the settings of flow/grades/g1100.mk
 GRADE ?=
 BUILD ?= build$(if $(GRADE),/$(GRADE))
+# sign-off's own folder for the grade, named for its level
+SIGNOFF_DIR = build/signoff/$(DESIGN_TOP)$(if $(GRADE),-$(GRADE))
 RTL_LIST ?= rtl/files.f
 SDC_FUNC = constraints/borkum_rtx_func.sdc
 SDC_SHIFT = constraints/borkum_rtx_shift.sdc

@@ -1,7 +1,7 @@
 # wire and clock estimates before routing, fitted to the extraction of a routed layout
 # CALIBRATION_SPEF is sign-off's extraction of that layout; its timing decides the release.
 CALIBRATION_DB ?= $(ROUTED_DB)
-CALIBRATION_SPEF ?= $(BUILD)/signoff/$(DESIGN_TOP)$(if $(GRADE),-$(GRADE))/parasitics/SS.spef
+CALIBRATION_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
 CALIBRATION_REPORT ?= $(FLOW_DIR)/reports/wire_calibration.rpt
 CALIBRATION_PATHS ?= 300
 CALIBRATION_CLOCK_SCALES ?= 0.6 1.0

@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--period-ns", type=float, required=True)
+    parser.add_argument("--bench-period-ns", type=float, help="clk_core period of the bench runs, default --period-ns")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -27,7 +28,10 @@ def main():
     plusargs = design.get("bench", {}).get("plusargs")
     if not plusargs:
         sys.exit(f"FAIL {arguments.design}: the bench has no plusargs")
-    period = f"+period_ns={arguments.period_ns:g}"
+    bench_period = arguments.bench_period_ns or arguments.period_ns
+    if bench_period > arguments.period_ns:
+        sys.exit(f"FAIL the bench period {bench_period:g} ns is longer than the grade's {arguments.period_ns:g} ns")
+    period = f"+period_ns={bench_period:g}"
     for index, line in enumerate(plusargs):
         if "+period_ns=" in line:
             sys.exit(f"FAIL {arguments.design}: bench run {index} already sets the period")

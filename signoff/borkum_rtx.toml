@@ -62,7 +62,7 @@ from = ["rst_core_n", "rst_hif_n", "rst_ring_n"]
 reason = "each domain reset is asynchronous at its port and passes a three-flop synchronizer"
 
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1$bench_period"
 
 [[crossing]]
 scheme = "synchroniser"

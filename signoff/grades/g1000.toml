@@ -3,4 +3,5 @@
 suffix = ""
 build = "build"
 design = "design.json"
+bench_period = ""
 clk_core_period = "1000"
