@@ -234,3 +234,57 @@ it. The figures of the fixed layout come from run ``closure_rebuilt``.
      - The README names the commit and lists the open items, ``runs/runs.csv`` has a commit column and
        ``make model`` works under ``build/``
      - README, ``runs/runs.csv``
+
+Review of the 1.1 GHz grade
+---------------------------
+
+The plan of the 1.1 GHz grade was worked through against the requirements, the released design and its
+budgets, with cases in operation, at the limits and at mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The grade's budget of -13.4 to +4.3 ps came from the 1.0 GHz layout before the chains were
+       stitched by clock leaf. The release layout has 74.3 ps in sign-off and 61.9 ps in the flow, so
+       -16.7 and -29.1 ps at 0.909 ns, with other worst endpoints
+     - medium
+     - The worst endpoints and their count were read again from the release layout at 0.909 ns in
+       sign-off timing on its SS parasitics before any step: 18 endpoints in seven classes, -110.7 ps in
+       all
+     - ``runs/g1100_closure.rst`` (Release 1.0 at 0.909 ns)
+   * - The floorplan script sizes the core from the synthesized area, so the grade's larger synthesis
+       would move the outline, the LEF would no longer fit the top and the die-area goal would fail
+     - high
+     - The grade takes release 1.0's outline, macro places and pins as a fixed input
+       (``flow/grades/released_floorplan``), checks its macro places against them and its starting
+       utilization within 53% +-1% (53.11%), and upsizes only after placement
+     - ``make GRADE=g1100 check-pins``, the die-area goal and ``make GRADE=g1100 cell-targets``
+   * - The ack table's tail-zero update and the packer's choice sit in one-cycle loops, so an offset
+       that helps one direction takes the same from the other, and offsets limited to the SRAM clock pins
+       reach only paths that keep about 396 ps
+     - medium
+     - The loops are closed by placement, sizing and threshold voltage, with both directions reported.
+       Offsets may serve paths outside the loops, each checked for hold at FF, for the path it takes from
+       and against the 350 ps insertion target. The grade needed none
+     - ``make GRADE=g1100 loop-report``, ``make GRADE=g1100 offset-evidence``, ``runs/g1100_closure.rst``
+   * - 1,024 ``clk_core`` cycles of quiet time after a core reset are 931 ns at 1.1 GHz. A fabric that
+       drains old traffic in 1,000 ns suits the 1.0 GHz grade, but at 1.1 GHz an old ack arriving at
+       950 ns completes records of a new packet that were never delivered
+     - high
+     - The interface and integration documents give each interface time counted in ``clk_core`` cycles in
+       ns for both grades, with the drain bound that the NIC top must meet (1,024 ns and 931 ns)
+     - interface document, section Cycle-counted times; integration notes, section Speed grades
+   * - An RTL change for the grade alone, such as a registered ``TICK_DIV`` clamp, applied to the shared
+       RTL would rebuild the 1.0 GHz layout, lose its routed hold fixes and leave release 1.0
+       unreproducible from main
+     - high
+     - The 1.0 GHz build keeps its RTL, scripts and settings and gives release 1.0's final DEF again.
+       An RTL change for the grade would be a patch applied to a copy, with its own bench case and
+       equivalence run. The grade needed none
+     - ``make check-release-def`` (checksum in ``runs/release_1_0_final_def.sha256``), release record
+       of 1.1

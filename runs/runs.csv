@@ -35,3 +35,11 @@ eco_timing_clean_2,timing ECO,61.9,0.0,12.5,,0,10381,,b77844f
 eco_timing_flit_last_hold_2,timing ECO,40.4,0.0,5.1,,0,,,b77844f
 routed_hold_12,signoff,74.3,0.0,9.6,0,0,10381,291.3,b77844f
 eco_signoff_release,signoff (ECO copy),74.3,0.0,9.6,,0,,,69e7db1
+release_at_909,signoff (slack at 0.909 ns),-16.7,-110.7,,,,,,f59c7bf
+g1100_base,detailed placement,54.4,0.0,,,,,,85b4767
+g1100_base,clock tree,47.7,0.0,-45.1,,,,,85b4767
+g1100_base,repair,53.4,0.0,15.0,,,,,85b4767
+g1100_base,global route,45.4,0.0,15.3,0,,,,85b4767
+g1100_base,timing ECO,51.0,0.0,14.0,,0,10321,302.5,85b4767
+g1100_calibrated,global route,53.0,0.0,15.2,0,,,,d164061
+g1100_calibrated,timing ECO,26.4,0.0,14.8,,0,10293,295.8,d164061
