@@ -2,17 +2,74 @@ Integration
 ===========
 
 Borkum-RTX is handed to the NIC top as one hard block, ``borkum_rtx``, of 151.740 x 227.610 um with its
-ten SRAM macros inside. ``make handoff`` builds its views from the routed database into
-``build/handoff``. The figures below come from run ``closure_rebuilt``. The layout of release 1.0, run
-``routed_hold_12`` (``runs/signoff_pass.rst``), is that layout with three hold buffers that the timing
-ECO stage put in front of the write data of ``u_manifest.u_lo.u_mem``, and six nets rerouted there;
-no port path and no clock net passes them. On it the clock figures (``make clock-targets`` and ``make
-clock-corners``), the power and the static drop of the whole sign-off run are the same as below, and
-the worst hold slack inside the block is 9.6 ps at FF (4.1 ps on ``closure_rebuilt``). The ring and
-port figures taken from the timing models were not read again from the release's models.
+ten SRAM macros inside. ``make handoff`` builds the views of each speed grade from its own routed
+database, and every timing figure below names the grade and the layout run that it comes from.
+
+Speed grades
+------------
+
+The block comes in two speed grades, ``borkum_rtx`` with ``clk_core`` at 1.0 GHz (release 1.0) and
+``borkum_rtx-g1100`` with ``clk_core`` at 1.1 GHz, which is built by ``make GRADE=g1100``. Both have the
+same outline, pins and function, so either can be placed where the other was. ``clk_hif`` stays at
+800 MHz and ``clk_ring`` and ``scan_clk`` at 100 MHz in both. Every time that the block counts in
+``clk_core`` cycles is shorter at 1.1 GHz, and the interface document (section Cycle-counted times)
+gives each of them in ns for both grades.
+
+For the NIC top the binding one is the fabric drain after a core reset. The fabric must deliver or drop
+every flit, ack and credit sent before a core reset within 1,024 ``clk_core`` cycles of the rise of
+``rst_core_n``. The quiet time ends three cycles later, after the reset synchronizer, and these cycles
+are kept as margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 26 34
+
+   * - Grade
+     - ``clk_core`` period
+     - Minimum ``rst_core_n`` (32 cycles)
+     - Fabric drain bound (1,024 cycles)
+   * - ``borkum_rtx``
+     - 1.000 ns
+     - 32.00 ns
+     - 1,024 ns
+   * - ``borkum_rtx-g1100``
+     - 0.909 ns
+     - 29.09 ns
+     - 931 ns
+
+Both bounds are above the 600 ns fabric round trip that the record store is sized for (Borkum-RTX
+specification, section Sizes). A fabric that takes 1,000 ns to drain is still correct for
+``borkum_rtx`` only. At 1.1 GHz an old ack that arrives 950 ns after the reset is applied to the new
+packet of the same sequence number and completes records that were never delivered.
+
+Each grade has its own layout and hand-off views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 22 40
+
+   * - Grade
+     - ``clk_core``
+     - Layout run
+     - Hand-off views
+   * - ``borkum_rtx``
+     - 1.0 GHz
+     - ``routed_hold_12``
+     - ``build/handoff`` (``make handoff``)
+   * - ``borkum_rtx-g1100``
+     - 1.1 GHz
+     - ``g1100_base``
+     - ``build/g1100/handoff`` (``make GRADE=g1100 handoff``)
+
+The 1.1 GHz grade is laid out on the outline, macro places and pins of release 1.0. Both abstracts
+measure 151.740 x 227.610 um and carry the same 794 LEF pins on the same layers and at the same places,
+which ``make GRADE=g1100 check-pins`` checks against the abstract of ``borkum_rtx``. The run records
+Release 1.0 and Closure of the 1.1 GHz grade describe the two layouts.
 
 Views
 -----
+
+Each grade's hand-off folder holds the same files, all named for ``borkum_rtx``.
 
 .. list-table::
    :header-rows: 1
@@ -26,22 +83,24 @@ Views
    * - ``borkum_rtx.lef``
      - Abstract with the pins, the routing obstructions and the supply straps. Its size is the GDS
        outline
-   * - ``borkum_rtx_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing models of the functional mode with the clock insertion delay in every arc, each written
-       in a session that holds only that corner's cell libraries. Setup checks include the block's
-       derates and clock-to-output arcs do not, so the top applies the same 5% derate to the model.
-       An output's tables count its whole net, the pin's own capacitance included
+   * - ``borkum_rtx_func_SS.lib`` to ``borkum_rtx_shift_FF.lib``
+     - Timing models of each mode (``func``, ``shift``) at SS, TT and FF, with the clock insertion delay
+       in every arc, each written in a session that holds only that corner's cell libraries. Setup and
+       hold checks include the block's derates and clock-to-output arcs do not, so the top applies the
+       block's 5% late and early derates to the model. An output's tables count its whole net, the
+       pin's own capacitance included
    * - ``borkum_rtx.v``
      - Routed netlist with the scan flops and stitched chains, without filler cells
    * - ``borkum_rtx_nominal.spef``
      - Extracted parasitics. The kit has one set of RC rules (nominal), which serves every corner
    * - ``borkum_rtx_func_SS.sdc`` to ``borkum_rtx_shift_FF.sdc``
-     - Constraints of each mode at each corner, for the netlist or the timing model of the same corner.
-       They source no file and name only ports, clocks and library cells. Each port delay counts from
-       the clock at its port, so it holds the block's budget plus that corner's clock latency to the
-       register that the budget counts from. Output delays lack the reconvergence credit of the block's
-       own timing, which made them 11 to 28 ps tighter on the outputs compared (run
-       ``reuse_fix_rebuilt``)
+     - Constraints of each mode at each corner, for the netlist or the timing model of the same mode
+       and corner. They source no file and name only ports, clocks and library cells. Each port delay
+       counts from the clock at its port, so it holds the block's budget plus that corner's clock
+       latency to the register that the budget counts from. Output delays lack the reconvergence
+       credit of the block's own timing. On the functional outputs that ``make compare-views`` reads,
+       this made setup and hold 10.9 to 32.0 ps tighter in ``borkum_rtx`` (run ``routed_hold_12``) and
+       10.6 to 36.9 ps in ``borkum_rtx-g1100`` (run ``g1100_base``), over the three corners
    * - ``borkum_rtx_offsets.tsv``
      - Scheduled clock offsets, one row per macro clock pin with its clock, its offset (0 where none is
        scheduled) and the reason
@@ -100,9 +159,9 @@ The block adds no straps above M9, and the top must not place M9 wires of the ot
 Static drop
 -----------
 
-With ideal supplies on its M9 pins the block drops at most 8.96 mV (1.28%) on ``VDD``
+With ideal supplies on its M9 pins ``borkum_rtx`` drops at most 8.96 mV (1.28%) on ``VDD``
 and 8.19 mV (1.17%) on ``VSS`` at its sustained workload of 83.4 mW at TT, of which
-66.2 mW is in the macros (sign-off run of ``closure_rebuilt``). These are estimates, since the
+66.2 mW is in the macros (sign-off of run ``routed_hold_12``). These are estimates, since the
 macros have typical-only power views and the requirement's figures of 4.0, 2.5 and 2.0 mW a macro. Of
 the requirement's 3% per rail the block takes 1.28% and leaves 1.72% (12.0 mV)
 to the top's grid and bumps. The worst drop lies at the register files ``u_ingress.u_rf0.u_mem`` and
@@ -147,7 +206,8 @@ holds these budgets, counted from the clock at the port.
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF. The top's wires to the pins count
 against these delays. The resets are timed by a maximum delay of 0.8 ns from the port, without a
-clock budget.
+clock budget. Both grades were closed with the same budgets in ns, so at 1.1 GHz the top's share of a
+``clk_core`` path is unchanged and the block's share is 91 ps shorter.
 
 Register ring between instances
 -------------------------------
@@ -156,46 +216,101 @@ The four instances are joined in one ring on their north edges: ``ring_out_valid
 ``ring_out_data`` of each instance drive ``ring_in_valid`` and ``ring_in_data`` of the next, and the NIC's
 ring enters the first and leaves the last. All four run on one ``clk_ring`` of 100 MHz. Each block was
 closed with its ring inputs arriving up to 4 ns after the clock at its own ``clk_ring`` pin, and with up
-to 4 ns left outside for its ring outputs. The SS timing model gives a clock-to-output of at most
-317 ps at ``ring_out_*`` (5 fF load, with the clock insertion delay), 333 ps with the 5% derate. A link
-between neighbours therefore has 4,000 - 333 = 3,667 ps for its wire and for the lateness of the
-sender's ``clk_ring`` pin against the receiver's, within the 4 ns that each side assumed. At FF the
-earliest ring output changes 142.7 ps after the clock and a ring input asks at most 15.7 ps of hold,
-so with the 8 ps hold uncertainty the receiver's ``clk_ring`` pin may lag the sender's by up to 119 ps.
-Placed side by side in R0, neighbours' ring pins are about 139 um apart plus the gap between the
-blocks, which a buffered M5 or M7 route crosses in well under 100 ps (timing models of
-``closure_rebuilt``).
+to 4 ns left outside for its ring outputs.
+
+The figures below are read from the functional timing models at SS and FF in each grade's hand-off
+(``make integration-figures``, with ``GRADE=g1100`` for the 1.1 GHz grade). Every arc is taken at 0 ps
+slew on the clock and data pins, because the models are written without a driving cell, and an output
+at 5 fF plus its pin's own capacitance. The clock-to-output figures hold the clock insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure, ps
+     - ``borkum_rtx``, run ``routed_hold_12``
+     - ``borkum_rtx-g1100``, run ``g1100_base``
+   * - Latest clock to ``ring_out_*`` at SS
+     - 312.1
+     - 304.2
+   * - The same with the 5% late derate
+     - 327.7
+     - 319.5
+   * - Link budget, 4,000 less the derated clock to output
+     - 3,672.3
+     - 3,680.5
+   * - Earliest change of ``ring_out_*`` at FF
+     - 138.9
+     - 139.0
+   * - Largest hold of ``ring_in_*`` at FF
+     - 17.8
+     - 28.2
+   * - Receiver lag, earliest change less hold and 8 ps uncertainty
+     - 113.1
+     - 102.8
+   * - Receiver lag with the 5% early derate on the output
+     - 106.2
+     - 95.9
+
+A link between neighbours has the link budget for its wire and for the lateness of the sender's
+``clk_ring`` pin against the receiver's, within the 4 ns that each side assumed. On hold, the
+receiver's ``clk_ring`` pin may lag the sender's by the earliest ring output less the largest ring
+input hold and the 8 ps hold uncertainty. A top that times the models with the block's 5% early derate
+(section Views) sees the smaller lag of the last row. Placed side by side in R0, neighbours' ring pins
+are about 139 um apart plus the gap between the blocks. The delay of that route is the top's to time,
+and no figure for it was taken from this block.
 
 Clocks
 ------
 
 Each of ``clk_core``, ``clk_hif`` and ``clk_ring`` enters at its pin, passes a port buffer and the scan
 clock mux, and feeds its own tree. The ``clk_core`` insertion delay, from the pin to the registers
-without derate, is the figure that the MAC shim is balanced with (``make clock-targets`` and ``make
-clock-corners``, run ``closure_rebuilt``):
+without derate, is the figure that the MAC shim is balanced with. It is read on each grade's routed
+layout with its extracted parasitics, at SS by ``make clock-targets`` and at TT and FF by ``make
+clock-corners``. The two grades have trees of their own, so the top balances the shim against the
+grade that it places.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 34 12 18 18 18
 
-   * - Corner
+   * - Grade, run
+     - Corner
      - Latest register, ps
      - Mean of registers, ps
      - Skew, ps
-   * - SS
+   * - ``borkum_rtx``, ``routed_hold_12``
+     - SS
      - 291.3
      - 282.6
      - 56.3
-   * - TT
+   * - ``borkum_rtx``, ``routed_hold_12``
+     - TT
      - 229.2
      - 220.8
      - 44.2
-   * - FF
+   * - ``borkum_rtx``, ``routed_hold_12``
+     - FF
      - 197.0
      - 188.4
      - 37.6
+   * - ``borkum_rtx-g1100``, ``g1100_base``
+     - SS
+     - 302.5
+     - 294.4
+     - 48.9
+   * - ``borkum_rtx-g1100``, ``g1100_base``
+     - TT
+     - 236.9
+     - 229.9
+     - 33.5
+   * - ``borkum_rtx-g1100``, ``g1100_base``
+     - FF
+     - 203.2
+     - 195.8
+     - 25.9
 
-No clock pin of the block has a scheduled offset (``borkum_rtx_offsets.tsv``). The timing models carry
+No clock pin of either grade has a scheduled offset (``borkum_rtx_offsets.tsv``). The timing models carry
 each clock's insertion delay in their arcs, so a top that reads the models balances against them
 directly. The three functional clocks are asynchronous to each other. Every crossing is inside the
 block, through Gray-coded pointers or two-flop synchronizers, so the top needs no constraint between
@@ -208,7 +323,7 @@ In shift mode ``scan_mode`` is 1 and every domain runs on ``scan_clk`` (100 MHz)
 selects the scan path of every flop, so shift and capture cycles both run on ``scan_clk``. The tester
 drives ``scan_in``, ``scan_en`` and the data inputs up to 4 ns after the ``scan_clk`` edge at the pin and
 samples ``scan_out`` and the data outputs no earlier than 4 ns before the next edge, with 0 ns of hold
-on both. The eighteen chains run from ``scan_in[i]`` to ``scan_out[i]``:
+on both. In either grade the eighteen chains run from ``scan_in[i]`` to ``scan_out[i]``:
 
 .. list-table::
    :header-rows: 1
@@ -245,40 +360,3 @@ and write ``CTRL.resume`` before ingress starts again, and since both go over th
 ``rst_ring_n`` must have ended first. After a core reset the block drops acks and opens no
 packet for a quiet time of 1,024 ``clk_core`` cycles, and the fabric must deliver or drop every packet
 sent before the reset within that time.
-
-Speed grades
-------------
-
-The block comes in two speed grades, ``borkum_rtx`` with ``clk_core`` at 1.0 GHz (release 1.0) and
-``borkum_rtx-g1100`` with ``clk_core`` at 1.1 GHz, which is built by ``make GRADE=g1100``. Both have the
-same outline, pins and function, so either can be placed where the other was. ``clk_hif`` stays at
-800 MHz and ``clk_ring`` and ``scan_clk`` at 100 MHz in both. Every time that the block counts in
-``clk_core`` cycles is shorter at 1.1 GHz, and the interface document (section Cycle-counted times)
-gives each of them in ns for both grades.
-
-For the NIC top the binding one is the fabric drain after a core reset. The fabric must deliver or drop
-every flit, ack and credit sent before a core reset within 1,024 ``clk_core`` cycles of the rise of
-``rst_core_n``. The quiet time ends three cycles later, after the reset synchronizer, and these cycles
-are kept as margin.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 26 34
-
-   * - Grade
-     - ``clk_core`` period
-     - Minimum ``rst_core_n`` (32 cycles)
-     - Fabric drain bound (1,024 cycles)
-   * - ``borkum_rtx``
-     - 1.000 ns
-     - 32.00 ns
-     - 1,024 ns
-   * - ``borkum_rtx-g1100``
-     - 0.909 ns
-     - 29.09 ns
-     - 931 ns
-
-Both bounds are above the 600 ns fabric round trip that the record store is sized for (Borkum-RTX
-specification, section Sizes). A fabric that takes 1,000 ns to drain is still correct for
-``borkum_rtx`` only. At 1.1 GHz an old ack that arrives 950 ns after the reset is applied to the new
-packet of the same sequence number and completes records that were never delivered.

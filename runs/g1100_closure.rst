@@ -324,3 +324,13 @@ Not checked
 * The calibrated run was not signed off; its figures are the flow's.
 * Steps 2 to 5 of the plan were not taken because no path failed, so no step was judged at placement.
 * The hold figures at FF into the SRAMs and register files are estimates on typical-only views.
+
+Pictures
+--------
+
+``make GRADE=g1100 layout-pictures PICTURE_RUN=g1100_base`` drew the grade's floorplan, cell density,
+global-route congestion, ``clk_core`` tree by insertion delay and the static drop of the whole sign-off
+run ``borkum_rtx-g1100`` into ``runs/pictures/g1100``. The floorplan is release 1.0's. The tree reaches
+its registers between 274.5 and 323.4 ps at SS; the latest sinks are the clock pins of the SRAMs
+``u_manifest`` and ``u_store.u_bank0_hi``, and the earliest a group of registers beside the register
+files.
