@@ -85,7 +85,7 @@ xprop:
 	@tail -4 $(TARGETS_DIR)/xprop.log
 
 # the 1.0 GHz grade gives release 1.0's final DEF again; another grade keeps its pins
-GRADE_TARGET = $(if $(GRADE),check-pins,check-release-def)
+GRADE_TARGET = $(if $(GRADE),check-pins grade-bench,check-release-def)
 
 targets: clock-targets clock-corners cell-targets scan-sim xprop hold-cells offset-evidence check-views compare-views \
   leakage loop-report $(GRADE_TARGET)
@@ -94,7 +94,7 @@ targets: clock-targets clock-corners cell-targets scan-sim xprop hold-cells offs
 TARGET_TESTS = $(BUILD)/tests/targets
 
 test-targets: test-clock-targets test-cell-targets test-scan-sim test-xprop test-hold-cells test-offset-evidence test-check-views \
-  test-leakage
+  test-leakage $(if $(GRADE),test-grade-bench)
 	@echo "every target check rejects its bad input"
 
 test-clock-targets:
