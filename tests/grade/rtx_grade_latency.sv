@@ -36,8 +36,9 @@ module rtx_grade_latency (
   bit second_beat = 0;
   int unsigned accept_tag = 0;
 
+  // a record cut by either reset is dropped by the host and the block
   always @(posedge clk_hif) begin
-    if (!rst_hif_n) begin
+    if (!rst_hif_n || !rst_core_n) begin
       second_beat = 0;
     end else if (rec_valid && rec_ready) begin
       if (!second_beat) begin
