@@ -178,3 +178,42 @@ leaf and the supply grid of ``runs/ir_drop.rst``, which ``reuse_fix_rebuilt`` di
 compare-views`` gave the same 24 arcs, each within 0.3 ps of the block's own timing once derated as
 above; for example clock to ``flit_valid`` at SS is 473.1 ps in the model and 472.9 ps in the block,
 and setup at ``ack_valid`` at FF is -80.6 ps in both. The gaps listed above stay as they are.
+
+Both modes and hold arcs, release 1.1
+-------------------------------------
+
+The hand-off now has a timing model for each mode and corner, ``borkum_rtx_<mode>_<corner>.lib`` for
+``func`` and ``shift`` at SS, TT and FF, each written in a session of its own from the constraints
+without ``set_driving_cell``. ``make compare-views`` compares setup and hold arcs and both
+clock-to-output edges of both modes with the block's own timing at the same corner, and fails beyond
+2 ps: in shift mode at ``scan_en``, ``scan_in[0]``, ``[16]``, ``[17]`` and ``scan_out[0]``, ``[15]``,
+``[16]``, ``[17]``, in functional mode at the ports above. On the layouts of release 1.1
+(``make handoff targets`` on the working copy before the release run of 1.1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Figure
+     - ``borkum_rtx``, ``routed_hold_12``
+     - ``borkum_rtx-g1100``, ``g1100_base``
+   * - Mean clock to output, func SS, TT, FF
+     - 390.1, 286.6, 230.2 ps
+     - 386.7, 283.4, 227.2 ps
+   * - Mean clock to output, shift SS, TT, FF
+     - 442.6, 329.3, 268.3 ps
+     - 441.5, 327.3, 265.7 ps
+   * - Arcs compared, largest difference of setup and hold arcs
+     - 96, 0.0 ps
+     - 96, 0.1 ps
+   * - Largest difference of clock-to-output arcs, late and early
+     - 0.7 and 0.4 ps
+     - 0.7 and 0.4 ps
+   * - ``make check-views``
+     - views agree
+     - views agree
+
+``make test-compare-views`` rejects ``tests/cases/bad_compare`` (a hold arc 5 ps above the block's
+path), a missing report and a missing arc. The one SPEF still serves every corner. The models still
+leave out exceptions given with ``-through`` or ``-to``, and arcs through the SRAMs rest on their
+typical-only views.

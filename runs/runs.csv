@@ -43,3 +43,5 @@ g1100_base,global route,45.4,0.0,15.3,0,,,,85b4767
 g1100_base,timing ECO,51.0,0.0,14.0,,0,10321,302.5,85b4767
 g1100_calibrated,global route,53.0,0.0,15.2,0,,,,d164061
 g1100_calibrated,timing ECO,26.4,0.0,14.8,,0,10293,295.8,d164061
+release_1_1_g1000,signoff (release),74.3,0.0,9.6,,0,10381,291.3,b1e8bd2
+release_1_1_g1100,signoff (release),61.9,0.0,13.5,,0,10320,302.5,b1e8bd2
