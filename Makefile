@@ -37,7 +37,8 @@ ROUTED_DB = $(FLOW_DIR)/13_eco_timing.odb
 OFFSETS_FILE ?= flow/offsets.tsv
 export DESIGN_TOP SYNTH_DIR FLOW_DIR ROUTED_DB SDC_FUNC SDC_SHIFT MACROS LAYOUT_VTS LAYOUT_DONT_USE CLOCK_VT
 export MACRO_HALO MACRO_EDGE_CLEARANCE STORE_PIN_CHANNEL REGFILE_PIN_CHANNEL MANIFEST_PIN_CHANNEL
-export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH
+export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH CORE_UTILIZATION UTILIZATION_TOLERANCE
+export SPARE_MIX SPARE_PITCH SPARE_DENSE_UNITS SPARE_DENSE_REGISTERS SPARE_DOMAIN_REACH SPARE_DOMAIN_GROUPS SPARE_REACH SPARE_REACH_MARGIN SPARE_CSR_UNIT SPARE_CSR_GROUPS
 export CLOCK_ROOT_BUFFER CLOCK_BUFFERS SRAM_CLOCK_BUFFER CLOCK_MAX_SKEW CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_DELAY_BUFFER CLOCK_BALANCE_STEP CLOCK_PORT_BUFFER CLOCK_SELECT_REACH CLOCK_SELECT_BUFFER
 export WIRE_RC_SIGNAL LAYER_C_SCALE OFFSET_MIN_SLACK OFFSETS_FILE SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN HOLD_BUFFER_PERCENT FILL_CELLS ROUTE_SETUP_MISS ROUTE_HOLD_MISS
 
@@ -138,12 +139,19 @@ $(FLOW_DIR)/6_global_place.hash: $(FLOW_DIR)/5_power.odb flow/global_place.tcl f
 $(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/6_global_place.hash
 	$(call run_stage,flow/global_place.tcl,$(FLOW_DIR)/logs/6_global_place.log)
 
+# spare cells on a regular grid, before the chains and detailed placement
+$(FLOW_DIR)/6_spares.hash: $(FLOW_DIR)/6_global_place.odb $(FLOW_DIR)/outline.tcl $(SPARE_MIX) flow/spares.tcl flow/libraries.tcl FORCE
+	$(call update_hash,$(LAYOUT_WORDS) $(SPARE_PITCH) $(SPARE_DENSE_UNITS) $(SPARE_DENSE_REGISTERS) $(SPARE_DOMAIN_REACH) $(SPARE_DOMAIN_GROUPS) $(SPARE_REACH) $(SPARE_REACH_MARGIN) $(SPARE_CSR_UNIT) $(SPARE_CSR_GROUPS) $(CORE_UTILIZATION) $(UTILIZATION_TOLERANCE))
+
+$(FLOW_DIR)/6_spares.odb: $(FLOW_DIR)/6_spares.hash
+	$(call run_stage,flow/spares.tcl,$(FLOW_DIR)/logs/6_spares.log)
+
 $(FLOW_DIR)/scan_plan.tcl: $(FLOW_DIR)/6_global_place.odb scripts/scan_chains.py flow/settings.mk
 	mkdir -p $(FLOW_DIR)/reports
 	python3 scripts/scan_chains.py --flops $(FLOW_DIR)/scan_flops.tsv --chains $(SCAN_CHAINS) --max-length $(SCAN_MAX_LENGTH) \
 	  --report $(FLOW_DIR)/reports/7_scan_chains.rpt -o $@
 
-$(FLOW_DIR)/7_scan_chains.hash: $(FLOW_DIR)/6_global_place.odb $(FLOW_DIR)/scan_plan.tcl flow/scan_chains.tcl flow/libraries.tcl FORCE
+$(FLOW_DIR)/7_scan_chains.hash: $(FLOW_DIR)/6_spares.odb $(FLOW_DIR)/scan_plan.tcl flow/scan_chains.tcl flow/libraries.tcl FORCE
 	$(call update_hash,$(LAYOUT_WORDS))
 
 $(FLOW_DIR)/7_scan_chains.odb: $(FLOW_DIR)/7_scan_chains.hash
@@ -326,12 +334,19 @@ test-checks:
 	  echo "check_floorplan.py passed tests/cases/bad_floorplan"; exit 1; \
 	fi
 	@grep -q "^FAIL outline ratio" $(BUILD)/tests/bad_floorplan.log
+	@if python3 scripts/check_floorplan.py --def tests/cases/unchained_flop/placed.def --floorplan-def tests/cases/unchained_flop/placed.def \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/settings.mk > $(BUILD)/tests/unchained_flop.log 2>&1; then \
+	  echo "check_floorplan.py passed tests/cases/unchained_flop"; exit 1; \
+	fi
+	@grep -q "^FAIL 1 scan flops are in no chain" $(BUILD)/tests/unchained_flop.log && grep -q "^unchained u_csr.status_q" $(BUILD)/tests/unchained_flop.log \
+	  && grep -q "^spare flops, outside the chains: 1" $(BUILD)/tests/unchained_flop.log \
+	  || { echo "check_floorplan.py missed the unchained register of tests/cases/unchained_flop or counted its spare"; exit 1; }
 	@if python3 scripts/check_ci.py --reports tests/cases/bad_ci/reports --logs tests/cases/bad_ci/logs --modes func \
 	    > $(BUILD)/tests/bad_ci.log 2>&1; then \
 	  echo "check_ci.py passed tests/cases/bad_ci"; exit 1; \
 	fi
 	@grep -q "matches no path" $(BUILD)/tests/bad_ci.log
-	@echo "both checks reject their bad cases"
+	@echo "the floorplan check rejects its two bad cases, the CI check its one"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -26,7 +26,7 @@ puts $table "kind\tname\tdriver\tx\ty"
 # leaf driver of every scan flop
 set pending {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]

@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-read_db $::env(FLOW_DIR)/6_global_place.odb
+read_db $::env(FLOW_DIR)/6_spares.odb
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
@@ -59,7 +59,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare flops stay out of the chains, with SI and SE tied
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
     error "[$inst getName] is in no chain"
   }
@@ -103,7 +107,7 @@ proc groups {iterms fanout} {
 
 set loads {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend loads [$inst findITerm SE]
   }
 }

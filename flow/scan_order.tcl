@@ -77,6 +77,9 @@ puts "idle scan path buffers removed: $removed"
 
 # check by query: every flop on one chain, and leaf changes counted on the database
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
     error "[$inst getName] is in no chain"
   }

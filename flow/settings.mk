@@ -10,6 +10,10 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* 
 CORE_UTILIZATION = 0.53
 OUTLINE_RATIO = 1.5
 CORE_MARGIN = 2.16
+# From release 1.2 both grades keep release 1.0's outline, macro places and pins, so that a change of
+# the synthesized area moves no pin. The starting utilization is checked on that outline instead.
+RELEASED_FLOORPLAN = flow/grades/released_floorplan
+UTILIZATION_TOLERANCE = 0.01
 
 # macros
 MACRO_HALO = 2
@@ -30,6 +34,24 @@ CLOCK_LAYERS = M5-M6
 
 # placement
 PLACE_DENSITY = 0.62
+
+# spare cells, placed after the first global placement
+# A group sits on every point of the fine lattice where SPARE_DENSE_REGISTERS registers of the dense
+# units share its tile, and on every other point of the coarse lattice elsewhere. Its flops take the
+# clock of most registers within SPARE_DOMAIN_REACH um.
+SPARE_MIX = flow/spare_mix.tsv
+SPARE_PITCH = 9.72
+SPARE_DENSE_UNITS = u_ack_table u_packer u_retx_sched u_timeout u_csr
+SPARE_DENSE_REGISTERS = 100
+SPARE_DOMAIN_REACH = 10
+SPARE_DOMAIN_GROUPS = 3
+# A metal-only ECO maps a gate only onto a spare within SPARE_REACH um of the cells it connects. The
+# stage adds groups until every register has one within that reach, less SPARE_REACH_MARGIN for
+# detailed placement, wherever the rows allow, and every CSR register SPARE_CSR_GROUPS of them.
+SPARE_REACH = 20
+SPARE_REACH_MARGIN = 2
+SPARE_CSR_UNIT = u_csr
+SPARE_CSR_GROUPS = 3
 
 # scan
 SCAN_CHAINS = clk_core:16 clk_hif:1 clk_ring:1

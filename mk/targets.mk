@@ -84,17 +84,36 @@ xprop:
 	  || { tail -20 $(TARGETS_DIR)/xprop.log; exit 1; }
 	@tail -4 $(TARGETS_DIR)/xprop.log
 
-# the 1.0 GHz grade gives release 1.0's final DEF again; another grade keeps its pins
-GRADE_TARGET = $(if $(GRADE),check-pins grade-bench,check-release-def)
+# spare groups within reach of every register, and near every CSR register
+spare-reach: $(FLOW_DIR)/final.def
+	mkdir -p $(TARGETS_DIR)
+	python3 scripts/spare_reach.py --def $(FLOW_DIR)/final.def --spares $(FLOW_DIR)/spares.tsv --registers $(FLOW_DIR)/scan_flops.tsv \
+	  --reach $(SPARE_REACH) --near $(SPARE_REACH) --csr $(SPARE_CSR_UNIT). --csr-least $(SPARE_CSR_GROUPS) \
+	  > $(TARGETS_DIR)/spare_reach.rpt || { cat $(TARGETS_DIR)/spare_reach.rpt; exit 1; }
+	@cat $(TARGETS_DIR)/spare_reach.rpt
+
+test-spare-reach:
+	@mkdir -p $(TARGET_TESTS)
+	@if python3 scripts/spare_reach.py --def tests/cases/spare_reach/far.def --spares tests/cases/spare_reach/spares.tsv \
+	    --registers tests/cases/spare_reach/registers.tsv --reach 20 --near 20 > $(TARGET_TESTS)/spare_reach.log 2>&1; then \
+	  echo "spare_reach.py passed tests/cases/spare_reach/far.def"; exit 1; \
+	fi
+	@grep -q "^FAIL u_egress.far_q has its nearest spare group at" $(TARGET_TESTS)/spare_reach.log \
+	  && grep -q "^FAIL u_csr.addr_q has 1 spare groups within 20 um" $(TARGET_TESTS)/spare_reach.log \
+	  || { cat $(TARGET_TESTS)/spare_reach.log; echo "spare_reach.py failed tests/cases/spare_reach/far.def for another cause"; exit 1; }
+	@echo "the reach check rejects a register beyond reach and a CSR register with one group near"
+
+# both grades keep release 1.0's pins; the 1.1 GHz grade runs its own bench case
+GRADE_TARGET = check-pins $(if $(GRADE),grade-bench)
 
 targets: clock-targets clock-corners cell-targets scan-sim xprop hold-cells offset-evidence check-views compare-views \
-  leakage loop-report $(GRADE_TARGET)
+  leakage loop-report spare-reach $(GRADE_TARGET)
 
 # each check must fail on its bad input
 TARGET_TESTS = $(BUILD)/tests/targets
 
 test-targets: test-clock-targets test-cell-targets test-scan-sim test-xprop test-hold-cells test-offset-evidence test-check-views \
-  test-leakage $(if $(GRADE),test-grade-bench)
+  test-leakage test-spare-reach $(if $(GRADE),test-grade-bench)
 	@echo "every target check rejects its bad input"
 
 test-clock-targets:

@@ -9,6 +9,7 @@ UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 OUTLINE_RATIO = 1.5
 RATIO_TOLERANCE = 0.01
+DIE_AREA_LIMIT = 34600.0
 
 # OpenROAD's hold repair names its buffers hold1, hold2 and so on
 HOLD_NAME = re.compile(r"hold\d+")
@@ -98,6 +99,8 @@ def main():
     scale, die, rows, components = read_def(args.layout)
     cell_area = 0.0
     cells = 0
+    spare_area = 0.0
+    spares = 0
     hold_area = 0.0
     holds = 0
     slvt = 0
@@ -108,6 +111,9 @@ def main():
             continue
         cells += 1
         cell_area += width * height
+        if name.startswith("spare_"):
+            spares += 1
+            spare_area += width * height
         if SLVT_MASTER.fullmatch(master):
             slvt += 1
         if HOLD_NAME.fullmatch(name):
@@ -133,7 +139,10 @@ def main():
         width, height = size(master)
         if masters[master]["class"] not in PHYSICAL_CLASSES:
             used += width * height
-    utilization = 100.0 * used / ((core[2] - core[0]) * (core[3] - core[1]))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    bare = 100.0 * used / core_area
+    utilization = 100.0 * (used + spare_area) / core_area
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
 
     def judge(failed, text):
         if failed:
@@ -148,14 +157,20 @@ def main():
           + judge(slvt_share > SLVT_SHARE_LIMIT, f"SLVT cells are {slvt_share:.2f}% of the cells ({slvt} of {cells})"))
     print(f"{'utilization at the floorplan, %':<36} {utilization:>9.2f} {'53 +- 1':>13}  "
           + judge(abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE, f"utilization at the floorplan is {utilization:.2f}%"))
+    print(f"{'  the same without spares, %':<36} {bare:>9.2f} {'':>13}  ")
+    print(f"{'die area, um2':<36} {die_area:>9.1f} {'<= 34600':>13}  "
+          + judge(die_area > DIE_AREA_LIMIT, f"die area is {die_area:.1f} um2"))
     print(f"{'outline height / width':<36} {ratio:>9.4f} {'1.5 +- 1%':>13}  "
           + judge(abs(ratio / OUTLINE_RATIO - 1) > RATIO_TOLERANCE, f"outline ratio is {ratio:.4f}"))
+    print(f"spare cells {spares} ({spare_area:.1f} um2), counted in the utilization and the cells")
     print(f"cells {cells}, cell area {cell_area:.1f} um2, hold buffers {holds} ({hold_area:.1f} um2), "
           f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
 
     print(f"FIGURE hold_buffer_area_pct {hold_share:.2f}")
     print(f"FIGURE slvt_cell_pct {slvt_share:.2f}")
     print(f"FIGURE start_utilization_pct {utilization:.2f}")
+    print(f"FIGURE start_utilization_without_spares_pct {bare:.2f}")
+    print(f"FIGURE die_area_um2 {die_area:.1f}")
     print(f"FIGURE outline_ratio {ratio:.4f}")
     for failure in failures:
         print(f"FAIL {failure}")

@@ -171,6 +171,8 @@ def main():
                 inputs_of.setdefault(component, []).append(pin)
     port_net = {pin: net for net, members in nets.items() for component, pin in members if component == "PIN"}
     flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")}
+    spares = {name for name in flops if name.startswith("spare_")}
+    flops -= spares
 
     def domain(flop):
         net = pins_of.get((flop, "CLK"))
@@ -235,6 +237,14 @@ def main():
             faults.append(f"chain {number} does not reach scan_out[{number}]")
     if flops - stitched:
         faults.append(f"{len(flops - stitched)} scan flops are in no chain")
+        for flop in sorted(flops - stitched)[:10]:
+            print(f"unchained {flop}")
+    print(f"spare flops, outside the chains: {len(spares)}")
+    for spare in sorted(spares):
+        for pin in ("D", "SI", "SE"):
+            members = nets.get(pins_of.get((spare, pin)), [])
+            if not any(components.get(component, ("",))[0].startswith("TIELO") for component, _ in members):
+                faults.append(f"spare flop {spare} has {pin} not tied low")
 
     # routing layers: signals up to the top signal layer, the layers above for supplies alone
     top = max(layer_number(settings[key].split("-")[1]) for key in ("SIGNAL_LAYERS", "CLOCK_LAYERS"))

@@ -334,7 +334,8 @@ def check_scan_chains(path, netlist_path, top, ports):
                 break
         if len(traced) != len(order):
             fail(f"{view}: chain {chain['chain']} lists {len(order)} flops, the netlist stitches {len(traced)}")
-    flops = sum(1 for cell in cells.values() if cell.startswith("SDFH"))
+    # spare flops stay out of the chains and are counted apart, by name
+    flops = sum(1 for name, cell in cells.items() if cell.startswith("SDFH") and not name.startswith("spare_"))
     if listed != flops:
         fail(f"{view}: {listed} flops listed, {flops} scan flops in the netlist")
     return len(chains), listed

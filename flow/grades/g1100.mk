@@ -8,12 +8,6 @@ export CLK_CORE_PERIOD
 # period at or under 0.909 ns that the bench runs exactly.
 BENCH_PERIOD_NS = 0.908
 
-# floorplan
-# The grade drops into the NIC top in place of the 1.0 GHz grade, so it keeps release 1.0's outline,
-# macro places and pins, and its starting utilization must stay within 53% +-1% on that outline.
-RELEASED_FLOORPLAN = flow/grades/released_floorplan
-UTILIZATION_TOLERANCE = 0.01
-
 # clock tree
 # the grade's offsets are listed apart from the 1.0 GHz grade's
 OFFSETS_FILE = flow/grades/g1100/offsets.tsv
