@@ -288,3 +288,52 @@ budgets, with cases in operation, at the limits and at mode changes.
        equivalence run. The grade needed none
      - ``make check-release-def`` (checksum in ``runs/release_1_0_final_def.sha256``), release record
        of 1.1
+
+Release 1.2 review
+------------------
+
+The spare cells and the metal-only ECO of release 1.2 were worked through the released design, hunting
+faults in operation, at limits and mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The ID revision change uses AND4, NAND3, OR2 and AND2 cells, of which only the inverter is in the
+       spare mix, so a stage that maps each gate onto a spare of its kind stops at the first line. Every
+       spare flop sat on ``clk_core``, so the 700 flops of ``clk_hif`` and ``clk_ring`` had none
+     - high
+     - The change is written in the mix's kinds (two NAND2, a NOR2, two XNOR2), proved equal to the
+       patched RTL and timed at 0.909 ns before mapping. Every CSR register has three groups within
+       20 um, and three groups each carry ``clk_hif`` and ``clk_ring`` flops
+     - ``make GRADE=g1100 eco-premap ECO=id_revision_metal``, ``make spare-reach`` on both grades,
+       ``runs/eco_metal.rst``
+   * - The database refuses to rewire a pin of a dont_touch cell (ODB-0370), and every spare gate is
+       dont_touch, so the ECO stops at the first spare it maps
+     - high
+     - The ECO lifts dont_touch on each mapped spare just before it reconnects it, and on no other
+     - ``make eco-function ECO=id_revision_metal`` on both grades, and the hand-off's spare list,
+       which marks the used spares
+   * - Incremental detailed routing also moves neighbouring wires and the clock trunks, 20 to 28 um from
+       the ID change, while FF hold has 9.6 and 13.5 ps, and the frozen check passes a moved trunk
+     - high
+     - The touched nets are routed in a scratch design where every other net is held as a special net,
+       and spliced back. A comparison with the base lists every net whose wiring or connections changed
+       and fails the stage on any net outside the change, or on a cell added, moved or removed
+     - the ECO stage's net comparison (``scripts/compare_def_nets.py``) and its bad cases
+       (``make test-compare-def-nets``), ``runs/eco_metal.rst``
+   * - The 1.0 GHz grade sizes its core from the synthesized area and rounds the width to a site, so a
+       few um2 of an RTL fix move the outline, the pins and the macros, and the drop-in fails
+     - high
+     - Both grades take release 1.0's floorplan as a fixed input with the 53% +-1% check, spares counted
+     - ``make check-pins`` and ``make cell-targets`` on both grades
+   * - The floorplan and scan check fails when a scan flop is in no chain, and the spare flops are
+       outside the chains, so every landing fails
+     - medium
+     - The chain, floorplan and view checks count ``spare_*`` apart, by name, and report them
+     - CI on the base with spares, and ``make test-checks`` (``tests/cases/unchained_flop``: an unchained
+       register that is no spare)

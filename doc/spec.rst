@@ -122,9 +122,12 @@ packer, which sends them in a replay packet under a new sequence number.
 Floorplan
 ---------
 
-The floorplan follows the straight west-to-east data flow. The outline is computed from the synthesized
-area at 53% starting utilization, counting cells and macros over the core, with the height 1.5 times the
-width. The macros are placed flush with the core edge or at least 14 um from it, so that every row keeps
+The floorplan follows the straight west-to-east data flow. Release 1.0 computed the outline from the
+synthesized area at 53% starting utilization, counting cells and macros over the core, with the height
+1.5 times the width. From release 1.2 both grades take release 1.0's outline, macro places, pins and
+supply grid as a fixed input (``flow/grades/released_floorplan``), because a few um2 of synthesized area
+would otherwise move the outline by one site and the pins with it. The starting utilization on that
+outline, spare cells counted, must stay within 53% plus or minus 1%. The macros are placed flush with the core edge or at least 14 um from it, so that every row keeps
 its taps, with a 2 um halo and soft blockages in the pin channels.
 
 .. list-table::
@@ -186,6 +189,101 @@ so that neighbouring flops share a leaf clock cell wherever the lengths allow, w
 buffers on scan paths. No chain ends on the first stage of a synchronizer. SRAM and register-file enables
 are forced off while ``scan_en`` is 1.
 
+Spare cells
+-----------
+
+The base layers of both grades carry spare cells, so that a fault found after the base masks are made
+can be mended in metal and vias alone. A group holds the cells that the likely fixes of this block need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 52
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - Decodes and enables, and any function with the inverters
+   * - INV
+     - ``INVx1``
+     - 2
+     - Polarity of the flops' QN, which is their only output
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - A two-way select or a masked compare in one cell
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - Bit flips of a constant or a CRC term, and compares
+   * - BUF
+     - ``BUFx4``
+     - 1
+     - A long or heavily loaded ECO net
+   * - DFF
+     - ``SDFHx1``
+     - 2
+     - A new register or a delayed copy, on the clock of its area
+   * - TIE
+     - ``TIELOx1``
+     - 1
+     - Holds every input of the group low
+
+All cells are of the regular threshold voltage, and a group takes 1.779 um2 in two rows. Every input is
+tied to the group's tie cell and every output is left open. Instances are named
+``spare_GGG_KIND_N`` (``spare_017_nand2_0``), and the tie net ``spare_GGG_tie``. The gates are
+dont_touch, so that no repair, resizing or hold fix uses or removes them. The flops are left free,
+because a dont_touch flop stops the tree builder, and sit on a leaf of the clock of their area with D,
+SI and SE tied low. They are outside the scan chains, and the chain and floorplan checks count them
+apart by name.
+
+The groups are created after the first global placement and placed on a regular grid before detailed
+placement. On a lattice of 9.72 um, a group goes on every point whose tile holds at least 100 registers
+of the ack table, packer, scheduler, timeout or CSRs, and on every other point of a 19.44 um lattice
+elsewhere. A point that falls into a macro, its halo or a pin channel moves to the nearest place in the
+rows within half a pitch, or is dropped. Groups are then added on the nearest lattice point until every
+register has a group within 18 um, which leaves 2 um for detailed placement, and every CSR register has
+three. A group's flops take the clock of most registers within 10 um, and at least three groups each
+take ``clk_hif`` (by the ingress FIFO) and ``clk_ring`` (by the ring node).
+
+The reach is 20 um, Manhattan, from a register to the centre of a group: every register outside the pin
+channels has a group within it, and every CSR register three. A metal-only ECO maps a gate only onto a
+spare within the reach of the cells that it connects, so that an ECO gate adds at most about 40 um of
+wire to its path. At the x1 drive of the spare gates this costs about 10 ps at SS on top of the gate
+itself (about 45 ps at SS for NAND2 and XNOR2), and a change of three gates in a row therefore needs
+about 170 ps of setup slack at 0.909 ns. ``make targets`` measures the reach on the routed layout
+(``scripts/spare_reach.py``). Registers that detailed placement put into a pin channel, where no group
+may go, are listed apart with their nearest group, and a change at one of them needs a longer reach
+(``SPARE_REACH``) and its own timing check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - Groups (``clk_core``, ``clk_hif``, ``clk_ring``)
+     - 105 (97, 5, 3)
+     - 108 (102, 3, 3)
+   * - Spare area
+     - 186.8 um2
+     - 192.1 um2
+   * - Starting utilization, without and with spares
+     - 52.99%, 53.56%
+     - 53.11%, 53.70%
+   * - Nearest group to a register, outside the pin channels
+     - at most 18.0 um
+     - at most 18.3 um
+   * - Groups within 20 um of a CSR register
+     - at least 3
+     - at least 3
+
+The figures come from the layout runs ``spares_base`` of both grades.
+
 ECO
 ---
 
@@ -196,5 +294,32 @@ timing the stage changes nothing, and its database is the routed one. A function
 freeze is an ECO of its own under ``eco/NAME``: a patch of the RTL, a bench case that sees the change, and
 a change file of gates and connections that names only registers, ports and their pins.
 ``make eco-function ECO=NAME`` applies it to a copy of the routed database, proves the result equal to
-the patched RTL and runs the bench case, and ``signoff/borkum_rtx_eco.toml`` judges it against the
-released layout. The released layout and RTL stay as they are.
+the patched RTL and runs the bench case. The released layout and RTL stay as they are.
+
+From release 1.2 a change after the base masks is metal-only. Its change file
+(``eco/NAME/spare_changes.txt``) is written in the kinds of the spare mix:
+
+.. code-block:: text
+
+   cell NAME KIND PIN=NET ...              KIND of the mix (not TIE), every input of the kind given
+   cell NAME DFF clock=CLOCK D=NET QN=NET  a spare flop on CLOCK, its CLK, SI and SE left as placed
+   connect INSTANCE/PIN NET                moves a pin onto another net
+
+A NET is ``INSTANCE/PIN`` (the net on that pin in the base layout, registers by their RTL name) or a
+new net named ``eco_*``. Before mapping, ``make eco-premap ECO=NAME`` adds the change as new cells beside
+the registers on a copy of the layout, proves it equal to the patched RTL and times it at the grade's
+period. ``make eco-function ECO=NAME`` then maps it onto the base:
+
+#. Every cell of the change goes to the nearest free spare of its kind within the reach of the cells
+   it names, flops to a spare on the named clock. A change that asks for a kind with no free spare
+   within reach stops the stage before any edit.
+#. dont_touch is lifted on each mapped spare just before it is reconnected, and on no other cell. Its
+   inputs leave the tie, and the nets are connected.
+#. The touched nets lose their wires. Every other net keeps its wiring as a special net in a scratch
+   design, where only the touched nets are routed, and their wiring is spliced into the patched DEF.
+#. The patched DEF is compared with the base, section by section and net by net. A cell added, moved or
+   removed, filler included, or a net outside the change whose wiring or connections changed, fails
+   the stage.
+
+``signoff/borkum_rtx_eco.toml`` judges the result with the frozen check holding base layers, pins and
+outline, and with the equivalence checks against the patched RTL.

@@ -11,41 +11,28 @@ file mkdir $reports
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# registers by their RTL names: synthesis appends the kind of flop after a '$', and the database
-# keeps the brackets of bus bits escaped
-set registers {}
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  set cut [string first "\$" $name]
-  if {$cut > 0} {
-    dict lappend registers [string range $name 0 [expr {$cut - 1}]] $inst
-  }
-}
+source flow/eco_names.tcl
 
-proc find_instance {name} {
-  foreach spelling [list $name [string map {[ \\[ ] \\]} $name]] {
-    set inst [$::block findInst $spelling]
-    if {$inst ne "NULL"} {
-      return $inst
-    }
+# spare kinds
+# A change written for the metal-only ECO names the kinds of the spare mix, so each kind stands for
+# its master here. A spare flop needs the mapping onto a placed spare, which this script doesn't do.
+set spare_masters {}
+set in [open $::env(SPARE_MIX)]
+set number 0
+while {[gets $in line] >= 0} {
+  incr number
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
   }
-  if {[dict exists $::registers $name] && [llength [dict get $::registers $name]] == 1} {
-    return [dict get $::registers $name]
+  set fields [split $line \t]
+  if {[llength $fields] != 5 || [$db findMaster [lindex $fields 1]] eq "NULL"} {
+    error "$::env(SPARE_MIX) line $number: no kind and master in '$line'"
   }
-  error "no single instance or register named $name"
+  dict set spare_masters [lindex $fields 0] [lindex $fields 1]
 }
-
-proc find_pin {reference} {
-  set cut [string last / $reference]
-  if {$cut < 0} {
-    error "$reference is no INSTANCE/PIN"
-  }
-  set inst [find_instance [string range $reference 0 [expr {$cut - 1}]]]
-  set iterm [$inst findITerm [string range $reference [expr {$cut + 1}] end]]
-  if {$iterm eq "NULL"} {
-    error "$reference: [[$inst getMaster] getName] has no such pin"
-  }
-  return $iterm
+close $in
+if {![dict size $spare_masters]} {
+  error "$::env(SPARE_MIX) lists no spare kind"
 }
 
 # change file
@@ -67,16 +54,35 @@ while {[gets $in line] >= 0} {
   switch -- $verb {
     cell {
       set pins [lassign $words name master]
-      if {[$db findMaster $master] eq "NULL"} {
-        error "line $number: no cell $master"
+      if {$master in {DFF TIE}} {
+        error "line $number: spare kind $master can't be added as a new cell"
       }
-      lappend cells [list $name $master $pins]
+      if {[dict exists $spare_masters $master]} {
+        set master [dict get $spare_masters $master]
+      }
+      set cell_master [$db findMaster $master]
+      if {$cell_master eq "NULL"} {
+        error "line $number: no cell or spare kind $master"
+      }
+      set given {}
       foreach pin $pins {
-        set reference [lindex [split $pin =] 1]
+        if {![regexp {^([^=]+)=([^=]+)$} $pin -> terminal reference]} {
+          error "line $number: $pin is no PIN=NET"
+        }
+        if {[$cell_master findMTerm $terminal] eq "NULL"} {
+          error "line $number: $master has no pin $terminal"
+        }
+        lappend given $terminal
         if {[string first / $reference] >= 0} {
           dict set old_nets $reference [[find_pin $reference] getNet]
         }
       }
+      foreach mterm [$cell_master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ni $given} {
+          error "line $number: input [$mterm getName] of $master is not given"
+        }
+      }
+      lappend cells [list $name $master $pins]
     }
     connect {
       lassign $words reference net
@@ -256,15 +262,4 @@ close $out
 global_connect
 write_db $out_dir/eco.odb
 write_def $out_dir/final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $out_dir/final.v
-
-# the taps carry no logic, so the netlist for the equivalence check leaves them out
-set no_logic $::env(FILL_CELLS)
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match TAPCELL* [$master getName]]} {
-      lappend no_logic [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $no_logic $out_dir/equivalence.v
+write_netlists $out_dir

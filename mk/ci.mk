@@ -19,20 +19,34 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) --early $(FLOW_DIR)/8_detail_place.def --out $(BUILD)/signoff/ci_early
 
 ci: ci-model-tests unit test-checks test-cell-targets test-xprop test-hold-cells test-check-views test-compare-views test-check-pins test-integration-figures \
-  test-check-release-def test-pictures ci-flow check-floorplan ci-early ci-function
+  test-check-release-def test-pictures test-spare-reach test-compare-def-nets ci-flow check-floorplan ci-early ci-function
 
 .PHONY: ci ci-model-tests unit ci-function ci-early
 
-# the whole sign-off: every stage from the committed files to GDS and the hand-off views, the sign-off
-# command, the project's own checks of the targets that it does not measure, and the functional ECO on a
-# copy of the layout; every part runs, and the target fails if any part failed; SIGNOFF_FLAGS=--release
-# applies the release bars
+# the whole sign-off of a grade's base: every stage from the committed files to GDS and the hand-off
+# views, the sign-off command, and the project's own checks of the targets that it does not measure;
+# every part runs, and the target fails if any part failed; SIGNOFF_FLAGS=--release applies the
+# release bars
 signoff:
 	$(MAKE) gds handoff final-report grade-files
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) targets test-targets || status=1; \
-	$(MAKE) eco-function || status=1; \
 	exit $$status
 
-.PHONY: signoff
+# the grade's ECO revision, on the base that 'make signoff' built: the released change mapped onto the
+# spares, proved and simulated, its views built and checked, and the sign-off command; then the spare
+# mapping's bad inputs, the rehearsal with a spare flop, and, on the 1.1 GHz grade, the change's proof
+# before mapping at 0.909 ns
+RELEASE_ECO = id_revision_metal
+
+signoff-eco:
+	$(MAKE) eco-function eco-handoff ECO=$(RELEASE_ECO)
+	status=0; \
+	signoff run signoff/borkum_rtx_eco.toml $(SIGNOFF_GRADE) -j $(CI_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) test-eco-spares ECO=$(RELEASE_ECO) || status=1; \
+	$(MAKE) eco-rehearsal || status=1; \
+	$(if $(GRADE),$(MAKE) eco-premap ECO=$(RELEASE_ECO) || status=1;) \
+	exit $$status
+
+.PHONY: signoff signoff-eco

@@ -1,20 +1,28 @@
-# functional ECO on a copy of the routed layout: make eco-function ECO=NAME
+# ECO on a copy of the routed layout: make eco-function ECO=NAME
+# An ECO whose folder holds spare_changes.txt is metal-only: it maps its change onto the base's spare
+# cells and reroutes the touched nets alone. One with changes.txt adds cells (functional ECO).
 ECO ?= id_revision
-ECO_SPEC = eco/$(ECO)
+ECO_SPEC ?= eco/$(ECO)
+ECO_SPARE_CHANGES ?= $(ECO_SPEC)/spare_changes.txt
+ECO_STYLE ?= $(if $(wildcard $(ECO_SPARE_CHANGES)),metal,function)
+ECO_FUNCTION_CHANGES ?= $(ECO_SPEC)/changes.txt
 ECO_DIR = $(BUILD)/eco/$(ECO)
 ECO_SRC = $(ECO_DIR)/src
 ECO_FLOW = $(ECO_DIR)/flow
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-ECO_BENCH_TEST ?= +test=ring +seed=8
+ECO_BENCH_TEST ?= +test=ring +seed=8 $(if $(BENCH_PERIOD_NS),+period_ns=$(BENCH_PERIOD_NS))
+
+# the grade's design description, with the patched sources
+ECO_DESIGN = $(if $(GRADE),signoff/grades/$(GRADE).design.json,design.json)
 
 # sources: a copy of the RTL and the bench with the ECO's patches
-$(ECO_SRC)/patched: $(ECO_SPEC)/rtl.patch $(ECO_SPEC)/bench.patch $(RTL_FILES) $(ECO_BENCH_FILES)
+$(ECO_SRC)/patched: $(ECO_SPEC)/rtl.patch $(ECO_SPEC)/bench.patch $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_DESIGN)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	patch -p1 -d $(ECO_SRC) < $(ECO_SPEC)/rtl.patch
 	patch -p1 -d $(ECO_SRC) < $(ECO_SPEC)/bench.patch
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	python3 -c 'import json, sys; design = json.load(open("$(ECO_DESIGN)")); \
 	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
 	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(abspath $(ECO_SRC)) $(ECO_DIR)/design.json
@@ -31,12 +39,69 @@ $(ECO_DIR)/start.odb: $(ROUTED_DB) $(FLOW_DIR)/final.def
 	cp $(ROUTED_DB) $@
 	cp $(FLOW_DIR)/final.def $(ECO_DIR)/start.def
 
+ifeq ($(ECO_STYLE),function)
 $(ECO_FLOW)/final.def: export ECO_START_DB = $(ECO_DIR)/start.odb
-$(ECO_FLOW)/final.def: export ECO_CHANGES = $(ECO_SPEC)/changes.txt
+$(ECO_FLOW)/final.def: export ECO_CHANGES = $(ECO_FUNCTION_CHANGES)
 $(ECO_FLOW)/final.def: export ECO_OUT_DIR = $(ECO_FLOW)
-$(ECO_FLOW)/final.def: $(ECO_DIR)/start.odb $(ECO_SPEC)/changes.txt flow/eco_function.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(ECO_FLOW)/final.def: $(ECO_DIR)/start.odb $(ECO_FUNCTION_CHANGES) flow/eco_function.tcl flow/eco_names.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	mkdir -p $(ECO_FLOW)/logs
 	$(call run_stage,flow/eco_function.tcl,$(ECO_FLOW)/logs/eco_function.log)
+
+ECO_REPORT = $(ECO_FLOW)/reports/eco_function.rpt
+ECO_NETLIST = $(ECO_FLOW)/final.def
+else
+# metal-only: map onto spares, hold every other net's wires, route the touched nets in a scratch
+# design, splice them back, and compare every net's wiring with the start
+$(ECO_DIR)/spares.tsv: $(ECO_DIR)/start.odb
+	cp $(FLOW_DIR)/spares.tsv $@
+
+$(ECO_FLOW)/mapped.def: export ECO_START_DB = $(ECO_DIR)/start.odb
+$(ECO_FLOW)/mapped.def: export ECO_CHANGES = $(ECO_SPARE_CHANGES)
+$(ECO_FLOW)/mapped.def: export ECO_OUT_DIR = $(ECO_FLOW)
+$(ECO_FLOW)/mapped.def: export ECO_SPARES = $(ECO_DIR)/spares.tsv
+$(ECO_FLOW)/mapped.def: $(ECO_DIR)/start.odb $(ECO_DIR)/spares.tsv $(ECO_SPARE_CHANGES) $(SPARE_MIX) flow/eco_spares.tcl flow/eco_names.tcl
+	rm -rf $(ECO_FLOW) && mkdir -p $(ECO_FLOW)/logs
+	$(call run_stage,flow/eco_spares.tcl,$(ECO_FLOW)/logs/eco_spares.log)
+
+$(ECO_FLOW)/scratch.def: $(ECO_FLOW)/mapped.def scripts/def_hold.py
+	python3 scripts/def_hold.py --tech-lef $(TECH_LEF) $< $(ECO_FLOW)/touched_nets.txt $@
+
+$(ECO_FLOW)/routed_scratch.def: export ECO_SCRATCH_DEF = $(ECO_FLOW)/scratch.def
+$(ECO_FLOW)/routed_scratch.def: export ECO_ROUTED_DEF = $(ECO_FLOW)/routed_scratch.def
+$(ECO_FLOW)/routed_scratch.def: export ECO_REPORTS = $(ECO_FLOW)/reports
+$(ECO_FLOW)/routed_scratch.def: $(ECO_FLOW)/scratch.def flow/eco_route.tcl
+	$(call run_stage,flow/eco_route.tcl,$(ECO_FLOW)/logs/eco_route.log)
+
+# the splice is kept only if no net outside the change moved and no cell was added, moved or removed
+$(ECO_FLOW)/final.def: $(ECO_FLOW)/routed_scratch.def $(ECO_FLOW)/mapped.def scripts/def_splice.py scripts/compare_def_nets.py
+	python3 scripts/def_splice.py $(ECO_FLOW)/mapped.def $< $(ECO_FLOW)/touched_nets.txt $@.new
+	python3 scripts/compare_def_nets.py $(ECO_DIR)/start.def $@.new --allowed $(ECO_FLOW)/touched_nets.txt \
+	  --report $(ECO_FLOW)/reports/eco_nets.rpt || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+$(ECO_FLOW)/equivalence.v: export ECO_FINAL_DEF = $(ECO_FLOW)/final.def
+$(ECO_FLOW)/equivalence.v: export ECO_TOUCHED = $(ECO_FLOW)/touched_nets.txt
+$(ECO_FLOW)/equivalence.v: export ECO_OUT_DIR = $(ECO_FLOW)
+$(ECO_FLOW)/equivalence.v: export TECH_LEF := $(TECH_LEF)
+$(ECO_FLOW)/equivalence.v: export ROUTED_CELL_LEFS := $(ROUTED_CELL_LEFS)
+$(ECO_FLOW)/equivalence.v: export MACRO_LEFS := $(MACRO_LEFS)
+$(ECO_FLOW)/equivalence.v: $(ECO_FLOW)/final.def flow/eco_final.tcl flow/eco_names.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(call run_stage,flow/eco_final.tcl,$(ECO_FLOW)/logs/eco_final.log)
+
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/equivalence.v
+
+ECO_REPORT = $(ECO_FLOW)/reports/eco_nets.rpt
+ECO_NETLIST = $(ECO_FLOW)/equivalence.v
+endif
+
+# the held-wiring route and the net comparison on their small cases, good and bad
+test-compare-def-nets:
+	@mkdir -p $(BUILD)/tests/eco_cases
+	PNR_TOOL=$(PNR_TOOL) bash tests/eco/run_cases.sh $(BUILD)/tests/eco_cases
+
+# the ECO revision's views, built and checked as the base's are
+eco-handoff: eco-layout
+	$(MAKE) handoff check-views HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DB=$(ECO_FLOW)/final.odb HANDOFF_DIR=$(ECO_DIR)/handoff
 
 $(ECO_FLOW)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/settings.mk
 	mkdir -p $(dir $@)
@@ -75,7 +140,7 @@ eco-bench: $(ECO_SRC)/patched
 	@echo "bench $(ECO_BENCH_TEST): fails on the released RTL, passes on the changed RTL"
 
 # the ECO's netlist against the changed RTL
-$(ECO_DIR)/equivalence/result: $(ECO_FLOW)/final.def $(ECO_DIR)/synth/$(DESIGN_TOP).v tools/equivalence.mk scripts/remove_ports.py
+$(ECO_DIR)/equivalence/result: $(ECO_NETLIST) $(ECO_DIR)/synth/$(DESIGN_TOP).v tools/equivalence.mk scripts/remove_ports.py
 	$(call eco_equivalence,$(ECO_FLOW)/equivalence.v,$(ECO_RTL_FILES),$(abspath $(shell readlink -f $(ECO_DIR)))/equivalence,$(ECO_DIR)/synth/stages)
 	cp $(ECO_DIR)/equivalence/run.log $@
 
@@ -84,7 +149,7 @@ eco-equivalence: $(ECO_DIR)/equivalence/result
 # the same job on the ECO's netlist against the released RTL, which must not pass
 # The checker finds no counterexample for the two changed registers within its budget, so this
 # ends undecided (exit 2) rather than different (exit 1); both fail the job.
-$(ECO_DIR)/equivalence_released/result: $(ECO_FLOW)/final.def tools/equivalence.mk scripts/remove_ports.py
+$(ECO_DIR)/equivalence_released/result: $(ECO_NETLIST) tools/equivalence.mk scripts/remove_ports.py
 	$(call eco_equivalence,$(ECO_FLOW)/equivalence.v,$(RTL_FILES),$(abspath $(shell readlink -f $(ECO_DIR)))/equivalence_released,$(BUILD)/synth/stages)
 	cp $(ECO_DIR)/equivalence_released/run.log $@
 
@@ -107,9 +172,40 @@ test-eco: $(ECO_DIR)/start.odb $(ECO_FLOW)/final.def
 	@grep -q "^equivalence: exit code [1-9]" $(ECO_TESTS)/equivalence_released.log
 	@echo "the ECO stops on an unknown register, and its netlist is not proved equal to the released RTL"
 
-eco-layout: $(ECO_FLOW)/final.gds
-	@cat $(ECO_FLOW)/reports/eco_function.rpt | grep -v "^rerouted"
+# the spare mapping must stop before any edit on each bad change, with its own message
+test-eco-spares: $(ECO_DIR)/start.odb $(ECO_DIR)/spares.tsv tests/cases/eco_spares/stops.tsv
+	@grep -v "^#" tests/cases/eco_spares/stops.tsv | { status=0; cases=0; \
+	while IFS='	' read -r changes message; do \
+	  cases=$$((cases + 1)); folder=$(ECO_DIR)/tests/$$(basename $$changes .txt); rm -rf $$folder; mkdir -p $$folder; \
+	  if ECO_START_DB=$(ECO_DIR)/start.odb ECO_CHANGES=$$changes ECO_OUT_DIR=$$folder ECO_SPARES=$(ECO_DIR)/spares.tsv \
+	      $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $$folder/eco_spares.log flow/eco_spares.tcl > /dev/null 2>&1; then \
+	    echo "FAIL the spare mapping took $$changes"; status=1; \
+	  elif ! grep -q "$$message" $$folder/eco_spares.log || [ -e $$folder/mapped.def ] || [ -e $$folder/touched_nets.txt ]; then \
+	    echo "FAIL the spare mapping stopped on $$changes for another cause, or after an edit"; status=1; \
+	  else \
+	    echo "stops before any edit on $$changes: $$(grep -m 1 -o "$$message.*" $$folder/eco_spares.log)"; \
+	  fi; \
+	done; test $$cases -gt 0 || { echo "FAIL no case in tests/cases/eco_spares/stops.tsv"; status=1; }; exit $$status; }
+
+eco-layout: $(ECO_FLOW)/final.gds $(if $(filter metal,$(ECO_STYLE)),$(ECO_FLOW)/equivalence.v)
+	@grep -v "^rerouted" $(ECO_REPORT)
+
+# a metal-only change proved before mapping: added as new cells beside the registers on a copy of
+# the layout, proved equal to the patched RTL and timed there
+eco-premap:
+	$(MAKE) eco-layout eco-equivalence ECO_STYLE=function ECO_FUNCTION_CHANGES=$(ECO_SPARE_CHANGES) ECO_DIR=$(ECO_DIR)/premap
+
+# the rehearsal: a change that needs a spare flop, mapped and judged by sign-off's frozen check; it
+# leaves the function alone, so the grade's own design description serves
+REHEARSAL_CHANGES = tests/cases/eco_spares/rehearsal_flop.txt
+REHEARSAL_DIR = $(BUILD)/eco/rehearsal_flop
+
+eco-rehearsal:
+	$(MAKE) eco-layout ECO=rehearsal_flop ECO_SPARE_CHANGES=$(REHEARSAL_CHANGES)
+	cp $(ECO_DESIGN) $(REHEARSAL_DIR)/design.json
+	signoff run signoff/borkum_rtx_eco.toml $(if $(GRADE),-D grade=$(GRADE)) -D eco=$(REHEARSAL_DIR) --only frozen \
+	  --out $(REHEARSAL_DIR)/signoff
 
 eco-function: eco-layout $(ECO_DIR)/synth/$(DESIGN_TOP).v eco-equivalence eco-bench
 
-.PHONY: eco-bench eco-equivalence eco-layout eco-function test-eco
+.PHONY: eco-bench eco-equivalence eco-layout eco-function eco-premap eco-rehearsal eco-handoff test-eco test-eco-spares test-compare-def-nets

@@ -1,6 +1,10 @@
 # hand-off views for the NIC top
-HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_WORK = $(FLOW_DIR)/handoff
+# An ECO revision ships its own layout, netlist, SPEF and models from its folder
+# (HANDOFF_FLOW, HANDOFF_DB), with the base's offsets and scan chains, which a metal-only ECO keeps.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_FLOW ?= $(FLOW_DIR)
+HANDOFF_DB ?= $(ROUTED_DB)
+HANDOFF_WORK = $(HANDOFF_FLOW)/handoff
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_REPO ?= .
@@ -12,31 +16,33 @@ HANDOFF_RC = nominal
 
 # inputs written by other parts of the flow
 # The chain list is traced from the routed netlist until the flow writes its own; set
-# HANDOFF_SCAN_ORDER = $(FLOW_DIR)/reports/scan_order.tsv to ship that one.
+# HANDOFF_SCAN_ORDER = $(HANDOFF_FLOW)/reports/scan_order.tsv to ship that one.
 OFFSET_EVIDENCE ?= $(FLOW_DIR)/reports/offset_evidence.tsv
 HANDOFF_SCAN_ORDER ?= $(HANDOFF_WORK)/scan_order.tsv
 
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner).lib))
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 HANDOFF_FILES = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP)_$(HANDOFF_RC).spef $(HANDOFF_LIBS) \
-  $(HANDOFF_SDCS) $(DESIGN_TOP)_offsets.tsv $(DESIGN_TOP)_scan_chains.tsv
+  $(HANDOFF_SDCS) $(DESIGN_TOP)_offsets.tsv $(DESIGN_TOP)_scan_chains.tsv $(DESIGN_TOP)_spares.tsv
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(HANDOFF_FLOW)/final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/final.v
+$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(HANDOFF_FLOW)/final.v
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_$(HANDOFF_RC).spef: $(FLOW_DIR)/final.spef
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(HANDOFF_RC).spef: $(HANDOFF_FLOW)/final.spef
 	mkdir -p $(dir $@)
 	cp $< $@
 
 $(HANDOFF_DIR)/$(DESIGN_TOP).lef: export HANDOFF_DIR := $(HANDOFF_DIR)
-$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(ROUTED_DB) flow/handoff_views.tcl
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: export ROUTED_DB := $(HANDOFF_DB)
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: export FLOW_DIR := $(HANDOFF_FLOW)
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_DB) flow/handoff_views.tcl
 	mkdir -p $(dir $@)
-	$(call run_stage,flow/handoff_views.tcl,$(FLOW_DIR)/logs/handoff_views.log)
+	$(call run_stage,flow/handoff_views.tcl,$(HANDOFF_FLOW)/logs/handoff_views.log)
 
 # timing models, one mode and one corner per session
 # The models are written from the constraints without set_driving_cell, because the driver of the
@@ -51,21 +57,25 @@ $(HANDOFF_WORK)/model_$(1).sdc: $(MODE_SDC_$(1))
 
 $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib: export HANDOFF_MODE = $(1)
 $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib: export HANDOFF_CORNER = $$*
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib: export ROUTED_DB := $(HANDOFF_DB)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib: export FLOW_DIR := $(HANDOFF_FLOW)
 $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib: export HANDOFF_SDC = $(HANDOFF_WORK)/model_$(1).sdc
 $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib: export HANDOFF_DIR := $(HANDOFF_DIR)
-$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib: $(ROUTED_DB) $(FLOW_DIR)/final.spef $(HANDOFF_WORK)/model_$(1).sdc \
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.lib: $(HANDOFF_DB) $(HANDOFF_FLOW)/final.spef $(HANDOFF_WORK)/model_$(1).sdc \
                                          flow/handoff_timing.tcl flow/corner_libraries.tcl
 	mkdir -p $$(dir $$@)
-	$$(call run_stage,flow/handoff_timing.tcl,$(FLOW_DIR)/logs/handoff_$(1)_$$*.log)
+	$$(call run_stage,flow/handoff_timing.tcl,$(HANDOFF_FLOW)/logs/handoff_$(1)_$$*.log)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model_rule,$(mode))))
 
 # constraints of both modes at each corner, with the port budgets as plain delays
 $(HANDOFF_WORK)/arrivals_%.done: export HANDOFF_CORNER = $*
+$(HANDOFF_WORK)/arrivals_%.done: export ROUTED_DB := $(HANDOFF_DB)
+$(HANDOFF_WORK)/arrivals_%.done: export FLOW_DIR := $(HANDOFF_FLOW)
 $(HANDOFF_WORK)/arrivals_%.done: export HANDOFF_WORK := $(HANDOFF_WORK)
-$(HANDOFF_WORK)/arrivals_%.done: $(ROUTED_DB) $(FLOW_DIR)/final.spef $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_sdc.tcl flow/corner_libraries.tcl
+$(HANDOFF_WORK)/arrivals_%.done: $(HANDOFF_DB) $(HANDOFF_FLOW)/final.spef $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_sdc.tcl flow/corner_libraries.tcl
 	mkdir -p $(dir $@)
-	$(call run_stage,flow/handoff_sdc.tcl,$(FLOW_DIR)/logs/handoff_sdc_$*.log)
+	$(call run_stage,flow/handoff_sdc.tcl,$(HANDOFF_FLOW)/logs/handoff_sdc_$*.log)
 	touch $@
 
 .PRECIOUS: $(HANDOFF_WORK)/arrivals_%.done
@@ -90,14 +100,19 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_offsets.tsv: $(OFFSETS_FILE) $(OFFSET_EVIDENCE) scr
 # scan chains
 # The chain report is written beside the stitching stage and has no rule of its own, so the
 # netlist, which follows it, stands for it.
-$(HANDOFF_WORK)/scan_order.tsv: $(FLOW_DIR)/final.v scripts/handoff_scan_order.py
+$(HANDOFF_WORK)/scan_order.tsv: $(HANDOFF_FLOW)/final.v scripts/handoff_scan_order.py
 	mkdir -p $(dir $@)
-	python3 scripts/handoff_scan_order.py --netlist $(FLOW_DIR)/final.v --report $(FLOW_DIR)/reports/scan_chains.rpt \
+	python3 scripts/handoff_scan_order.py --netlist $(HANDOFF_FLOW)/final.v --report $(FLOW_DIR)/reports/scan_chains.rpt \
 	  --top $(DESIGN_TOP) -o $@
 
 $(HANDOFF_DIR)/$(DESIGN_TOP)_scan_chains.tsv: $(HANDOFF_SCAN_ORDER)
 	mkdir -p $(dir $@)
 	cp $< $@
+
+# spare cells, free or used
+$(HANDOFF_DIR)/$(DESIGN_TOP)_spares.tsv: $(HANDOFF_FLOW)/final.def $(FLOW_DIR)/spares.tsv scripts/spare_list.py
+	mkdir -p $(dir $@)
+	python3 scripts/spare_list.py --def $(HANDOFF_FLOW)/final.def --spares $(FLOW_DIR)/spares.tsv -o $@
 
 # Files that an older flow left in the folder would ship unlisted, so they are removed.
 $(HANDOFF_DIR)/MANIFEST.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py
@@ -113,7 +128,8 @@ handoff: $(HANDOFF_DIR)/MANIFEST.tsv
 HANDOFF_CHECK_ARGS = --top $(DESIGN_TOP) --gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
   --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --liberty $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LIBS)) \
   --sdc $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)) --scan-chains $(HANDOFF_DIR)/$(DESIGN_TOP)_scan_chains.tsv \
-  --offsets $(HANDOFF_DIR)/$(DESIGN_TOP)_offsets.tsv --manifest $(HANDOFF_DIR)/MANIFEST.tsv
+  --offsets $(HANDOFF_DIR)/$(DESIGN_TOP)_offsets.tsv --spares $(HANDOFF_DIR)/$(DESIGN_TOP)_spares.tsv \
+  --manifest $(HANDOFF_DIR)/MANIFEST.tsv
 
 check-views: $(HANDOFF_DIR)/MANIFEST.tsv
 	$(PYTHON_EXE) scripts/check_views.py $(HANDOFF_CHECK_ARGS)
@@ -129,7 +145,8 @@ test-check-views:
 	    --netlist $(BAD_VIEWS)/block.v --liberty $(BAD_VIEWS)/block_SS.lib $(BAD_VIEWS)/block_shift_SS.lib $(BAD_VIEWS)/block_shift_FF.lib \
 	    --sdc $(BAD_VIEWS)/block_func_SS.sdc \
 	    --scan-chains $(BAD_VIEWS)/block_scan_chains.tsv \
-	    --offsets $(BAD_VIEWS)/block_offsets.tsv --manifest $(BAD_VIEWS)/MANIFEST.tsv > $(BAD_VIEWS_OUT)/check.log 2>&1; then \
+	    --offsets $(BAD_VIEWS)/block_offsets.tsv --spares $(BAD_VIEWS)/block_spares.tsv \
+	    --manifest $(BAD_VIEWS)/MANIFEST.tsv > $(BAD_VIEWS_OUT)/check.log 2>&1; then \
 	  echo "check_views.py passed $(BAD_VIEWS)"; exit 1; \
 	fi
 	@grep -q "^FAIL port data_out: missing from block.lef" $(BAD_VIEWS_OUT)/check.log
@@ -140,6 +157,7 @@ test-check-views:
 	@grep -q "^FAIL outline: block.lef is 20.000 x 10.000 um, block.gds 20.000 x 12.000 um" $(BAD_VIEWS_OUT)/check.log
 	@grep -q "^FAIL MANIFEST.tsv: block.v checksum" $(BAD_VIEWS_OUT)/check.log
 	@grep -q "^FAIL block_offsets.tsv: u_mem/clk is on no instance of the netlist" $(BAD_VIEWS_OUT)/check.log
+	@grep -q "^FAIL block_spares.tsv: spare_000_inv_0 is listed but not in the netlist" $(BAD_VIEWS_OUT)/check.log
 	@grep -q "^FAIL block_scan_chains.tsv: chain 0 position 0 is f1 in the list, f0 in the netlist" $(BAD_VIEWS_OUT)/check.log
 	@grep -q "^FAIL block_shift_FF.lib: library block_shift_SS, not block_shift_FF" $(BAD_VIEWS_OUT)/check.log
 	@grep -q "^FAIL clock to output: the shift FF model (106.7 ps) is not faster than the shift SS model (96.7 ps)" $(BAD_VIEWS_OUT)/check.log

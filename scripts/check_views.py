@@ -286,6 +286,34 @@ def check_manifest(path, given):
     return len(rows), sorted(trees), rows[0]["commit"]
 
 
+def check_spares(path, cells):
+    """The spare list names every spare cell of the netlist, with its cell, and no other."""
+    view = os.path.basename(path)
+    if not os.path.isfile(path):
+        raise Unreadable(f"cannot read {path}: no such file")
+    with open(path) as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    reader = csv.DictReader(lines, delimiter="\t")
+    columns = ["instance", "cell", "x_um", "y_um", "clock", "state"]
+    if reader.fieldnames != columns:
+        raise Unreadable(f"{path}: columns {reader.fieldnames}, not {columns}")
+    listed = {}
+    for row in reader:
+        if None in row or None in row.values() or row["state"] not in ("free", "used"):
+            raise Unreadable(f"{path}: cannot read row {row}")
+        listed[row["instance"]] = row
+    spares = {name: cell for name, cell in cells.items() if name.startswith("spare_")}
+    for name in sorted(set(spares) - set(listed))[:10]:
+        fail(f"{view}: {name} of the netlist is not listed")
+    for name in sorted(set(listed) - set(spares))[:10]:
+        fail(f"{view}: {name} is listed but not in the netlist")
+    for name in sorted(set(listed) & set(spares)):
+        if listed[name]["cell"] != spares[name]:
+            fail(f"{view}: {name} is a {spares[name]} in the netlist, listed as {listed[name]['cell']}")
+    used = sum(1 for row in listed.values() if row["state"] == "used")
+    return f"{len(listed)} spare cells, {used} used"
+
+
 def clock_to_output(library, cell):
     """Mean late clock-to-output over the outputs, at the first index of each table (ps)."""
     names = liberty.templates(library)
@@ -375,6 +403,7 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--scan-chains", required=True)
     parser.add_argument("--offsets", required=True)
+    parser.add_argument("--spares", help="spare-cell list of the hand-off")
     parser.add_argument("--manifest", required=True)
     args = parser.parse_args()
 
@@ -424,6 +453,8 @@ def main():
         if not os.path.isfile(args.offsets):
             raise Unreadable(f"cannot read {args.offsets}: no such file")
         print(f"{os.path.basename(args.offsets)}: {check_offsets(args.offsets, read_cells(args.netlist, args.top)[0])} clock pins")
+        if args.spares:
+            print(f"{os.path.basename(args.spares)}: {check_spares(args.spares, read_cells(args.netlist, args.top)[0])}")
 
         gds_origin, gds_size, dbu = read_gds(args.gds, args.top)
         gds_name = os.path.basename(args.gds)
