@@ -276,13 +276,47 @@ $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/settings.mk
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(ROUTED_CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FLOW_DIR)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt
+# The merge script writes the time of the run into BGNLIB and every BGNSTR and ignores the writer
+# options of the technology file, so the stamps are zeroed afterwards to make the bytes repeat.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt scripts/gds_repeat.py
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FLOW_DIR)/final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@! grep -q "ERROR" $(FLOW_DIR)/logs/gds.log || { grep ERROR $(FLOW_DIR)/logs/gds.log | head; rm -f $@; exit 1; }
+	python3 scripts/gds_repeat.py stamp $@ >> $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -1 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
 
 gds: $(FLOW_DIR)/final.gds
+
+# the comparison must name each differing record, and the stamp must refuse a broken stream
+GDS_CASES = $(BUILD)/tests/gds_repeat
+
+test-gds-repeat:
+	@rm -rf $(GDS_CASES) && python3 tests/cases/gds_repeat/cases.py $(GDS_CASES)
+	@if python3 scripts/gds_repeat.py compare $(GDS_CASES)/first.gds $(GDS_CASES)/changed.gds > $(GDS_CASES)/changed.log 2>&1; then \
+	  echo "gds_repeat.py passed changed.gds"; exit 1; \
+	fi
+	@grep -q "^FAIL BGNLIB time stamp: 1 differing" $(GDS_CASES)/changed.log
+	@grep -q "^FAIL BGNSTR time stamp: 3 differing" $(GDS_CASES)/changed.log
+	@grep -q "^FAIL LIBNAME: 1 differing, .*'LIB' and 'OTHER'" $(GDS_CASES)/changed.log
+	@grep -q "^FAIL XY: 1 differing, first A record 5, element 0 (BOUNDARY)" $(GDS_CASES)/changed.log
+	@grep -q "^FAIL PROPVALUE: 1 differing, .*'n1' and 'n2'" $(GDS_CASES)/changed.log
+	@grep -q "^FAIL structure order: 2 differing, first position 0: A in" $(GDS_CASES)/changed.log
+	@test $$(grep -c "^FAIL" $(GDS_CASES)/changed.log) -eq 6 || { cat $(GDS_CASES)/changed.log; exit 1; }
+	@cp $(GDS_CASES)/truncated.gds $(GDS_CASES)/truncated.copy
+	@if python3 scripts/gds_repeat.py stamp $(GDS_CASES)/truncated.gds > $(GDS_CASES)/truncated.log 2>&1; then \
+	  echo "gds_repeat.py stamped truncated.gds"; exit 1; \
+	fi
+	@grep -q "^FAIL .*truncated.gds: bad record length 44 at offset 112" $(GDS_CASES)/truncated.log
+	@cmp -s $(GDS_CASES)/truncated.gds $(GDS_CASES)/truncated.copy || { echo "gds_repeat.py changed truncated.gds"; exit 1; }
+	@if python3 scripts/gds_repeat.py compare $(GDS_CASES)/first.gds $(GDS_CASES)/none.gds > $(GDS_CASES)/missing.log 2>&1; then \
+	  echo "gds_repeat.py passed without a second GDS"; exit 1; \
+	fi
+	@grep -q "^FAIL cannot read .*none.gds" $(GDS_CASES)/missing.log
+	@python3 scripts/gds_repeat.py stamp $(GDS_CASES)/first.gds > /dev/null
+	@python3 scripts/gds_repeat.py stamp $(GDS_CASES)/later.gds > /dev/null
+	@python3 scripts/gds_repeat.py compare $(GDS_CASES)/first.gds $(GDS_CASES)/later.gds > $(GDS_CASES)/stamped.log 2>&1 \
+	  || { cat $(GDS_CASES)/stamped.log; exit 1; }
+	@echo "gds_repeat.py names the records of tests/cases/gds_repeat, refuses a truncated and a missing GDS, and its stamp repeats the bytes"
 
 final-report: $(FLOW_DIR)/final.spef $(FLOW_DIR)/reports/13_clock_targets.rpt $(FLOW_DIR)/reports/13_cell_targets.rpt
 	@cat $(FLOW_DIR)/reports/13_slack.rpt $(FLOW_DIR)/reports/13_clock_targets.rpt $(FLOW_DIR)/reports/13_cell_targets.rpt
@@ -351,6 +385,6 @@ test-checks:
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-.PHONY: all synth floorplan place clock_tree repair global_route detail_route final-report gds handoff picture ci-flow check-floorplan test-checks clean-flow FORCE
+.PHONY: all synth floorplan place clock_tree repair global_route detail_route final-report gds test-gds-repeat handoff picture ci-flow check-floorplan test-checks clean-flow FORCE
 
 -include mk/*.mk

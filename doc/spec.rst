@@ -169,7 +169,9 @@ the path that needs it in the offset list that goes to the NIC top. Port registe
 arrival.
 
 Each domain clock passes a port buffer and its scan mux beside its port, and its tree starts at the mux
-output. The tree is built of SLVT buffers, which are the only SLVT cells of the block. In shift mode the
+output. The tree is built of SLVT buffers. The clock tree stage lifts the bar on every SLVT cell, so
+the tree builder also takes SLVT for the three clock muxes (``OA222x2``) and the clock gates, which
+are the block's only other SLVT cells. In shift mode the
 three trees are balanced through ``scan_clk``, because paths between domains are timed on one clock
 there.
 

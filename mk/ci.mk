@@ -19,7 +19,7 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) --early $(FLOW_DIR)/8_detail_place.def --out $(BUILD)/signoff/ci_early
 
 ci: ci-model-tests unit test-checks test-cell-targets test-xprop test-hold-cells test-check-views test-compare-views test-check-pins test-integration-figures \
-  test-check-release-def test-pictures test-spare-reach test-compare-def-nets ci-flow check-floorplan ci-early ci-function
+  test-check-release-def test-pictures test-gds-repeat test-spare-reach test-compare-def-nets ci-flow check-floorplan ci-early ci-function
 
 .PHONY: ci ci-model-tests unit ci-function ci-early
 

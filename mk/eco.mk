@@ -108,11 +108,12 @@ $(ECO_FLOW)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/settings.mk
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(ROUTED_CELL_LEFS) $(MACRO_LEFS) --reference-dir $(ECO_FLOW)
 
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(ECO_FLOW)/klayout.lyt
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(ECO_FLOW)/klayout.lyt scripts/gds_repeat.py
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(ECO_FLOW)/final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO_FLOW)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FLOW)/logs/gds.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/gds.log; rm -f $@; exit 1; }
 	@! grep -q "ERROR" $(ECO_FLOW)/logs/gds.log || { grep ERROR $(ECO_FLOW)/logs/gds.log | head; rm -f $@; exit 1; }
+	python3 scripts/gds_repeat.py stamp $@ >> $(ECO_FLOW)/logs/gds.log 2>&1 || { tail -1 $(ECO_FLOW)/logs/gds.log; rm -f $@; exit 1; }
 
 # the bench case must fail on the released RTL and pass on the changed one
 # It is built by Verilator as sign-off builds the bench: the four-state simulator fires the RTL's
