@@ -101,7 +101,7 @@ test-compare-def-nets:
 
 # the ECO revision's views, built and checked as the base's are
 eco-handoff: eco-layout
-	$(MAKE) handoff check-views HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DB=$(ECO_FLOW)/final.odb HANDOFF_DIR=$(ECO_DIR)/handoff
+	$(MAKE) handoff check-views check-pins HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DB=$(ECO_FLOW)/final.odb HANDOFF_DIR=$(ECO_DIR)/handoff
 
 $(ECO_FLOW)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/settings.mk
 	mkdir -p $(dir $@)

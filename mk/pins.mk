@@ -1,5 +1,5 @@
-# a grade's abstract must carry the pins and size of the 1.0 GHz grade, so it drops into the NIC top in its place
-REFERENCE_LEF ?= build/handoff/$(DESIGN_TOP).lef
+# every grade's abstract must carry the pins and size of release 1.0, so it drops into the NIC top in its place
+REFERENCE_LEF ?= $(RELEASED_FLOORPLAN)/pins.lef
 PIN_TESTS = $(BUILD)/tests/pins
 
 check-pins:

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """The released floorplan that a speed grade keeps: outline, macro places and pin places.
 
-'write' takes them from a build of the 1.0 GHz grade; 'check' compares a grade's macro stage with them.
+'write' takes them from a build of the 1.0 GHz grade; 'check' compares a grade's macro stage with them;
+'pins' keeps the pins and size of the grade's hand-off LEF.
 """
 import argparse
 import pathlib
@@ -62,6 +63,36 @@ def check(args):
     print(f"PASS {len(placed)} macros at their released places")
 
 
+def pins(args):
+    """The macro's header, SIZE and PIN blocks of a hand-off LEF, without its obstructions."""
+    try:
+        lines = open(args.lef).read().splitlines()
+    except OSError as error:
+        sys.exit(f"FAIL {args.lef}: {error.strerror}")
+    kept = []
+    inside = None
+    for line in lines:
+        words = line.split()
+        if not words or line.startswith("#"):
+            continue
+        if words[0] == "OBS":
+            inside = "OBS"
+            continue
+        if inside == "OBS":
+            if words == ["END"]:
+                inside = None
+            continue
+        kept.append(line)
+    pin_count = sum(1 for line in kept if line.split()[:1] == ["PIN"])
+    if not any(line.split()[:1] == ["SIZE"] for line in kept) or pin_count == 0:
+        sys.exit(f"FAIL {args.lef}: no SIZE or no PIN")
+    with open(args.output, "w") as out:
+        out.write(f"# written by scripts/released_floorplan.py pins from the hand-off LEF of {args.release};\n")
+        out.write("# its pins and size, which every grade's LEF must keep\n")
+        out.write("\n".join(kept) + "\n")
+    print(f"{pin_count} pins written to {args.output}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -72,8 +103,12 @@ def main():
     checker = commands.add_parser("check")
     checker.add_argument("--def", dest="def_path", required=True)
     checker.add_argument("--floorplan", required=True)
+    lef = commands.add_parser("pins")
+    lef.add_argument("--lef", required=True, help="hand-off LEF of the 1.0 GHz build")
+    lef.add_argument("--release", required=True, help="name of the release, for the header")
+    lef.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
-    write(args) if args.command == "write" else check(args)
+    {"write": write, "check": check, "pins": pins}[args.command](args)
 
 
 if __name__ == "__main__":
