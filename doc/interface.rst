@@ -514,11 +514,12 @@ cycle count multiplied by the period, to the ns above 100 ns and to 0.01 ns belo
      - From the core's read of a record's first beat in the ingress FIFO to its first granule in the
        east port register, while no replay is pending and a credit is held
    * - Record latency, port to port
-     - 14, plus 2 ``clk_hif`` cycles
-     - 16.50
-     - 15.23
+     - 14, plus 1 ``clk_hif`` cycle and the FIFO wait
+     - 15.25
+     - 13.98
      - From the ``clk_hif`` edge that takes a record's last beat to the ``clk_core`` edge that samples
-       its first granule on ``flit_data``, under the same conditions
+       its first granule on ``flit_data``, under the same conditions. The FIFO wait, given below, adds
+       to the times shown
    * - ``IDLE_CLOSE`` at its reset value
      - 4
      - 4.00
@@ -534,6 +535,20 @@ cycle count multiplied by the period, to the ns above 100 ns and to 0.01 ns belo
      - 2,048
      - 1,862
      - From the close of a packet to its mark for replay when its records are not all acknowledged
+
+The FIFO wait of a record is the number of ``clk_core`` cycles from the first cycle in which the core
+could read it, once its record count has passed the synchronizer, to the cycle of its read. The core
+reads one beat per cycle and the host delivers at most one per ``clk_hif`` cycle, so without held reads
+a record waits at most one cycle, behind the second beat of a two-beat record. The read admission holds a
+read while the flits of the records already read could make the new record late at the east port
+(specification, section Read admission), and a full record store holds it as well. Each held cycle
+delays the waiting records by up to one cycle, and the backlog then shrinks by 0.25 cycles per beat at
+1.0 GHz and by 0.375 cycles at 1.1 GHz, the amount by which a ``clk_hif`` cycle is longer. The FIFO wait
+therefore depends on the records sent before and has no fixed bound. Holds gather where a packet closes
+after two-beat records. The bench runs show waits of up to 3 cycles at 1.0 GHz and 2 at 1.1 GHz, and
+full-rate mixes of one-beat and 64-byte records up to 6 and 3. The port-to-port time takes the record
+count across to ``clk_core`` at once, as the RTL does. In the layout that crossing is bounded to 0.8 ns,
+which can add one ``clk_core`` cycle of phase.
 
 Software that needs a timeout or an idle close of a fixed length in ns must set ``TIMEOUT``,
 ``TICK_DIV`` and ``IDLE_CLOSE`` for the grade, because the reset values give the shorter times above at

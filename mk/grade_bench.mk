@@ -1,8 +1,8 @@
 # the bench with the 1.1 GHz grade's latency case bound in
 # It runs at the grade's bench period where one is set (0.908 ns for g1100), else at CLK_CORE_PERIOD,
-# else at 0.909 ns. GRADE_BENCH_PERIOD=1.0 runs it at the 1.0 GHz grade's period.
+# else at the 1.0 GHz grade's 1.0 ns.
 GRADE_BENCH_DIR = $(BUILD)/grade_bench
-GRADE_BENCH_PERIOD ?= $(or $(BENCH_PERIOD_NS),$(shell python3 -c "print($(or $(CLK_CORE_PERIOD),909) / 1000)"))
+GRADE_BENCH_PERIOD ?= $(or $(BENCH_PERIOD_NS),$(shell python3 -c "print($(or $(CLK_CORE_PERIOD),1000) / 1000)"))
 GRADE_BENCH_CASE = tests/grade/rtx_grade_latency.sv
 GRADE_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 GRADE_BENCH_PROGRAM = $(GRADE_BENCH_DIR)/obj/Vborkum_rtx_tb
@@ -43,3 +43,35 @@ test-grade-bench: $(GRADE_BENCH_PROGRAM) $(GRADE_BENCH_BAD)
 	echo "the latency case rejects $(GRADE_BENCH_BAD) at $(GRADE_BENCH_PERIOD) ns"
 
 .PHONY: grade-bench test-grade-bench
+
+# every bench run of design.json against the port-to-port bound of the interface document: one clk_hif
+# cycle and 14 clk_core cycles past the record's own wait in the ingress FIFO
+LATENCY_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+LATENCY_BENCH_BOUND = +grade_latency_cycles=14 +grade_latency_hif=1 +grade_latency_wait
+
+latency-bench: $(GRADE_BENCH_PROGRAM)
+	@test -n "$(LATENCY_BENCH_RUNS)" || { echo "no bench runs in design.json"; exit 1; }
+	@status=0; \
+	for run in $(LATENCY_BENCH_RUNS); do \
+	  args="$$(echo $$run | tr , ' ') +period_ns=$(GRADE_BENCH_PERIOD)"; \
+	  log=$(GRADE_BENCH_DIR)/latency_$$(echo $$run | tr -d +).$(GRADE_BENCH_PERIOD).log; \
+	  if $(call grade_bench_run,$$args $(LATENCY_BENCH_BOUND),$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "$$args: $$verdict"; \
+	  grep -h -e "^grade latency" -e "ERROR" $$log | head -5; \
+	done; \
+	exit $$status
+
+# the loss run with the bound one cycle short must fail on the case's own error
+LATENCY_BENCH_BAD = tests/cases/grade_latency/wait_short_bound.args
+
+test-latency-bench: $(GRADE_BENCH_PROGRAM) $(LATENCY_BENCH_BAD)
+	@log=$(GRADE_BENCH_DIR)/wait_short_bound.$(GRADE_BENCH_PERIOD).log; \
+	if $(call grade_bench_run,$$(cat $(LATENCY_BENCH_BAD)) +period_ns=$(GRADE_BENCH_PERIOD),$$log); then \
+	  echo "the latency case passed $(LATENCY_BENCH_BAD)"; exit 1; \
+	fi; \
+	grep -q "^\[.*\] ERROR grade latency: record tag .* after a wait of [0-9]*, bound 13 cycles" $$log && grep -q "^BENCH FAIL" $$log \
+	  || { tail -20 $$log; echo "the run of $(LATENCY_BENCH_BAD) failed without the case's error"; exit 1; }; \
+	grep -m 1 "ERROR grade latency" $$log; \
+	echo "the latency case rejects $(LATENCY_BENCH_BAD) at $(GRADE_BENCH_PERIOD) ns"
+
+.PHONY: latency-bench test-latency-bench

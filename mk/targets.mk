@@ -103,8 +103,9 @@ test-spare-reach:
 	  || { cat $(TARGET_TESTS)/spare_reach.log; echo "spare_reach.py failed tests/cases/spare_reach/far.def for another cause"; exit 1; }
 	@echo "the reach check rejects a register beyond reach and a CSR register with one group near"
 
-# both grades keep release 1.0's pins; the 1.1 GHz grade runs its own bench case
-GRADE_TARGET = check-pins $(if $(GRADE),grade-bench)
+# both grades keep release 1.0's pins and hold the record latency on every bench run; the 1.1 GHz
+# grade runs its own bench case too
+GRADE_TARGET = check-pins latency-bench $(if $(GRADE),grade-bench)
 
 targets: clock-targets clock-corners cell-targets scan-sim xprop hold-cells offset-evidence check-views compare-views \
   leakage loop-report spare-reach $(GRADE_TARGET)
@@ -113,7 +114,7 @@ targets: clock-targets clock-corners cell-targets scan-sim xprop hold-cells offs
 TARGET_TESTS = $(BUILD)/tests/targets
 
 test-targets: test-clock-targets test-cell-targets test-scan-sim test-xprop test-hold-cells test-offset-evidence test-check-views \
-  test-leakage test-spare-reach $(if $(GRADE),test-grade-bench)
+  test-leakage test-spare-reach test-latency-bench $(if $(GRADE),test-grade-bench)
 	@echo "every target check rejects its bad input"
 
 test-clock-targets:

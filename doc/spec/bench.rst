@@ -161,11 +161,17 @@ Runs
 Every run takes a ``+seed``, which sets the bench's own random generators. All ten runs together take
 about 4 s of wall time on the RTL, one after another.
 
-The latency of a fresh record, from the ``clk_hif`` edge that takes its last beat to the ``clk_core`` edge
-that samples its first granule on ``flit_data``, is held to 16.5 ns. This is two ``clk_hif`` cycles for
-the regfile write and the record count, three ``clk_core`` cycles for the two synchronizer stages and up
-to one cycle of phase, one cycle for a read behind the second beat of an earlier two-beat record, the
-read cycle, the eight stages to the east port register and the sampling edge.
+The latency of a fresh record runs from the ``clk_hif`` edge that takes its last beat to the ``clk_core``
+edge that samples its first granule on ``flit_data``. Its bound in the interface document is one
+``clk_hif`` cycle for the regfile write and the record count, up to one ``clk_core`` cycle of phase, three
+cycles for the second synchronizer stage, the count decode and the read controller's availability flag,
+the record's FIFO wait, the read cycle, the eight stages to the east port register and the sampling edge,
+that is 14 cycles past the wait. The latency run holds its own records to 16.5 ns, which its traffic
+meets with waits of at most 2 cycles, and this figure is no bound for other traffic. The grade's bench
+case (``tests/grade/rtx_grade_latency.sv``) checks the bound of the interface document on every record
+of every run. It stops at a NACK, a replay flit, a reset or a credit count below 2 and starts again after
+the next core reset, and it takes the FIFO wait of each record from the read controller, since no port
+shows it.
 
 Named cases
 ~~~~~~~~~~~

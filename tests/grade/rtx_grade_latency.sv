@@ -18,11 +18,20 @@ module rtx_grade_latency (
 );
   import rtx_tb_pkg::*;
 
-  // clk_core cycles allowed after the two clk_hif cycles of the regfile write and the record count
+  // bound in clk_core and clk_hif cycles
   int bound_cycles = 14;
+  int bound_hif = 2;
+
+  // +grade_latency_wait adds each record's own wait in the ingress FIFO to the bound, as the interface
+  // document counts it, and +grade_latency_report lists the records over the bound without failing
+  bit add_wait = 0;
+  bit report_only = 0;
 
   initial begin
     void'($value$plusargs("grade_latency_cycles=%d", bound_cycles));
+    void'($value$plusargs("grade_latency_hif=%d", bound_hif));
+    add_wait = $test$plusargs("grade_latency_wait");
+    report_only = $test$plusargs("grade_latency_report");
   end
 
   // clk_core period as the clock runs
@@ -67,6 +76,50 @@ module rtx_grade_latency (
     end
   end
 
+  // wait in the ingress FIFO, from the first cycle in which the read controller could read a record to
+  // its read, taken from the core side of the design
+  // The record count steps by at most one per clk_core cycle, so any other step is a clear, after
+  // which the records already counted have no known wait.
+  longint core_cycle = 0;
+  longint ready_cycle [128];
+  bit ready_known [128];
+  int counted = 0;
+  int read_waits [$];
+  int wait_by_tag [int unsigned];
+  int wait_histogram [8];
+  int worst_wait = 0;
+
+  always @(posedge clk_core) begin
+    int count;
+    int index;
+    count = int'(borkum_rtx_tb.dut.u_ingress.record_bin_q);
+    index = int'(borkum_rtx_tb.dut.u_ingress.read_count_q);
+    core_cycle++;
+
+    if (!rst_core_n) begin
+      read_waits.delete();
+    end
+
+    if (borkum_rtx_tb.dut.fresh_rd) begin
+      read_waits.push_back(ready_known[index] ? int'(core_cycle - ready_cycle[index]) : -1);
+      ready_known[index] = 0;
+    end
+
+    if (count == (counted + 1) % 128) begin
+      ready_cycle[counted] = core_cycle + 1;
+      ready_known[counted] = 1;
+    end else if (count != counted) begin
+      for (int i = 0; i < 128; i++) begin
+        ready_known[i] = 0;
+      end
+    end
+    counted = count;
+
+    if (borkum_rtx_tb.dut.beat_valid && borkum_rtx_tb.dut.beat_first && read_waits.size() != 0) begin
+      wait_by_tag[int'(borkum_rtx_tb.dut.beat_data[63:32])] = read_waits.pop_front();
+    end
+  end
+
   // east port, parsed as the bench's receiver does
   bit in_packet = 0;
   bit replay = 0;
@@ -87,10 +140,14 @@ module rtx_grade_latency (
     real latency_ns;
     real cycles;
     real bound_ns;
+    int wait_cycles;
+    string message;
     if (armed && !accept_ns.exists(tag)) begin
       u_score.error($sformatf("grade latency: fresh record tag %0h was never taken at rec_*", tag));
       return;
     end
+    wait_cycles = wait_by_tag.exists(tag) ? wait_by_tag[tag] : -1;
+    wait_by_tag.delete(tag);
     if (!armed || accept_ns[tag] < armed_ns) begin
       unchecked++;
       accept_ns.delete(tag);
@@ -98,18 +155,40 @@ module rtx_grade_latency (
     end
     latency_ns = first - accept_ns[tag];
     accept_ns.delete(tag);
-    cycles = (latency_ns - 2 * HIF_PERIOD) / period_ns;
-    bound_ns = 2 * HIF_PERIOD + bound_cycles * period_ns;
+    if (add_wait && wait_cycles < 0) begin
+      u_score.error($sformatf("grade latency: no wait in the ingress FIFO is known for record tag %0h", tag));
+      return;
+    end
+    cycles = (latency_ns - bound_hif * HIF_PERIOD) / period_ns;
+    bound_ns = bound_hif * HIF_PERIOD + bound_cycles * period_ns;
+    if (add_wait) begin
+      bound_ns += wait_cycles * period_ns;
+      cycles -= wait_cycles;
+      wait_histogram[wait_cycles > 7 ? 7 : wait_cycles]++;
+      if (wait_cycles > worst_wait) begin
+        worst_wait = wait_cycles;
+      end
+    end
     checked++;
-    if (latency_ns > worst_ns) begin
+    if (add_wait ? cycles > worst_cycles : latency_ns > worst_ns) begin
       worst_ns = latency_ns;
       worst_cycles = cycles;
       worst_period_ns = period_ns;
     end
     if (latency_ns > bound_ns + 0.0005) begin
       over++;
-      u_score.error($sformatf("grade latency: record tag %0h took %0.3f ns, 2 clk_hif and %0.2f clk_core cycles of %0.3f ns, bound %0d cycles (%0.3f ns)",
-                              tag, latency_ns, cycles, period_ns, bound_cycles, bound_ns));
+      if (add_wait) begin
+        message = $sformatf("grade latency: record tag %0h took %0.3f ns, %0d clk_hif and %0.2f clk_core cycles of %0.3f ns after a wait of %0d, bound %0d cycles (%0.3f ns)",
+                            tag, latency_ns, bound_hif, cycles, period_ns, wait_cycles, bound_cycles, bound_ns);
+      end else begin
+        message = $sformatf("grade latency: record tag %0h took %0.3f ns, %0d clk_hif and %0.2f clk_core cycles of %0.3f ns, bound %0d cycles (%0.3f ns)",
+                            tag, latency_ns, bound_hif, cycles, period_ns, bound_cycles, bound_ns);
+      end
+      if (report_only) begin
+        u_score.note({"over ", message});
+      end else begin
+        u_score.error(message);
+      end
     end
   endfunction
 
@@ -191,12 +270,24 @@ module rtx_grade_latency (
   end
 
   final begin
-    $display("grade latency: %0d records checked, %0d not checked after a replay, stall or reset, worst %0.3f ns, 2 clk_hif and %0.2f clk_core cycles of %0.3f ns, bound %0d cycles (%0.3f ns)",
-             checked, unchecked, worst_ns, worst_cycles, worst_period_ns, bound_cycles, 2 * HIF_PERIOD + bound_cycles * worst_period_ns);
+    if (add_wait) begin
+      $display("grade latency: %0d records checked, %0d not checked after a replay, stall or reset, worst %0.3f ns, %0d clk_hif and %0.2f clk_core cycles of %0.3f ns past the wait, bound %0d cycles",
+               checked, unchecked, worst_ns, bound_hif, worst_cycles, worst_period_ns, bound_cycles);
+      $display("grade latency: wait in the ingress FIFO of 0 to 7 or more cycles: %0d %0d %0d %0d %0d %0d %0d %0d, longest %0d",
+               wait_histogram[0], wait_histogram[1], wait_histogram[2], wait_histogram[3], wait_histogram[4],
+               wait_histogram[5], wait_histogram[6], wait_histogram[7], worst_wait);
+    end else begin
+      $display("grade latency: %0d records checked, %0d not checked after a replay, stall or reset, worst %0.3f ns, %0d clk_hif and %0.2f clk_core cycles of %0.3f ns, bound %0d cycles (%0.3f ns)",
+               checked, unchecked, worst_ns, bound_hif, worst_cycles, worst_period_ns, bound_cycles,
+               bound_hif * HIF_PERIOD + bound_cycles * worst_period_ns);
+    end
+    if (report_only) begin
+      $display("grade latency: %0d records over the bound", over);
+    end
     if (checked == 0) begin
       $error("grade latency: no record was checked");
     end
-    if (over != 0) begin
+    if (over != 0 && !report_only) begin
       $error("grade latency: %0d records over the bound of %0d clk_core cycles", over, bound_cycles);
     end
   end
