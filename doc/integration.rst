@@ -42,29 +42,39 @@ specification, section Sizes). A fabric that takes 1,000 ns to drain is still co
 ``borkum_rtx`` only. At 1.1 GHz an old ack that arrives 950 ns after the reset is applied to the new
 packet of the same sequence number and completes records that were never delivered.
 
-Each grade has its own layout and hand-off views:
+Each grade has its own layout and hand-off views. From release 1.2 each also has an ECO revision, a
+metal-only change of its base, with views of its own (section Spare cells and metal-only ECOs).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 22 40
+   :widths: 26 12 24 38
 
-   * - Grade
+   * - Level
      - ``clk_core``
      - Layout run
      - Hand-off views
    * - ``borkum_rtx``
      - 1.0 GHz
-     - ``routed_hold_12``
+     - ``spares_base_g1000``
      - ``build/handoff`` (``make handoff``)
    * - ``borkum_rtx-g1100``
      - 1.1 GHz
-     - ``g1100_base``
+     - ``spares_base_g1100``
      - ``build/g1100/handoff`` (``make GRADE=g1100 handoff``)
+   * - ``borkum_rtx-eco``
+     - 1.0 GHz
+     - ``eco_metal_g1000``
+     - ``build/eco/id_revision_metal/handoff`` (``make eco-handoff ECO=id_revision_metal``)
+   * - ``borkum_rtx-g1100-eco``
+     - 1.1 GHz
+     - ``eco_metal_g1100``
+     - ``build/g1100/eco/id_revision_metal/handoff`` (``make GRADE=g1100 eco-handoff ECO=id_revision_metal``)
 
-The 1.1 GHz grade is laid out on the outline, macro places and pins of release 1.0. Both abstracts
-measure 151.740 x 227.610 um and carry the same 794 LEF pins on the same layers and at the same places,
-which ``make GRADE=g1100 check-pins`` checks against the abstract of ``borkum_rtx``. The run records
-Release 1.0 and Closure of the 1.1 GHz grade describe the two layouts.
+From release 1.2 both grades are laid out on the outline, macro places, pins and supply grid of release
+1.0. Every abstract measures 151.740 x 227.610 um and carries the same 794 LEF pins on the same layers
+and at the same places, which ``make check-pins`` checks against the pins of release 1.0
+(``flow/grades/released_floorplan/pins.lef``). The run records Spare cells in the base and Metal-only
+ECO describe the layouts.
 
 Views
 -----
@@ -107,6 +117,8 @@ Each grade's hand-off folder holds the same files, all named for ``borkum_rtx``.
    * - ``borkum_rtx_scan_chains.tsv``
      - Each scan chain with its domain, its ``scan_in`` and ``scan_out`` ports, its length and its flops
        in shift order from ``scan_in``
+   * - ``borkum_rtx_spares.tsv``
+     - Every spare cell with its cell, place, the clock of its flops and whether an ECO has used it
    * - ``MANIFEST.tsv``
      - Size and SHA-256 checksum of every file above, the commit it was built from and whether the
        working copy held changes
@@ -114,6 +126,39 @@ Each grade's hand-off folder holds the same files, all named for ``borkum_rtx``.
 The timing models are written from constraints without ``set_driving_cell``, because the driver of the
 clock port would otherwise be counted into every arc. Paths that touch an SRAM rest on the macros'
 typical-only timing views, so the models' arcs through them are estimates.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+The base layers of both grades carry about 100 groups of spare cells (105 in ``borkum_rtx``, 108 in
+``borkum_rtx-g1100``), so that a fault found after the base masks are made can be mended in metal and
+vias alone. A group holds a NAND2, a NOR2, two inverters, an AOI22, an OAI22, an XOR2, an XNOR2, a
+BUFx4, two scan flops and a tie cell, with every input tied low and every output open. The groups sit
+on a regular grid over the standard-cell area, denser by the ack table, packer, scheduler, timeout and
+registers, and never in a macro halo or pin channel. Every register outside the pin channels has a
+group within 20 um, and every CSR register three. Their flops sit on the clock of their area
+(``clk_core``, or ``clk_hif`` by the ingress FIFO and ``clk_ring`` by the ring node) and are outside the
+scan chains, so they add no scan cells and change no chain of ``borkum_rtx_scan_chains.tsv``. The
+spare list of the hand-off names each one.
+
+A spare cell is a leaf cell like any other for the top. Its outputs are open, and its flops are clock
+sinks of the block's own tree, counted in the insertion and skew figures. Tools that flag floating
+outputs or undriven loads at the top see none, because the inputs are tied inside the block.
+
+A metal-only ECO keeps every cell in its place, fillers included, and changes only wires and vias of
+M2 to M7. Its revision has the same outline, pins, supply grid, macro places and scan chains as its
+base, so it drops into the top without a new floorplan or abstract placement. It ships its own GDS,
+routed netlist, SPEF, timing models, LEF and constraints, each built and checked as the base's
+(``make eco-handoff``), and the top must take all of them together, because the netlist and the SPEF
+change with the function. The procedure is:
+
+#. The fix is written against the RTL with a bench case that fails on the base, and the change is
+   written in the kinds of the spare mix (Borkum-RTX specification, section ECO).
+#. ``make eco-premap`` proves the change equal to the patched RTL as new cells and times it at the
+   grade's period.
+#. ``make eco-function`` maps it onto free spares within 20 um, routes only its nets, and fails if any
+   other net or any cell moved. The ECO's netlist is proved equal to the patched RTL.
+#. Sign-off judges the revision with the frozen check holding base layers, pins and outline.
 
 Placement and orientation
 -------------------------

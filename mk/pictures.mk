@@ -13,7 +13,7 @@ IR_RUN ?= $(notdir $(abspath $(IR_DIR)/..))
 SUPPLY_VOLTS = 0.7
 IR_DROP_LIMIT_PCT = 3
 
-PICTURES = $(foreach name,floorplan density congestion clock_tree ir_drop,$(PICTURE_DIR)/borkum_rtx.$(name).png)
+PICTURES = $(foreach name,floorplan density congestion clock_tree ir_drop spares,$(PICTURE_DIR)/borkum_rtx.$(name).png)
 
 # $(1) script, $(2) log
 define run_viewer
@@ -69,6 +69,15 @@ $(PICTURE_DIR)/borkum_rtx.ir_drop.png: $(FLOW_DIR)/final.def scripts/layout_maps
 	mkdir -p $(PICTURE_DIR)
 	$(PICTURE_PYTHON) scripts/layout_maps.py drop --ir $(IR_DIR) --supply $(SUPPLY_VOLTS) --limit-pct $(IR_DROP_LIMIT_PCT) \
 	  --def $(FLOW_DIR)/final.def --lef $(MACRO_LEFS) --title "layout $(PICTURE_RUN), sign-off run $(IR_RUN)" --width $(MAP_WIDTH) -o $@
+
+# spare groups by the clock of their flops, and the spares that an ECO used, from a hand-off's spare
+# list (an ECO revision's with SPARE_LIST)
+SPARE_LIST ?= $(HANDOFF_DIR)/$(DESIGN_TOP)_spares.tsv
+
+$(PICTURE_DIR)/borkum_rtx.spares.png: $(SPARE_LIST) $(FLOW_DIR)/final.def scripts/layout_maps.py picture-run-name
+	mkdir -p $(PICTURE_DIR)
+	$(PICTURE_PYTHON) scripts/layout_maps.py spares --spares $(SPARE_LIST) --def $(FLOW_DIR)/final.def --lef $(MACRO_LEFS) \
+	  --title "layout $(PICTURE_RUN)" --width $(PICTURE_WIDTH) -o $@
 
 layout-pictures: picture-run-name $(PICTURES)
 	@$(call check_sizes,$(PICTURES),$(PICTURE_MAX_BYTES))

@@ -353,6 +353,57 @@ def clock_map(arguments):
     picture.save(arguments.output)
 
 
+def spare_map(arguments):
+    die, macros, _ = read_floorplan(arguments.def_file, arguments.lef)
+    picture = Picture((die[0] - 3, die[1] - 3, die[2] + 3, die[3] + 3), max(32, len(arguments.title) + 1),
+                      arguments.width)
+    colors = {"clk_core": "#2060c0", "clk_hif": "#e08000", "clk_ring": "#109040"}
+    groups = {}
+    used = []
+    try:
+        lines = [line for line in open(arguments.spares) if not line.startswith("#")]
+        for row in csv.DictReader(lines, delimiter="\t"):
+            group = row["instance"].split("_")[1]
+            x, y = float(row["x_um"]), float(row["y_um"])
+            entry = groups.setdefault(group, {"points": [], "clock": "-"})
+            entry["points"].append((x, y))
+            if row["clock"] != "-":
+                entry["clock"] = row["clock"]
+            if row["state"] == "used":
+                used.append((x, y))
+    except (OSError, KeyError, ValueError, IndexError) as error:
+        sys.exit(f"{arguments.spares}: {error}")
+    if not groups:
+        sys.exit(f"{arguments.spares}: no spare cell")
+    unknown = sorted({entry["clock"] for entry in groups.values()} - set(colors))
+    if unknown:
+        sys.exit(f"{arguments.spares}: groups with no flop clock or an unknown one: {unknown}")
+
+    for name, x0, y0, x1, y1 in macros:
+        picture.box(x0, y0, x1, y1, "#e8e8e8", "#808080")
+        picture.name((x0, y0, x1, y1), short_name(name), "#404040", True)
+    picture.outline(*die, "#000000", 0.4)
+    for entry in groups.values():
+        xs = [x for x, _ in entry["points"]]
+        ys = [y for _, y in entry["points"]]
+        picture.box(min(xs) - 0.6, min(ys) - 0.6, max(xs) + 1.2, max(ys) + 1.2, colors[entry["clock"]], "#000000")
+    for x, y in used:
+        picture.box(x - 1.0, y - 1.0, x + 1.5, y + 1.5, "#e02020", "#000000")
+
+    picture.text(picture.legend_x, die[3] - 2, arguments.title)
+    y = die[3] - 2 - 2 * picture.line_height
+    for clock, color in colors.items():
+        count = sum(1 for entry in groups.values() if entry["clock"] == clock)
+        picture.box(picture.legend_x, y - 1.5, picture.legend_x + 3, y + 1.5, color, "#000000")
+        picture.text(picture.legend_x + 5, y, f"group, flops on {clock} ({count})")
+        y -= 1.5 * picture.line_height
+    picture.box(picture.legend_x, y - 1.5, picture.legend_x + 3, y + 1.5, "#e02020", "#000000")
+    picture.text(picture.legend_x + 5, y, f"spare cell used by the ECO ({len(used)})")
+    y -= 1.5 * picture.line_height
+    write_notes(picture, y, [f"{len(groups)} spare groups", "each box spans the cells of a group"])
+    picture.save(arguments.output)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -368,7 +419,9 @@ def main():
     congestion.add_argument("--tile", type=float, default=2.5)
     clock = commands.add_parser("clock")
     clock.add_argument("--tree", required=True)
-    for command in (drop, congestion, clock):
+    spares = commands.add_parser("spares")
+    spares.add_argument("--spares", required=True, help="spare list of the hand-off")
+    for command in (drop, congestion, clock, spares):
         command.add_argument("--def", dest="def_file", required=True)
         command.add_argument("--lef", nargs="+", required=True, help="macro LEFs")
         command.add_argument("--title", required=True)
@@ -377,7 +430,7 @@ def main():
     arguments = parser.parse_args()
     if arguments.command == "congestion" and len(arguments.maps) != len(arguments.labels):
         sys.exit("give one label for each map")
-    {"drop": drop_map, "congestion": congestion_map, "clock": clock_map}[arguments.command](arguments)
+    {"drop": drop_map, "congestion": congestion_map, "clock": clock_map, "spares": spare_map}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
