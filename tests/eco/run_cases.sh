@@ -50,12 +50,12 @@ hold_case() {
   : > "$dir/nothing_touched.txt"
   python3 scripts/def_hold.py --tech-lef "$tech_lef" tests/eco/hold_constructs.def "$dir/nothing_touched.txt" \
     "$dir/constructs_scratch.def" &&
-  python3 tests/eco/compare_metal.py --tech-lef "$tech_lef" tests/eco/hold_constructs.def "$dir/constructs_scratch.def"
+  "${PYTHON_EXE:-python3}" tests/eco/compare_metal.py --tech-lef "$tech_lef" tests/eco/hold_constructs.def "$dir/constructs_scratch.def"
 }
 
 mkdir -p "$dir"
 expect pass hold_constructs hold_case
-expect fail metal_differs python3 tests/eco/compare_metal.py --tech-lef "$tech_lef" tests/eco/hold_constructs.def \
+expect fail metal_differs "${PYTHON_EXE:-python3}" tests/eco/compare_metal.py --tech-lef "$tech_lef" tests/eco/hold_constructs.def \
   "$compare_cases/base.def"
 expect pass route_mapped route_case mapped
 expect fail route_blocked route_case blocked
