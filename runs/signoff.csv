@@ -2,32 +2,64 @@ name,figure,value
 borkum_rtx,bench_cycles,12205
 borkum_rtx,bench_ingress_gbps,204.8
 borkum_rtx,bench_latency_max_ns,16.205
-borkum_rtx,cell_area_um2,10381.1
+borkum_rtx,cell_area_um2,10534
 borkum_rtx,core_area_um2,32917.4
 borkum_rtx,die_area_um2,34537.5
 borkum_rtx,excepted_endpoints,330
 borkum_rtx,exceptions,17
-borkum_rtx,hold_slack_ns,0.00963
+borkum_rtx,hold_slack_ns,0.01036
 borkum_rtx,max_delays_ns,0.8
 borkum_rtx,period_ns,1
-borkum_rtx,power_mw,83.4014
-borkum_rtx,setup_slack_ns,0.074329
+borkum_rtx,power_mw,83.8622
+borkum_rtx,setup_slack_ns,0.094546
 borkum_rtx,synth_cells,55661
 borkum_rtx,timed_endpoints,75021
-borkum_rtx,wire_length_um,547375
+borkum_rtx,wire_length_um,548062
+borkum_rtx-eco,bench_cycles,12205
+borkum_rtx-eco,bench_ingress_gbps,204.8
+borkum_rtx-eco,bench_latency_max_ns,16.205
+borkum_rtx-eco,cell_area_um2,10534
+borkum_rtx-eco,core_area_um2,32917.4
+borkum_rtx-eco,die_area_um2,34537.5
+borkum_rtx-eco,excepted_endpoints,330
+borkum_rtx-eco,exceptions,17
+borkum_rtx-eco,hold_slack_ns,0.01036
+borkum_rtx-eco,max_delays_ns,0.8
+borkum_rtx-eco,period_ns,1
+borkum_rtx-eco,power_mw,83.8623
+borkum_rtx-eco,setup_slack_ns,0.094546
+borkum_rtx-eco,synth_cells,56260
+borkum_rtx-eco,timed_endpoints,75021
+borkum_rtx-eco,wire_length_um,548140
 borkum_rtx-g1100,bench_cycles,13420
 borkum_rtx-g1100,bench_ingress_gbps,204.8
 borkum_rtx-g1100,bench_latency_max_ns,14.473
-borkum_rtx-g1100,cell_area_um2,10320.5
+borkum_rtx-g1100,cell_area_um2,10536.6
 borkum_rtx-g1100,core_area_um2,32917.4
 borkum_rtx-g1100,die_area_um2,34537.5
 borkum_rtx-g1100,excepted_endpoints,330
 borkum_rtx-g1100,exceptions,17
-borkum_rtx-g1100,hold_slack_ns,0.013469
+borkum_rtx-g1100,hold_slack_ns,0.010547
 borkum_rtx-g1100,max_delays_ns,0.8
 borkum_rtx-g1100,period_ns,0.909
-borkum_rtx-g1100,power_mw,86.9988
-borkum_rtx-g1100,setup_slack_ns,0.061941
+borkum_rtx-g1100,power_mw,87.1606
+borkum_rtx-g1100,setup_slack_ns,0.069945
 borkum_rtx-g1100,synth_cells,55848
 borkum_rtx-g1100,timed_endpoints,75021
-borkum_rtx-g1100,wire_length_um,541323
+borkum_rtx-g1100,wire_length_um,545901
+borkum_rtx-g1100-eco,bench_cycles,13420
+borkum_rtx-g1100-eco,bench_ingress_gbps,204.8
+borkum_rtx-g1100-eco,bench_latency_max_ns,14.473
+borkum_rtx-g1100-eco,cell_area_um2,10536.6
+borkum_rtx-g1100-eco,core_area_um2,32917.4
+borkum_rtx-g1100-eco,die_area_um2,34537.5
+borkum_rtx-g1100-eco,excepted_endpoints,330
+borkum_rtx-g1100-eco,exceptions,17
+borkum_rtx-g1100-eco,hold_slack_ns,0.010124
+borkum_rtx-g1100-eco,max_delays_ns,0.8
+borkum_rtx-g1100-eco,period_ns,0.909
+borkum_rtx-g1100-eco,power_mw,87.1607
+borkum_rtx-g1100-eco,setup_slack_ns,0.069945
+borkum_rtx-g1100-eco,synth_cells,56261
+borkum_rtx-g1100-eco,timed_endpoints,75021
+borkum_rtx-g1100-eco,wire_length_um,545996
