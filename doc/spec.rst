@@ -253,10 +253,12 @@ take ``clk_hif`` (by the ingress FIFO) and ``clk_ring`` (by the ring node).
 
 The reach is 20 um, Manhattan, from a register to the centre of a group: every register outside the pin
 channels has a group within it, and every CSR register three. A metal-only ECO maps a gate only onto a
-spare within the reach of the cells that it connects, so that an ECO gate adds at most about 40 um of
-wire to its path. At the x1 drive of the spare gates this costs about 10 ps at SS on top of the gate
-itself (about 45 ps at SS for NAND2 and XNOR2), and a change of three gates in a row therefore needs
-about 170 ps of setup slack at 0.909 ns. ``make targets`` measures the reach on the routed layout
+spare within the reach of the cells that it connects. The reach follows from the slack that an ECO path
+can spend at 0.909 ns. A spare gate of x1 drive costs about 45 ps at SS (NAND2, XNOR2), and its distance
+adds wire. On the ID revision change of the 1.1 GHz grade, spares 5 to 10 um from the registers cost
+19.4 ps on the worst changed path against the same gates placed beside them, so a spare at 20 um costs
+about 40 ps. A change of two gates in a row then needs about 130 ps of setup slack, which the CSR read
+paths that such fixes touch have (157 to 239 ps in the 1.1 GHz grade). ``make targets`` measures the reach on the routed layout
 (``scripts/spare_reach.py``). Registers that detailed placement put into a pin channel, where no group
 may go, are listed apart with their nearest group, and a change at one of them needs a longer reach
 (``SPARE_REACH``) and its own timing check.
@@ -284,7 +286,7 @@ may go, are listed apart with their nearest group, and a change at one of them n
      - at least 3
      - at least 3
 
-The figures come from the layout runs ``spares_base`` of both grades.
+The figures come from the layout runs ``spares_base_g1000`` and ``spares_base_g1100`` (``runs/spares_base.rst``).
 
 ECO
 ---
