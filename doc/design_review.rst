@@ -309,7 +309,7 @@ faults in operation, at limits and mode changes, and against the budgets.
      - high
      - The change is written in the mix's kinds (two NAND2, a NOR2, two XNOR2), proved equal to the
        patched RTL and timed at 0.909 ns before mapping. Every CSR register has three groups within
-       20 um, and three groups each carry ``clk_hif`` and ``clk_ring`` flops
+       20 um, and at least three groups each carry ``clk_hif`` and ``clk_ring`` flops
      - ``make GRADE=g1100 eco-premap ECO=id_revision_metal``, ``make spare-reach`` on both grades,
        ``runs/eco_metal.rst``
    * - The database refuses to rewire a pin of a dont_touch cell (ODB-0370), and every spare gate is
