@@ -1,18 +1,19 @@
-# the 1.0 GHz grade must give release 1.0's final DEF again, byte for byte
-RELEASE_DEF_SHA256 = runs/release_1_0_final_def.sha256
+# each grade must give release 1.2's final DEF again, byte for byte; releases 1.0 and 1.1 are built
+# from their own commits
+RELEASE = 1.2
+RELEASE_DEF_SHA256 = runs/release_1_2$(if $(GRADE),_$(GRADE))_final_def.sha256
 
 define compare_release_def
 	@expected=$$(grep -v '^#' $(RELEASE_DEF_SHA256)); \
 	found=$$(sha256sum $(1) | cut -d' ' -f1); \
 	if [ -n "$$expected" ] && [ "$$found" = "$$expected" ]; then \
-	  echo "PASS $(1) is release 1.0's final DEF ($$found)"; \
+	  echo "PASS $(1) is release $(RELEASE)'s final DEF ($$found)"; \
 	else \
-	  echo "FAIL $(1) has sha256 $$found, release 1.0's final DEF has $$expected"; exit 1; \
+	  echo "FAIL $(1) has sha256 $$found, release $(RELEASE)'s final DEF has $$expected"; exit 1; \
 	fi
 endef
 
 check-release-def: $(FLOW_DIR)/final.def $(RELEASE_DEF_SHA256)
-	@test -z "$(GRADE)" || { echo "FAIL release 1.0 is the 1.0 GHz grade: run without GRADE"; exit 1; }
 	$(call compare_release_def,$<)
 
 test-check-release-def:

@@ -103,9 +103,9 @@ test-spare-reach:
 	  || { cat $(TARGET_TESTS)/spare_reach.log; echo "spare_reach.py failed tests/cases/spare_reach/far.def for another cause"; exit 1; }
 	@echo "the reach check rejects a register beyond reach and a CSR register with one group near"
 
-# both grades keep release 1.0's pins and hold the record latency on every bench run; the 1.1 GHz
-# grade runs its own bench case too
-GRADE_TARGET = check-pins latency-bench $(if $(GRADE),grade-bench)
+# both grades keep release 1.0's pins, give release 1.2's final DEF and hold the record latency on
+# every bench run; the 1.1 GHz grade runs its own bench case too
+GRADE_TARGET = check-pins check-release-def latency-bench $(if $(GRADE),grade-bench)
 
 targets: clock-targets clock-corners cell-targets scan-sim xprop hold-cells offset-evidence check-views compare-views \
   leakage loop-report spare-reach $(GRADE_TARGET)

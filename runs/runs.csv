@@ -45,3 +45,13 @@ g1100_calibrated,global route,53.0,0.0,15.2,0,,,,d164061
 g1100_calibrated,timing ECO,26.4,0.0,14.8,,0,10293,295.8,d164061
 release_1_1_g1000,signoff (release),74.3,0.0,9.6,,0,10381,291.3,b1e8bd2
 release_1_1_g1100,signoff (release),61.9,0.0,13.5,,0,10320,302.5,b1e8bd2
+spares_base_g1000,timing ECO,86.6,0.0,14.9,,0,10534,293.8,d82bb8d
+spares_base_g1000,signoff,94.5,0.0,10.4,,0,10534,293.8,d82bb8d
+spares_base_g1100,timing ECO,58.7,0.0,12.6,,0,10537,288.1,d82bb8d
+spares_base_g1100,signoff,69.9,0.0,10.5,,0,10537,288.1,d82bb8d
+eco_metal_g1000,metal ECO,86.6,0.0,14.9,,0,10534,293.8,d82bb8d
+eco_metal_g1000,signoff,94.5,0.0,10.4,,0,10534,293.8,d82bb8d
+eco_metal_g1100,metal ECO,58.7,0.0,12.6,,0,10537,288.1,d82bb8d
+eco_metal_g1100,signoff,69.9,0.0,10.1,,0,10537,288.1,d82bb8d
+release_1_2_g1000,signoff (release),94.5,0.0,10.4,,0,10534,293.8,d82bb8d
+release_1_2_g1100,signoff (release),69.9,0.0,10.5,,0,10537,288.1,d82bb8d
