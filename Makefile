@@ -1,12 +1,15 @@
-DESIGN_TOP = borkum_rtx
+# level: empty for borkum_rtx; LEVEL=lr builds the long-reach derivative, borkum_rtx_lr, from its own
+# file list, in a folder of its own with the settings of flow/levels/lr.mk
+LEVEL ?=
+DESIGN_TOP = borkum_rtx$(if $(LEVEL),_$(LEVEL))
 
 # speed grade: empty for the 1.0 GHz grade, borkum_rtx; GRADE=g1100 builds the 1.1 GHz grade,
 # borkum_rtx-g1100, in a folder of its own with the settings of flow/grades/g1100.mk
 GRADE ?=
-BUILD ?= build$(if $(GRADE),/$(GRADE))
+BUILD ?= build$(if $(LEVEL),/$(LEVEL))$(if $(GRADE),/$(GRADE))
 # sign-off's own folder for the grade, named for its level
 SIGNOFF_DIR = build/signoff/$(DESIGN_TOP)$(if $(GRADE),-$(GRADE))
-RTL_LIST ?= rtl/files.f
+RTL_LIST ?= rtl/files$(if $(LEVEL),_$(LEVEL)).f
 SDC_FUNC = constraints/borkum_rtx_func.sdc
 SDC_SHIFT = constraints/borkum_rtx_shift.sdc
 
@@ -20,6 +23,8 @@ endif
 RTL_WORDS = $(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_LIST) 2>/dev/null)
 RTL_PATHS = $(foreach file,$(filter-out -% +%,$(RTL_WORDS)),$(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
 RTL_FILES = $(foreach file,$(RTL_PATHS),$(if $(findstring /models/,$(file)),,$(file)))
+# headers that the RTL includes
+RTL_INCLUDES = $(wildcard rtl/*.svh)
 
 space := $(subst ,, )
 comma := ,
@@ -27,6 +32,9 @@ comma := ,
 include flow/settings.mk
 ifneq ($(GRADE),)
 include flow/grades/$(GRADE).mk
+endif
+ifneq ($(LEVEL),)
+include flow/levels/$(LEVEL).mk
 endif
 include tools/flow.mk
 -include model/model.mk
@@ -64,7 +72,7 @@ endef
 all: place picture
 
 # synthesis
-$(SYNTH_DIR)/inputs.hash: $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/flow.mk FORCE
+$(SYNTH_DIR)/inputs.hash: $(RTL_LIST) $(RTL_FILES) $(RTL_INCLUDES) $(SDC_FUNC) tools/synth.tcl tools/flow.mk FORCE
 	$(call update_hash,$(SYNTH_VTS) $(DONT_USE_CELLS) $(MACROS) $(CLK_CORE_PERIOD))
 
 $(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/inputs.hash

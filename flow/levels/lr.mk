@@ -1,0 +1,2 @@
+# the derivative gets a floorplan of its own, computed from its synthesized area
+RELEASED_FLOORPLAN =
