@@ -1,20 +1,69 @@
+import math
 import zlib
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 GRANULE_BYTES = 4
 FLIT_GRANULES = 8
 FLIT_BYTES = GRANULE_BYTES * FLIT_GRANULES
 BEAT_BYTES = 32
+BEAT_BITS = 8 * BEAT_BYTES
 MIN_LENGTH = 8
 MAX_LENGTH = 64
 MAX_RECORDS = 8
 SEQ_MOD = 1 << 16
 RSN_MOD = 1 << 16
-ENTRIES = 256
+MANIFEST_BITS = 128
+SLOT_GROUP = 16
+DEPTH_SLOTS = 512
+HIF_PERIOD_NS = 1.25
+PORT_GBPS = BEAT_BITS / HIF_PERIOD_NS
+BLOCK_LATENCY_NS = 40
+TICK_DIV_MIN = 8
+AGE_MOD = 128
+IDLE_CLOSE_RESET = 4
+TIMEOUT_RESET = 32
+TICK_DIV_RESET = 64
 
 
 class FormatError(Exception):
     pass
+
+
+class StoreFull(Exception):
+    pass
+
+
+@dataclass(frozen=True)
+class Level:
+    name: str
+    entries: int
+    slots: int
+    quiet_cycles: int
+    id_value: int
+    round_trip_ns: int
+
+    @property
+    def slot_bits(self):
+        return (self.slots - 1).bit_length()
+
+    @property
+    def record_bits(self):
+        return self.slot_bits + 4
+
+    @property
+    def replay_bit(self):
+        # the flag stays in the word only while the word has room for it
+        bit = 16 + MAX_RECORDS * self.record_bits
+        return bit if bit < MANIFEST_BITS else None
+
+    @property
+    def depths(self):
+        return self.slots // DEPTH_SLOTS
+
+
+BASE = Level("borkum_rtx", 160, 512, 1024, 0x52545801, 600)
+LONG_REACH = Level("borkum_rtx_lr", 256, 1024, 2048, 0x52545881, 1200)
+LEVELS = {level.name: level for level in (BASE, LONG_REACH)}
 
 
 def clamp_length(length_byte):
@@ -167,23 +216,90 @@ def packet_breaks_allowed(a_replay, b_replay, a_origin=None, b_origin=None):
     return True
 
 
-def encode_manifest(base_rsn, records, replay):
+def encode_manifest(base_rsn, records, replay, level=BASE):
     """records: (two_beat, rsn_offset, slot) per record"""
+    width = level.record_bits
     word = base_rsn & 0xFFFF
     for index, (two_beat, rsn_offset, slot) in enumerate(records):
-        field_value = (int(two_beat) << 12) | ((rsn_offset & 7) << 9) | (slot & 0x1FF)
-        word |= field_value << (16 + 13 * index)
-    word |= int(replay) << 120
+        if not 0 <= slot < level.slots:
+            raise FormatError("slot %d is outside the %d slots of %s" % (slot, level.slots, level.name))
+        field_value = (int(two_beat) << (width - 1)) | ((rsn_offset & 7) << level.slot_bits) | slot
+        word |= field_value << (16 + width * index)
+    if level.replay_bit is not None:
+        word |= int(replay) << level.replay_bit
+    elif replay:
+        raise FormatError("the replay flag of %s is kept in the flag vector" % level.name)
     return word
 
 
-def decode_manifest(word):
+def decode_manifest(word, level=BASE):
+    """the replay flag is None where the level keeps it outside the word"""
+    width = level.record_bits
     base_rsn = word & 0xFFFF
     records = []
     for index in range(MAX_RECORDS):
-        field_value = (word >> (16 + 13 * index)) & 0x1FFF
-        records.append((bool(field_value >> 12), (field_value >> 9) & 7, field_value & 0x1FF))
-    return base_rsn, records, bool(word >> 120 & 1)
+        field_value = (word >> (16 + width * index)) & ((1 << width) - 1)
+        records.append((bool(field_value >> (width - 1)), (field_value >> level.slot_bits) & 7,
+                        field_value & (level.slots - 1)))
+    replay = None if level.replay_bit is None else bool(word >> level.replay_bit & 1)
+    return base_rsn, records, replay
+
+
+class Manifest:
+    """One word per entry, and the replay flag vector where the word has no room for the flag."""
+
+    def __init__(self, level):
+        self.level = level
+        self.words = [0] * level.entries
+        self.flags = [False] * level.entries
+
+    def write(self, entry, base_rsn, records, replay):
+        in_word = self.level.replay_bit is not None
+        word = encode_manifest(base_rsn, records, replay and in_word, self.level)
+        if word >> MANIFEST_BITS:
+            raise FormatError("manifest word of %d bits" % word.bit_length())
+        self.words[entry] = word
+        if not in_word:
+            self.flags[entry] = bool(replay)
+
+    def read(self, entry):
+        base_rsn, records, replay = decode_manifest(self.words[entry], self.level)
+        if replay is None:
+            replay = self.flags[entry]
+        return base_rsn, records, replay
+
+
+class SlotStore:
+    """In-use vector of the record store. A pair never leaves its group of 16 slots."""
+
+    def __init__(self, level):
+        self.level = level
+        self.in_use = [False] * level.slots
+
+    def free_count(self):
+        return self.in_use.count(False)
+
+    def allocate(self, beats):
+        for first in range(self.level.slots):
+            if first % SLOT_GROUP + beats > SLOT_GROUP:
+                continue
+            if not any(self.in_use[first:first + beats]):
+                self.in_use[first:first + beats] = [True] * beats
+                return first
+        raise StoreFull("no %d free slots of %d" % (beats, self.level.slots))
+
+    def free(self, first, beats):
+        if not all(self.in_use[first:first + beats]):
+            raise FormatError("slot %d freed while not in use" % first)
+        self.in_use[first:first + beats] = [False] * beats
+
+    def location(self, slot):
+        # bank from slot bit 0, row from bits 8:1, depth half from bit 9
+        if not 0 <= slot < self.level.slots:
+            raise FormatError("slot %d is outside the store" % slot)
+        bank = slot & 1
+        prefix = "u_store/g_upper." if slot // DEPTH_SLOTS else "u_store/"
+        return prefix + "u_bank%d_lo" % bank, prefix + "u_bank%d_hi" % bank, (slot >> 1) & 0xFF
 
 
 def completion_word(rsn, seq, replay):
@@ -247,7 +363,7 @@ class AckResult:
 
 
 class Window:
-    def __init__(self, entries=ENTRIES, first_seq=0, first_entry=0):
+    def __init__(self, entries=BASE.entries, first_seq=0, first_entry=0):
         self.entries = entries
         self.tail_seq = first_seq
         self.tail_entry = first_entry
@@ -336,8 +452,16 @@ class Window:
 class Engine:
     """Untimed model of the block: packets from records, completions from acks, replays."""
 
-    def __init__(self, entries=ENTRIES):
-        self.window = Window(entries)
+    def __init__(self, level=BASE, entries=None):
+        self.level = level
+        self.entries = entries or level.entries
+        self._clear()
+        self.quiet_left = 0
+
+    def _clear(self):
+        self.window = Window(self.entries)
+        self.manifest = Manifest(replace(self.level, entries=self.entries))
+        self.store = SlotStore(self.level)
         self.next_rsn = 0
         self.records = {}
         self.len_errors = 0
@@ -346,29 +470,76 @@ class Engine:
         self.replays = 0
         self.completed = {}
 
-    def _send(self, records, rsns, replay, flushes):
+    @property
+    def quiet(self):
+        return self.quiet_left > 0
+
+    def core_reset(self):
+        # the quiet time counts from the first cycle after the reset
+        self._clear()
+        self.quiet_left = self.level.quiet_cycles
+
+    def advance(self, cycles):
+        self.quiet_left = max(0, self.quiet_left - cycles)
+
+    def read_register(self, address):
+        values = {0x00: self.level.id_value, 0x03: self.next_rsn, 0x04: IDLE_CLOSE_RESET,
+                  0x05: TIMEOUT_RESET, 0x06: TICK_DIV_RESET, 0x07: self.ack_dropped,
+                  0x08: self.len_errors, 0x09: self.packets, 0x0A: self.replays}
+        if address not in values:
+            raise FormatError("register 0x%02x is not in the model" % address)
+        return values[address] & 0xFFFFFFFF
+
+    def _send(self, records, rsns, replay, flushes, base_rsn, fields):
         seq, entry = self.window.open(replay)
         flits = build_packet(seq, entry, replay, records, flushes)
         self.window.close(entry, rsns)
+        self.manifest.write(entry, base_rsn, fields, replay)
         self.packets += 1
         self.replays += int(replay)
         return seq, entry, flits
 
     def fresh_packet(self, records, flushes=()):
-        rsns = []
-        for record in records:
-            rsn = self.next_rsn
-            self.next_rsn = (self.next_rsn + 1) % RSN_MOD
+        if self.quiet:
+            raise FormatError("no packet opens during the quiet time")
+        if not 1 <= len(records) <= MAX_RECORDS:
+            raise FormatError("a packet holds 1 to 8 records")
+        if not self.window.can_open():
+            raise FormatError("window full")
+        slots = []
+        try:
+            for record in records:
+                slots.append(self.store.allocate(record.beats))
+        except StoreFull:
+            for record, slot in zip(records, slots):
+                self.store.free(slot, record.beats)
+            raise
+        rsns = [(self.next_rsn + i) % RSN_MOD for i in range(len(records))]
+        self.next_rsn = (self.next_rsn + len(records)) % RSN_MOD
+        for record, rsn in zip(records, rsns):
             self.records[rsn] = record
             self.len_errors += int(record.length_error)
-            rsns.append(rsn)
-        return self._send(records, rsns, False, flushes)
+        fields = [(record.beats == 2, i, slot) for i, (record, slot) in enumerate(zip(records, slots))]
+        return self._send(records, rsns, False, flushes, rsns[0], fields)
 
     def ack(self, seq, mask, nack=False):
+        if self.quiet:
+            # taken from the port and discarded uncounted
+            return AckResult(False, 0, False, [])
+        entry = self.window.entry_of(seq)
         result, _ = self.window.apply(seq, mask, nack)
         if result.dropped:
             self.ack_dropped += 1
-        for word in result.completions:
+        completions = []
+        if result.cleared:
+            base_rsn, fields, replay = self.manifest.read(entry)
+            for index, (two_beat, rsn_offset, slot) in enumerate(fields):
+                if result.cleared >> index & 1:
+                    completions.append(completion_word(base_rsn + rsn_offset, seq, replay))
+                    self.store.free(slot, 2 if two_beat else 1)
+        if completions != result.completions:
+            raise FormatError("manifest and ack table disagree on entry %d" % entry)
+        for word in completions:
             rsn = word & 0xFFFF
             if rsn in self.completed:
                 raise FormatError("record %d completed twice" % rsn)
@@ -381,8 +552,39 @@ class Engine:
                 continue
             entry = self.window.entry_of(seq)
             rsns = self.window.table[entry].rsns
+            base_rsn, fields, _ = self.manifest.read(entry)
             copy = self.window.retire(seq)
-            kept = [rsns[i] for i in range(len(rsns)) if copy >> i & 1]
+            kept = [i for i in range(len(rsns)) if copy >> i & 1]
             self.window.release()
-            return self._send([self.records[rsn] for rsn in kept], kept, True, ())
+            return self._send([self.records[rsns[i]] for i in kept], [rsns[i] for i in kept], True, (),
+                              base_rsn, [fields[i] for i in kept])
         return None
+
+
+def window_limit(level, round_trip_ns, block_ns=BLOCK_LATENCY_NS):
+    """Average beats a packet below which the window, not the port, sets the rate."""
+    return (round_trip_ns + block_ns) / HIF_PERIOD_NS / level.entries
+
+
+def window_rate_gbps(level, beats_per_packet, round_trip_ns, block_ns=BLOCK_LATENCY_NS):
+    return min(PORT_GBPS, level.entries * beats_per_packet * BEAT_BITS / (round_trip_ns + block_ns))
+
+
+def idle_close_floor(level, round_trip_ns, block_ns=BLOCK_LATENCY_NS, period_ns=1.0):
+    """Smallest IDLE_CLOSE at which packets closed on idle open no faster than entries are released.
+
+    A packet closed on idle holds the packer for at least IDLE_CLOSE + 2 cycles: its record, then
+    IDLE_CLOSE + 1 cycles without one.
+    """
+    return max(0, math.ceil((round_trip_ns + block_ns) / level.entries / period_ns) - 2)
+
+
+def timeout_bounds(timeout, tick_div, entries):
+    """Earliest and latest cycle after the close at which the scan marks an unacknowledged packet."""
+    tick = max(tick_div, TICK_DIV_MIN)
+    return (timeout - 1) * tick + 1, timeout * tick + entries + 3
+
+
+def scan_ticks(entries):
+    """Ticks of the shortest length within which the scan reads every entry once."""
+    return math.ceil(entries / TICK_DIV_MIN)

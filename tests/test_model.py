@@ -165,7 +165,7 @@ def test_completions_exactly_once_and_in_order():
 
 
 def test_window_membership_wraps():
-    window = m.Window(first_seq=0xFFFE, first_entry=250)
+    window = m.Window(m.LONG_REACH.entries, first_seq=0xFFFE, first_entry=250)
     for _ in range(4):
         window.open()
     assert window.in_window(0xFFFE) and window.in_window(0x0001)
@@ -208,3 +208,220 @@ def test_full_window_picks_only_the_tail():
     assert replay_seq == 4
     engine.ack(seqs[1], 1)
     assert engine.replay_next()[0] == 5
+
+
+# sizes of each level as the specification gives them
+SIZES = {
+    "borkum_rtx": dict(entries=160, slots=512, store_kib=16, quiet=1024, id_value=0x52545801,
+                       round_trip=600, macros=4, word_bits=121),
+    "borkum_rtx_lr": dict(entries=256, slots=1024, store_kib=32, quiet=2048, id_value=0x52545881,
+                          round_trip=1200, macros=8, word_bits=128),
+}
+
+levels = pytest.mark.parametrize("level", [m.BASE, m.LONG_REACH], ids=lambda level: level.name)
+
+
+@levels
+def test_level_sizes(level):
+    size = SIZES[level.name]
+    assert (level.entries, level.slots, level.quiet_cycles, level.id_value) == (
+        size["entries"], size["slots"], size["quiet"], size["id_value"])
+    assert level.slots * m.BEAT_BYTES == size["store_kib"] * 1024
+    store = m.SlotStore(level)
+    macros = {name for slot in range(level.slots) for name in store.location(slot)[:2]}
+    assert len(macros) == size["macros"]
+
+
+@levels
+def test_store_takes_exactly_its_slots(level):
+    engine = m.Engine(level)
+    packets = [engine.fresh_packet([m.make_record(8, 8 * p + i + 1) for i in range(8)])[0]
+               for p in range(SIZES[level.name]["slots"] // 8)]
+    assert engine.store.free_count() == 0
+    with pytest.raises(m.StoreFull):
+        engine.fresh_packet([m.make_record(8, 9999)])
+    assert engine.read_register(0x03) == SIZES[level.name]["slots"]
+    engine.ack(packets[3], 0b100)
+    engine.fresh_packet([m.make_record(8, 9999)])
+    assert engine.store.free_count() == 0
+
+
+@levels
+def test_window_holds_its_entries(level):
+    engine = m.Engine(level)
+    for tag in range(SIZES[level.name]["entries"]):
+        engine.fresh_packet([m.make_record(8, tag + 1)])
+    with pytest.raises(m.FormatError, match="window full"):
+        engine.fresh_packet([m.make_record(8, 9999)])
+
+
+@levels
+def test_slots_map_to_one_row_each(level):
+    store = m.SlotStore(level)
+    places = [store.location(slot) for slot in range(level.slots)]
+    assert len(set(places)) == level.slots
+    assert all(address < 256 for _, _, address in places)
+    upper = [lo for lo, _, _ in places[512:]]
+    assert all(name.startswith("u_store/g_upper.u_bank") for name in upper)
+    with pytest.raises(m.FormatError):
+        store.location(level.slots)
+
+
+@levels
+def test_pairs_stay_in_one_group_and_depth(level):
+    store = m.SlotStore(level)
+    firsts = []
+    while store.free_count() >= 2:
+        try:
+            firsts.append(store.allocate(2))
+        except m.StoreFull:
+            break
+    assert len(firsts) == level.slots // 2
+    for first in firsts:
+        assert first // m.SLOT_GROUP == (first + 1) // m.SLOT_GROUP
+        assert first // m.DEPTH_SLOTS == (first + 1) // m.DEPTH_SLOTS
+
+
+@levels
+def test_manifest_word_width(level):
+    fields = [(True, 7, level.slots - 1)] * 8
+    word = m.encode_manifest(0xFFFF, fields, False, level)
+    assert word.bit_length() == SIZES[level.name]["word_bits"] - (level.replay_bit is not None)
+    assert m.decode_manifest(word, level)[:2] == (0xFFFF, fields)
+    with pytest.raises(m.FormatError, match="outside"):
+        m.encode_manifest(0, [(False, 0, level.slots)], False, level)
+
+
+def test_long_reach_manifest_layout():
+    level = m.LONG_REACH
+    word = m.encode_manifest(0x1234, [(False, 0, 0)] * 7 + [(True, 5, 0x3FF)], False, level)
+    assert word & 0xFFFF == 0x1234
+    assert word >> 114 == (1 << 13) | (5 << 10) | 0x3FF
+    assert level.replay_bit is None
+    with pytest.raises(m.FormatError, match="flag vector"):
+        m.encode_manifest(0, [(False, 0, 0)], True, level)
+    assert m.BASE.replay_bit == 120
+
+
+@levels
+def test_replay_of_two_beat_records_frees_every_slot(level):
+    engine = m.Engine(level)
+    records = [m.make_record(64, i + 1) for i in range(8)]
+    seq, entry, _ = engine.fresh_packet(records)
+    assert engine.store.free_count() == level.slots - 16
+    engine.ack(seq, 0, nack=True)
+    replay_seq, replay_entry, flits = engine.replay_next()
+    assert len(m.parse_packet(flits).records) == 8
+    if level.replay_bit is None:
+        assert engine.manifest.flags[replay_entry]
+        assert engine.manifest.words[replay_entry] >> 128 == 0
+    done = engine.ack(replay_seq, 0xFF)
+    assert done.completions == [m.completion_word(rsn, replay_seq, True) for rsn in range(8)]
+    assert all(word >> 32 & 1 for word in done.completions)
+    assert engine.store.free_count() == level.slots
+
+
+@levels
+def test_flag_vector_is_rewritten_by_the_next_close(level):
+    engine = m.Engine(level, entries=2)
+    first, _, _ = engine.fresh_packet([m.make_record(8, 1)])
+    engine.ack(first, 0, nack=True)
+    replay_seq, _, _ = engine.replay_next()
+    engine.ack(replay_seq, 1)
+    fresh, entry, _ = engine.fresh_packet([m.make_record(8, 2)])
+    assert engine.manifest.read(entry)[2] is False
+    assert engine.ack(fresh, 1).completions == [m.completion_word(1, fresh, False)]
+
+
+@levels
+def test_id_register(level):
+    engine = m.Engine(level)
+    value = engine.read_register(0x00)
+    assert value == SIZES[level.name]["id_value"]
+    assert bool(value >> 7 & 1) == (level is m.LONG_REACH)
+    assert value >> 8 == 0x525458
+
+
+@levels
+def test_old_ack_within_the_round_trip_finds_the_quiet_time(level):
+    engine = m.Engine(level)
+    old_seq, _, _ = engine.fresh_packet([m.make_record(8, 1)])
+    engine.core_reset()
+    engine.advance(SIZES[level.name]["round_trip"])
+    assert engine.quiet
+    stale = engine.ack(old_seq, 1)
+    assert stale.dropped and not stale.completions and engine.ack_dropped == 0
+    with pytest.raises(m.FormatError, match="quiet"):
+        engine.fresh_packet([m.make_record(8, 2)])
+    engine.advance(SIZES[level.name]["quiet"])
+    assert engine.read_register(0x03) == 0
+    seq, _, _ = engine.fresh_packet([m.make_record(8, 2)])
+    assert seq == old_seq == 0
+    assert engine.ack(seq, 1).completions == [m.completion_word(0, 0, False)]
+
+
+def test_base_quiet_time_is_short_for_a_long_reach_fabric():
+    # an old ack 1,200 cycles after the reset meets the new packet of its sequence number
+    engine = m.Engine(m.BASE)
+    engine.fresh_packet([m.make_record(8, 1)])
+    engine.core_reset()
+    engine.advance(m.BASE.quiet_cycles)
+    seq, _, _ = engine.fresh_packet([m.make_record(8, 2)])
+    engine.advance(m.LONG_REACH.round_trip_ns - m.BASE.quiet_cycles)
+    assert not engine.quiet
+    assert engine.ack(0, 1).completions == [m.completion_word(0, seq, False)]
+    assert m.LONG_REACH.quiet_cycles > m.LONG_REACH.round_trip_ns > m.BASE.quiet_cycles
+
+
+@levels
+def test_record_numbers_wrap_inside_a_packet(level):
+    engine = m.Engine(level)
+    engine.next_rsn = 0xFFFD
+    seq, _, _ = engine.fresh_packet([m.make_record(8, i + 1) for i in range(8)])
+    rsns = [word & 0xFFFF for word in engine.ack(seq, 0xFF).completions]
+    assert rsns == [0xFFFD, 0xFFFE, 0xFFFF, 0, 1, 2, 3, 4]
+
+
+@levels
+def test_numbers_do_not_wrap_inside_the_window(level):
+    # records in flight are bounded by the slots and packets by the entries, and a sequence number
+    # comes back only after 65,536 packets of at least one cycle each
+    assert level.slots < m.RSN_MOD
+    assert m.SEQ_MOD - level.entries > level.quiet_cycles
+    window = m.Window(level.entries, first_seq=0xFFFF - level.entries // 2)
+    for _ in range(level.entries):
+        window.open()
+    assert not window.can_open()
+    assert not window.in_window((window.tail_seq - 1) % m.SEQ_MOD)
+    assert not window.in_window(window.head_seq)
+
+
+def test_long_reach_window_limit():
+    level = m.LONG_REACH
+    assert m.window_limit(level, 1200) == pytest.approx(3.875)
+    assert m.window_rate_gbps(level, 3, 1200) == pytest.approx(158.56, abs=0.01)
+    assert m.window_rate_gbps(level, 3, 1200, block_ns=0) == pytest.approx(163.84)
+    assert m.window_rate_gbps(level, 4, 1200) == pytest.approx(m.PORT_GBPS)
+    assert m.window_rate_gbps(level, 2, 1200) == pytest.approx(105.70, abs=0.01)
+    assert m.idle_close_floor(level, 1200) == 3
+    assert m.IDLE_CLOSE_RESET >= 3
+
+
+def test_base_window_limit():
+    assert m.window_limit(m.BASE, 600) == pytest.approx(3.2)
+    assert m.idle_close_floor(m.BASE, 600) == 2
+
+
+def test_timeout_covers_the_long_reach_round_trip():
+    earliest, latest = m.timeout_bounds(m.TIMEOUT_RESET, m.TICK_DIV_RESET, m.LONG_REACH.entries)
+    assert (earliest, latest) == (1985, 2307)
+    assert earliest > 1200 + 16
+    assert m.timeout_bounds(20, 64, 256)[0] == 1217
+    assert m.timeout_bounds(4, 1, 256)[0] == 25
+
+
+@levels
+def test_scan_sees_every_entry_before_the_age_wraps(level):
+    ticks = m.scan_ticks(level.entries)
+    assert ticks <= 32
+    assert 63 + ticks + 1 < m.AGE_MOD
