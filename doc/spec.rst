@@ -5,7 +5,9 @@ Borkum-RTX is the partial-retransmit engine of one 200G port of the NIC. It take
 host transport on the west edge, packs them into CRC-protected packets of 256-bit flits for the fabric on
 the east edge, keeps every record until the fabric acknowledges it, and replays only the records that were
 lost. It is one flat block, ``borkum_rtx``, in ASAP7 at 1.0 GHz. The ports, formats and registers are
-given in the interface document, and this specification refers to it for them.
+given in the interface document, and this specification refers to it for them. The long-reach derivative
+``borkum_rtx_lr`` is the same design sized for a fabric round trip of 1,200 ns, and its differences are
+given under `Long-reach derivative`_.
 
 Sizes
 -----
@@ -33,7 +35,8 @@ The main sizes follow from the port rate and the fabric round trip.
      - 160
      - 160 to 256 are accepted, and 160 brings the block nearest its planned size. Eight 32-byte records a
        packet at full rate fill 480 slots in 60 packets. Packets of fewer records need more entries, and
-       with 160 the window limits the rate once packets average fewer than three records
+       with 160 the window limits the rate once packets average fewer than 3.2 beats (the 600 ns round
+       trip and about 40 ns of the block's own latency, at one beat per 1.25 ns, over 160 entries)
    * - Completion request queue
      - 16 requests
      - Acks take up to 6 cycles to reach the queue, and ``ack_ready`` keeps two places spare
@@ -327,3 +330,5 @@ period. ``make eco-function ECO=NAME`` then maps it onto the base:
 
 ``signoff/borkum_rtx_eco.toml`` judges the result with the frozen check holding base layers, pins and
 outline, and with the equivalence checks against the patched RTL.
+
+.. include:: spec/long_reach.rst

@@ -197,12 +197,28 @@ completion bits   value
 ================  ===================================================================
 [15:0]            RSN = base RSN + RSN offset of the record
 [31:16]           sequence number of the packet whose ack completed the record
-[32]              replay flag of the manifest word
+[32]              replay flag of the packet (manifest word bit 120, or the flag vector)
 [63:33]           zero
 ================  ===================================================================
 
 Manifest
 ~~~~~~~~
+
+The manifest holds one word per entry in two 256x64 macros side by side. In ``borkum_rtx`` the
+word is 121 bits, and bits 127:121 are written as 0.
+
+======================  =============================================================
+bits                    field
+======================  =============================================================
+[15:0]                  base RSN of the packet
+[16+13i+8:16+13i]       first slot of record i (i = 0 to 7)
+[16+13i+11:16+13i+9]    RSN offset of record i
+[16+13i+12]             1 when record i takes two beats
+[120]                   1 for a replay packet
+======================  =============================================================
+
+Record 0 takes bits 28:16 and record 7 bits 119:107. The long-reach derivative has a 14-bit record
+field and keeps the replay flag outside the word (`Long-reach derivative`_).
 
 The manifest has one port, shared by three users with fixed priority: packer write, retransmit
 read, completion read. A grant is combinational in the cycle of the request. The macros sample

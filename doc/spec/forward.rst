@@ -81,7 +81,7 @@ Packet close
 
 In the cycle after the close decision, ``close_valid`` is asserted with ``close_entry`` and
 ``close_bitmap`` (one bit per record, from bit 0), and ``mf_wr_req`` with ``mf_wr_entry`` and
-``mf_wr_data``. The manifest word has the layout of the interface document. For a fresh packet the
+``mf_wr_data``. The manifest word has the layout given under Manifest (ack side). For a fresh packet the
 base RSN is the RSN of its first record and each record offset is its RSN minus the base. For a
 replay packet the base is ``rtx_base_rsn`` and the offsets are ``rtx_rsn_offset``.
 

@@ -130,8 +130,8 @@ After a reset the host starts again with the first beat of a record.
 Quiet time and pause
 ^^^^^^^^^^^^^^^^^^^^
 
-The top holds three core registers. ``core_quiet`` is set by the core reset and falls 1,024 cycles
-after the reset ends. ``ingress_pause`` is set by the core reset and by a hif reset, and is cleared
+The top holds three core registers. ``core_quiet`` is set by the core reset and falls
+``QUIET_CYCLES`` cycles after the reset ends (1,024 in ``borkum_rtx``, 2,048 in ``borkum_rtx_lr``). ``ingress_pause`` is set by the core reset and by a hif reset, and is cleared
 by a write of 1 to ``CTRL.resume``. A hif reset reported in the cycle of a resume keeps the pause.
 ``STATUS`` bit 2 is set by the core reset and bit 3 by a hif reset, and both are cleared by the
 resume. The ingress core side reads no record while either ``core_quiet`` or ``ingress_pause`` is
