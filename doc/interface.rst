@@ -4,7 +4,8 @@ Interface
 Borkum-RTX is seen by the host transport on its west edge, by the fabric on its east edge and by the
 register ring on its north edge. This document gives everything that can be observed at those ports and
 in the registers, with the outcome wherever two requests can meet on one address or resource. Internal
-structure is in the specification.
+structure is in the specification. The long-reach derivative ``borkum_rtx_lr`` has the same ports,
+formats and registers, and its values are given beside the base's wherever they differ.
 
 Ports
 -----
@@ -71,12 +72,13 @@ register.
      - in
      - 18
      - ``scan_clk``
-     - Chain inputs. Chains 0 to 15 hold ``clk_core`` flops, 16 ``clk_hif``, 17 ``clk_ring``
+     - Chain inputs. Chains 0 to 15 hold ``clk_core`` flops, 16 ``clk_hif``, 17 ``clk_ring``. In
+       ``borkum_rtx_lr`` the width follows its chain count
    * - ``scan_out``
      - out
      - 18
      - ``scan_clk``
-     - Chain outputs
+     - Chain outputs, as many as ``scan_in``
    * - ``rec_valid``
      - in
      - 1
@@ -265,9 +267,10 @@ Ack flit
    * - 63:25
      - Ignored
 
-The block holds up to 160 packets that are not yet fully acknowledged, each in an entry of the ack
-table. The entry of a packet is its sequence number's distance from the oldest held packet, added to the
-oldest packet's entry, modulo 160. While all 160 entries are live no fresh packet opens.
+The block holds up to ENTRIES packets that are not yet fully acknowledged, each in an entry of the ack
+table. ENTRIES is 160 in ``borkum_rtx`` and 256 in ``borkum_rtx_lr``. The entry of a packet is its
+sequence number's distance from the oldest held packet, added to the oldest packet's entry, modulo
+ENTRIES. While all ENTRIES entries are live no fresh packet opens.
 
 The block applies an ack to the packet's entry in the ack table. Every record of the mask that is still
 unacknowledged becomes acknowledged and gets exactly one completion. When the NACK bit is set and records
@@ -361,7 +364,7 @@ Registers
      - ``ID``
      - RO
      - 0x52545801
-     - Block identifier
+     - Block identifier. ``borkum_rtx_lr`` reads 0x52545881, bit 7 marking the long-reach derivative
    * - 0x01
      - ``CTRL``
      - WO
@@ -372,8 +375,8 @@ Registers
      - RO
      -
      - Bit 0 ingress paused, bit 1 quiet time running, bit 2 core reset seen, bit 3 host-interface reset
-       seen, bits 15:8 live entries (255 at most), bit 16 a replay is pending. Bits 2 and 3 are cleared
-       by a resume
+       seen, bits 15:8 live entries (255 at most, so a full window of 256 in ``borkum_rtx_lr`` reads
+       255), bit 16 a replay is pending. Bits 2 and 3 are cleared by a resume
    * - 0x03
      - ``NEXT_RSN``
      - RO
@@ -447,9 +450,9 @@ cycles before it are not forwarded. Each reset must be held for its minimum leng
      - 32 ``clk_core`` cycles (32 ns at 1.0 GHz, 29.09 ns at 1.1 GHz)
      - Every record not yet completed is discarded, with its packets and entries. The ingress and
        completion FIFOs are emptied, and ``rec_ready`` and ``cpl_valid`` fall. After the reset a quiet
-       time of 1,024 ``clk_core`` cycles (1,024 ns at 1.0 GHz, 931 ns at 1.1 GHz) runs, in which acks
-       are accepted and dropped, no packet is opened and ``flit_credit`` is ignored. Ingress stays
-       paused until the host resumes it
+       time of 1,024 ``clk_core`` cycles (1,024 ns at 1.0 GHz, 931 ns at 1.1 GHz), or 2,048 cycles
+       (2,048 ns) in ``borkum_rtx_lr``, runs, in which acks are accepted and dropped, no packet is
+       opened and ``flit_credit`` is ignored. Ingress stays paused until the host resumes it
    * - ``rst_hif_n``
      - 32 ``clk_hif`` cycles
      - The ingress and completion FIFOs are emptied, with any record not yet read by the core and any
@@ -480,7 +483,8 @@ The block is built in two speed grades with the same ports and function, ``borku
 ``clk_core`` at 1.0 GHz (period 1.000 ns) and ``borkum_rtx-g1100`` at 1.1 GHz (period 0.909 ns).
 ``clk_hif`` runs at 800 MHz and ``clk_ring`` and ``scan_clk`` at 100 MHz in both. Every time that the
 block counts in ``clk_core`` cycles is therefore shorter in the 1.1 GHz grade. Each time below is its
-cycle count multiplied by the period, to the ns above 100 ns and to 0.01 ns below.
+cycle count multiplied by the period, to the ns above 100 ns and to 0.01 ns below. ``borkum_rtx_lr``
+runs at 1.0 GHz only, and its times are those of the 1.0 GHz column except the quiet time.
 
 .. list-table::
    :header-rows: 1
@@ -492,8 +496,8 @@ cycle count multiplied by the period, to the ns above 100 ns and to 0.01 ns belo
      - 1.1 GHz, ns
      - What it bounds
    * - Quiet time after a core reset
-     - 1,024
-     - 1,024
+     - 1,024, and 2,048 in ``borkum_rtx_lr``
+     - 1,024, and 2,048
      - 931
      - Time after the core reset ends in which acks are dropped, no packet opens and ``flit_credit`` is
        ignored. The fabric must drain within it
@@ -561,6 +565,26 @@ later, after the reset synchronizer, and these cycles are kept as margin. A fabr
 1,000 ns is correct for the 1.0 GHz grade only. At 1.1 GHz an old ack that arrives 950 ns after the
 reset is applied to the new packet of the same sequence number and completes records that were never
 delivered.
+
+Long-reach derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+``borkum_rtx_lr`` is sized for a fabric with a round trip of 1,200 ns, from a flit leaving the east port
+to its ack at the ack port. The NIC top must make that fabric deliver or drop every flit, ack and credit
+sent before a core reset within 2,048 ns of the rise of ``rst_core_n``. The base's 1,024 ns would not
+do, because an ack of a flit sent just before the reset can arrive up to 1,171 ns after the rise.
+
+The reset values of ``TIMEOUT`` and ``TICK_DIV`` suit this fabric. A packet whose records are not all
+acknowledged is marked for replay between (``TIMEOUT`` - 1) x tick + 1 and ``TIMEOUT`` x tick + 259
+``clk_core`` cycles after it closed, where the tick is ``TICK_DIV`` cycles and at least 8. With the reset
+values this is 1,985 to 2,307 ns. Software that changes them must keep (``TIMEOUT`` - 1) x ``TICK_DIV``
+at or above 1,216 cycles, the round trip and 16 cycles of the block's own path, and ``TIMEOUT`` above 0.
+A shorter timeout replays packets whose acks are still on their way. Each record still completes
+exactly once, but the early replays take entries and egress bandwidth.
+
+The derivative holds 256 packets, which sustain the full ingress rate only while packets average at
+least 3.875 beats (specification, Long-reach derivative, Window limit). ``IDLE_CLOSE`` must be at least
+3, and the reset value is 4, so that packets closed on idle cannot fill the window from fresh traffic.
 
 Contention
 ----------
