@@ -3,8 +3,8 @@ Long-reach derivative
 
 ``borkum_rtx_lr`` is the block for a fabric with a round trip of 1,200 ns, twice the 600 ns for which
 ``borkum_rtx`` is sized. It is built from the same RTL body as the base with the parameters below changed,
-and is a level of its own at 1.0 GHz only. Its top module has the ports of ``borkum_rtx``, except that
-the width of ``scan_in`` and ``scan_out`` is its own chain count. Everything else in this specification
+and is a separate level at 1.0 GHz only. Its top module has the ports of ``borkum_rtx``, except that
+the width of ``scan_in`` and ``scan_out`` is the derivative's chain count. Everything else in this specification
 holds for the derivative unless this section states otherwise.
 
 Parameters
@@ -82,7 +82,7 @@ Changed modules
 The ack table, the ack unit and the timeout scan were already built for up to 256 entries (8-bit
 entry numbers, a 9-bit live count) and do not change. The manifest, the register files and the
 host-interface side of the ingress FIFO, the rotator, the flit accumulator, the CRC stage, the egress,
-the completion FIFO, the ring node and every clock, reset and memory wrapper are the base's RTL.
+the completion FIFO, the ring node and the clock, reset and memory wrappers are the base's RTL.
 
 Sizes
 ~~~~~
@@ -128,7 +128,7 @@ Sizes
 The base's figures come from the first synthesis (run ``synthesis_entries``). The same run gave 66,465
 cells and 16,122 flops at 256 entries with the 512-slot store, and the derivative adds the second half of
 the in-use vector and of the group summaries, the flag vector, one bit on each slot register and the
-depth mux. Its cell and flop counts are planned figures until its own synthesis.
+depth mux. Its cell and flop counts are planned figures until it is synthesized.
 
 Record store
 ~~~~~~~~~~~~
@@ -161,8 +161,8 @@ bit 0 selects the bank, bits 8:1 are the macro address and bit 9 selects the dep
      - 1
      - 127:0, 255:128
 
-The lower-depth instances keep the base's names. Synthesis flattens the upper ones into names of its
-own, which the layout scripts find by query. An access enables only the half that its slot bit 9 picks.
+The lower-depth instances keep the base's names. Synthesis flattens the upper ones into names that the
+layout scripts find by query. An access enables only the half that its slot bit 9 picks.
 A bank still has one access a cycle, so the write queue and its rule (a beat whose bank is being read
 waits) are those of the base, with the bank given by slot bit 0 alone.
 
@@ -216,7 +216,7 @@ Window), so a flag is never replaced before the read that needs it. The schedule
 Quiet time and drain bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The quiet time must last until every ack, flit and credit of the fabric that belongs to the time before
+The quiet time must last until each ack, flit and credit of the fabric that belongs to the time before
 a core reset has arrived or been dropped. A flit can leave the east port until the reset takes effect,
 three cycles after ``rst_core_n`` falls, and the reset is held for at least 32 cycles. An ack of that
 flit therefore arrives up to 1,200 - 32 + 3 = 1,171 ns after ``rst_core_n`` rises, before any queuing in
@@ -224,14 +224,14 @@ the fabric beyond its round trip.
 
 The base's 1,024 cycles are too short for this fabric. Its quiet time ends 1,027 ns after the rise
 (three cycles of the reset synchronizer and 1,024 cycles), so an ack that arrives between 1,027 ns and
-1,171 ns after the rise finds it over. The
-first packet after the reset has sequence number 0 and entry 0, so an old ack for sequence number 0
-completes records of the new packet that the fabric never delivered.
+1,171 ns after the rise finds it over. The first packet after the reset has sequence number 0 and
+entry 0, so an old ack for sequence number 0 completes records of the new packet that the fabric never
+delivered.
 
 ``QUIET_CYCLES`` is 2,048 in the derivative, the next power of two, which keeps the counter a plain
 11-bit count. The drain bound that the NIC top must meet is 2,048 ns from the rise of ``rst_core_n``,
-which leaves 877 ns for queuing beyond the round trip. The ingress pause after a core reset lasts
-1,024 ns longer than in the base.
+which leaves 877 ns for queuing beyond the round trip. Ingress after a core reset waits 1,024 ns
+longer than in the base.
 
 Timeout
 ~~~~~~~
@@ -253,7 +253,7 @@ A timeout must not mark a packet whose ack is still on its way. From the close, 
 reaches the east port within 7 cycles and its ack reaches the table 3 cycles after it is accepted, so
 software must keep (``TIMEOUT`` - 1) x ``TICK_DIV`` at or above 1,216 cycles (the round trip and 16
 cycles), with ``TICK_DIV`` taken as at least 8. The reset values give 1,984 cycles. A shorter timeout
-does not complete a record twice, because a replay retires its entry, but every early replay costs an
+does not complete a record twice, because a replay retires its entry, but each early replay costs an
 entry and egress bandwidth. Cycles in which the packet waits for flit credits count against the
 timeout.
 
@@ -267,7 +267,7 @@ sequence numbers. A packet holds at least one record and the packer takes at mos
 this takes at least 65,280 ns, more than 31 times the 2,048 ns within which the fabric must deliver or
 drop what it holds.
 
-Every record holds at least one store slot from its read to its completion, so at most 1,024 RSNs are
+A record holds at least one store slot from its read to its completion, so at most 1,024 RSNs are
 outstanding, against 65,536. The RSN of a record is the base RSN plus its offset modulo 2\ :sup:`16`, as in
 the base. The entry field of the packet header has 8 bits, which hold entries 0 to 255 exactly.
 ``STATUS`` bits 15:8 saturate at 255, so a full window of 256 entries reads 255.
@@ -315,7 +315,7 @@ therefore needs packets of at least 1,240 / (1.25 x 256) = 3.875 beats on averag
      - 52.9 Gb/s
 
 The window binds where packets average fewer than 3.875 beats. A mix of three one-beat records a packet,
-which the base sustains, is limited to 158.6 Gb/s (163.8 Gb/s if the block's own 40 ns were left out).
+which the base sustains, is limited to 158.6 Gb/s (163.8 Gb/s if the 40 ns of block latency were left out).
 
 A packet closes after eight records, when a replay record waits while a fresh packet is open, or after
 ``IDLE_CLOSE`` cycles in which the packer had no fresh record. Eight records are at least eight beats,
@@ -326,19 +326,19 @@ A packet of eight records holds the packer for at least eight cycles. A full win
 every 1,240 / 256 = 4.84 ns on average, so ``IDLE_CLOSE`` must be at least 3. Fresh packets then open at
 most once every 5 ns, and no more than 1,240 / 5 = 248 entries are live from fresh traffic, at any host
 rate and record mix. The reset value 4 (at most 207 entries) meets this. Lower settings can bind. With
-``IDLE_CLOSE`` = 0, every two-beat record at full rate closes its own packet in the empty cycle that
+``IDLE_CLOSE`` = 0, each two-beat record at full rate closes a packet of one record in the empty cycle that
 follows it, and the rate falls to 105.7 Gb/s.
 
-Replay packets carry the unacknowledged records of one packet each, and a waiting replay record closes the
-open fresh packet. Under loss the window therefore binds at a higher average packet size than above, which
-the rate limit does not cover.
+The limit holds for traffic without loss. A lost packet keeps its entry until a NACK or its timeout, a
+replay packet carries the unacknowledged records of one packet only, and a waiting replay record closes the
+open fresh packet. Under loss the window therefore binds at larger packets than above.
 
 Reference model
 ~~~~~~~~~~~~~~~
 
 The reference model (``model/rtx_model.py``) takes the level as a parameter, ``BASE`` or ``LONG_REACH``,
 which sets the entries, the slots, the manifest word layout with or without the flag vector, the quiet time
-and the ``ID`` value. ``tests/test_model.py`` runs every level-dependent test at both levels. It checks
+and the ``ID`` value. ``tests/test_model.py`` runs the level-dependent tests at both levels. It checks
 the sizes against the values typed in from this specification, fills the store and the window to exactly
 their size, replays eight two-beat records and counts the freed slots, applies an old ack inside the round
 trip after a core reset, and computes the window limit, the ``IDLE_CLOSE`` floor and the timeout bounds
