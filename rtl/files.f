@@ -1,3 +1,4 @@
++incdir+rtl
 rtl/rtx_clock_mux.sv
 rtl/rtx_reset_sync.sv
 rtl/rtx_sync.sv

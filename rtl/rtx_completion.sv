@@ -1,5 +1,6 @@
 module rtx_completion #(
-  parameter int ENTRIES = 256
+  parameter int ENTRIES = 256,
+  parameter int SLOT_BITS = 9
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -24,19 +25,24 @@ module rtx_completion #(
   input  logic [127:0] mf_rd_data,
   input  logic         mf_wr_req,
   input  logic [7:0]   mf_wr_entry,
+  input  logic         mf_wr_replay,
 
   output logic         cq_valid,
   input  logic         cq_ready,
   output logic [63:0]  cq_data,
 
   output logic         free_valid,
-  output logic [8:0]   free_slot,
+  output logic [SLOT_BITS-1:0] free_slot,
   output logic         free_two
 );
 
   localparam int DEPTH = 16;
   localparam int WORDS = 4;
   localparam logic [8:0] SPAN = 9'(ENTRIES);
+  localparam int RECORD_BITS = SLOT_BITS + 4;
+  localparam bit REPLAY_IN_WORD = 16 + 8 * RECORD_BITS < 128;
+  localparam int REPLAY_BIT = REPLAY_IN_WORD ? 16 + 8 * RECORD_BITS : 127;
+  localparam int DATA_BITS = REPLAY_IN_WORD ? REPLAY_BIT + 1 : 128;
 
   // request queue
   logic [DEPTH-1:0] queue_valid_q;
@@ -144,15 +150,16 @@ module rtx_completion #(
   logic [WORDS-1:0] word_valid_q;
   logic [7:0]       word_mask_q [WORDS];
   logic [15:0]      word_seq_q [WORDS];
-  logic [120:0]     word_data_q [WORDS];
+  logic [DATA_BITS-1:0] word_data_q [WORDS];
   logic [12:0]      word_upper_q [WORDS];
   logic [1:0]       word_head_q;
   logic [1:0]       word_tail_q;
 
   logic [7:0]   head_mask;
-  logic [120:0] head_data;
+  logic [DATA_BITS-1:0] head_data;
   logic [2:0]   head_index;
-  logic [12:0]  head_record;
+  logic [RECORD_BITS-1:0] head_record;
+  logic         head_replay;
   logic [7:0]   head_rest;
   logic         emit;
   logic         load;
@@ -169,7 +176,7 @@ module rtx_completion #(
     end
   end
 
-  assign head_record = head_data[16 + 13 * head_index +: 13];
+  assign head_record = head_data[16 + RECORD_BITS * head_index +: RECORD_BITS];
   assign head_rest = head_mask & ~(8'd1 << head_index);
   assign emit = cq_valid && cq_ready;
   assign load = word_valid_q[word_head_q] && (!cq_valid || cq_ready);
@@ -204,7 +211,7 @@ module rtx_completion #(
       if (second_valid_q && word_tail_q == 2'(w)) begin
         word_mask_q[w] <= second_mask_q;
         word_seq_q[w] <= second_seq_q;
-        word_data_q[w] <= mf_rd_data[120:0];
+        word_data_q[w] <= mf_rd_data[DATA_BITS-1:0];
         word_upper_q[w] <= mf_rd_data[15:3] + 13'd1;
       end else if (load && word_head_q == 2'(w)) begin
         word_mask_q[w] <= head_rest;
@@ -212,8 +219,37 @@ module rtx_completion #(
     end
   end
 
+  // replay flag of the word
+  if (REPLAY_IN_WORD) begin : g_replay_word
+    assign head_replay = head_data[REPLAY_BIT];
+  end else begin : g_replay_flag
+    // The flag is read at the grant, as the word is, and carried beside it, because a close may
+    // rewrite the entry once the grant has passed.
+    logic [ENTRIES-1:0] replay_q;
+    logic               first_replay_q;
+    logic               second_replay_q;
+    logic               word_replay_q [WORDS];
+
+    always_ff @(posedge clk) begin
+      if (mf_wr_req) begin
+        replay_q[mf_wr_entry] <= mf_wr_replay;
+      end
+      if (read_valid_q && mf_cp_gnt) begin
+        first_replay_q <= replay_q[read_entry_q];
+      end
+      second_replay_q <= first_replay_q;
+      for (int w = 0; w < WORDS; w++) begin
+        if (second_valid_q && word_tail_q == 2'(w)) begin
+          word_replay_q[w] <= second_replay_q;
+        end
+      end
+    end
+
+    assign head_replay = word_replay_q[word_head_q];
+  end
+
   // completion register, one completion a cycle in record order
-  logic [8:0] out_slot_q;
+  logic [SLOT_BITS-1:0] out_slot_q;
   logic       out_two_q;
 
   always_ff @(posedge clk) begin
@@ -230,14 +266,14 @@ module rtx_completion #(
   logic [3:0]  rsn_low;
   logic [15:0] rsn;
 
-  assign rsn_low = {1'b0, head_data[2:0]} + {1'b0, head_record[11:9]};
+  assign rsn_low = {1'b0, head_data[2:0]} + {1'b0, head_record[SLOT_BITS +: 3]};
   assign rsn = {rsn_low[3] ? word_upper_q[word_head_q] : head_data[15:3], rsn_low[2:0]};
 
   always_ff @(posedge clk) begin
     if (load) begin
-      cq_data <= {31'd0, head_data[120], word_seq_q[word_head_q], rsn};
-      out_slot_q <= head_record[8:0];
-      out_two_q <= head_record[12];
+      cq_data <= {31'd0, head_replay, word_seq_q[word_head_q], rsn};
+      out_slot_q <= head_record[SLOT_BITS-1:0];
+      out_two_q <= head_record[RECORD_BITS-1];
     end
   end
 

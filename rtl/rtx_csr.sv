@@ -1,4 +1,4 @@
-module rtx_csr (
+module rtx_csr #(parameter logic [31:0] ID_FLAGS = 32'd0) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -195,7 +195,7 @@ module rtx_csr (
     bad_access = 1'b0;
     case (addr_q)
       ADDR_ID: begin
-        read_value = ID_VALUE;
+        read_value = ID_VALUE | ID_FLAGS;
         bad_access = write_q;
       end
       ADDR_CTRL: begin

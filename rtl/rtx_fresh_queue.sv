@@ -1,4 +1,6 @@
-module rtx_fresh_queue (
+module rtx_fresh_queue #(
+  parameter int SLOT_BITS = 9
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -8,7 +10,7 @@ module rtx_fresh_queue (
   input  logic [4:0]   load_granules,
   input  logic         load_two,
   input  logic [15:0]  load_rsn,
-  input  logic [8:0]   load_slot,
+  input  logic [SLOT_BITS-1:0] load_slot,
   input  logic         pop,
 
   output logic         head_valid,
@@ -16,7 +18,7 @@ module rtx_fresh_queue (
   output logic [4:0]   head_granules,
   output logic         head_two,
   output logic [15:0]  head_rsn,
-  output logic [8:0]   head_slot
+  output logic [SLOT_BITS-1:0] head_slot
 );
 
   localparam int DEPTH = 4;
@@ -26,7 +28,7 @@ module rtx_fresh_queue (
   logic [4:0]   granules_q [DEPTH];
   logic         two_q [DEPTH];
   logic [15:0]  rsn_q [DEPTH];
-  logic [8:0]   slot_q [DEPTH];
+  logic [SLOT_BITS-1:0] slot_q [DEPTH];
 
   logic [2:0]   used;
   logic [2:0]   used_after_pop;
@@ -75,7 +77,7 @@ module rtx_fresh_queue (
     logic [4:0]   entry_granules_q;
     logic         entry_two_q;
     logic [15:0]  entry_rsn_q;
-    logic [8:0]   entry_slot_q;
+    logic [SLOT_BITS-1:0] entry_slot_q;
 
     always_ff @(posedge entry_gclk[i]) begin
       if (fill[i]) begin

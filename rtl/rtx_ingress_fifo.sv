@@ -1,4 +1,6 @@
-module rtx_ingress_fifo (
+module rtx_ingress_fifo #(
+  parameter int SLOT_BITS = 9
+) (
   input  logic         clk_hif,
   input  logic         hif_rst,
   input  logic         clk_core,
@@ -11,7 +13,7 @@ module rtx_ingress_fifo (
 
   input  logic         fresh_ready,
   input  logic         alloc_ok,
-  input  logic [8:0]   alloc_slot,
+  input  logic [SLOT_BITS-1:0] alloc_slot,
   input  logic         core_quiet,
   input  logic         ingress_pause,
   output logic         fresh_rd,
@@ -24,7 +26,7 @@ module rtx_ingress_fifo (
   output logic         beat_two,
   output logic [6:0]   beat_len,
   output logic [15:0]  beat_rsn,
-  output logic [8:0]   beat_slot,
+  output logic [SLOT_BITS-1:0] beat_slot,
   output logic [255:0] rf_rdata,
 
   output logic [15:0]  next_rsn,
@@ -276,7 +278,7 @@ module rtx_ingress_fifo (
   logic        first_q;
   logic        meta_two_q;
   logic [15:0] meta_rsn_q;
-  logic [8:0]  meta_slot_q;
+  logic [SLOT_BITS-1:0] meta_slot_q;
   logic [15:0] rsn_q;
 
   assign fresh_rd = core_run && available_q && !second_q && fresh_ready && alloc_ok
@@ -370,7 +372,7 @@ module rtx_ingress_fifo (
   always_ff @(posedge clk_core) begin
     if (read_q) begin
       beat_rsn <= meta_rsn_q;
-      beat_slot <= first_q ? meta_slot_q : meta_slot_q + 9'd1;
+      beat_slot <= first_q ? meta_slot_q : meta_slot_q + SLOT_BITS'(1);
       if (first_q) begin
         beat_len <= length_clamped;
       end

@@ -1,5 +1,6 @@
 module rtx_packer #(
-  parameter int ENTRIES = 256
+  parameter int ENTRIES = 256,
+  parameter int SLOT_BITS = 9
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -13,7 +14,7 @@ module rtx_packer #(
   input  logic         beat_two,
   input  logic [6:0]   beat_len,
   input  logic [15:0]  beat_rsn,
-  input  logic [8:0]   beat_slot,
+  input  logic [SLOT_BITS-1:0] beat_slot,
   input  logic [255:0] rf_rdata,
 
   input  logic         rtx_valid,
@@ -21,7 +22,7 @@ module rtx_packer #(
   input  logic [511:0] rtx_data,
   input  logic [6:0]   rtx_len,
   input  logic         rtx_two,
-  input  logic [8:0]   rtx_slot,
+  input  logic [SLOT_BITS-1:0] rtx_slot,
   input  logic [2:0]   rtx_rsn_offset,
   input  logic [15:0]  rtx_base_rsn,
   input  logic         rtx_last,
@@ -40,6 +41,7 @@ module rtx_packer #(
   output logic         mf_wr_req,
   output logic [7:0]   mf_wr_entry,
   output logic [127:0] mf_wr_data,
+  output logic         mf_wr_replay,
   input  logic         mf_wr_gnt,
 
   input  logic [3:0]   cfg_idle_close,
@@ -51,6 +53,10 @@ module rtx_packer #(
   output logic [255:0] pk_flit_data,
   output logic [2:0]   pk_flit_starts
 );
+
+  localparam int RECORD_BITS = SLOT_BITS + 4;
+  localparam bit REPLAY_IN_WORD = 16 + 8 * RECORD_BITS < 128;
+  localparam int REPLAY_BIT = REPLAY_IN_WORD ? 16 + 8 * RECORD_BITS : 127;
 
   typedef struct packed {
     logic       emit_first;
@@ -124,14 +130,14 @@ module rtx_packer #(
   logic [4:0]   fresh_granules;
   logic         fresh_two;
   logic [15:0]  fresh_rsn;
-  logic [8:0]   fresh_slot;
+  logic [SLOT_BITS-1:0] fresh_slot;
   logic [2:0]   reserved_q;
   logic [2:0]   reserved_next;
 
   assign beat_granules = 5'((beat_len + 7'd3) >> 2);
   assign fresh_load = beat_valid && beat_first;
 
-  rtx_fresh_queue u_fresh (
+  rtx_fresh_queue #(.SLOT_BITS(SLOT_BITS)) u_fresh (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
@@ -172,7 +178,7 @@ module rtx_packer #(
   logic [511:0] retx_data_q;
   logic [4:0]   retx_granules_q;
   logic         retx_two_q;
-  logic [8:0]   retx_slot_q;
+  logic [SLOT_BITS-1:0] retx_slot_q;
   logic [2:0]   retx_offset_q;
   logic [15:0]  retx_base_q;
   logic         retx_last_q;
@@ -508,7 +514,7 @@ module rtx_packer #(
 
   // manifest word and close
   logic [2:0]   record_index;
-  logic [12:0]  record_field;
+  logic [RECORD_BITS-1:0] record_field;
   logic [127:0] manifest_next;
   logic [3:0]   record_total;
   logic         close_now;
@@ -524,12 +530,14 @@ module rtx_packer #(
     manifest_next = manifest_q;
     if (opening) begin
       manifest_next = '0;
-      manifest_next[120] = take_retx;
+      if (REPLAY_IN_WORD) begin
+        manifest_next[REPLAY_BIT] = take_retx;
+      end
       manifest_next[15:0] = take_retx ? retx_base_q : fresh_rsn;
     end
     for (int i = 0; i < 8; i++) begin
       if (record_index == 3'(i)) begin
-        manifest_next[16 + 13 * i +: 13] = record_field;
+        manifest_next[16 + RECORD_BITS * i +: RECORD_BITS] = record_field;
       end
     end
   end
@@ -565,6 +573,23 @@ module rtx_packer #(
   assign mf_wr_req = close_valid;
   assign mf_wr_entry = close_entry;
   assign mf_wr_data = manifest_q;
+
+  // replay flag
+  // A 10-bit first slot fills the whole word, so the flag then leaves it and is held here
+  // until the close writes it beside the word.
+  if (REPLAY_IN_WORD) begin : g_replay_word
+    assign mf_wr_replay = manifest_q[REPLAY_BIT];
+  end else begin : g_replay_flag
+    logic replay_q;
+
+    always_ff @(posedge manifest_gclk) begin
+      if (opening) begin
+        replay_q <= take_retx;
+      end
+    end
+
+    assign mf_wr_replay = replay_q;
+  end
 
   // checks
   assert property (@(posedge clk) disable iff (rst) mf_wr_req |-> mf_wr_gnt)

@@ -1,5 +1,6 @@
 module rtx_retx_sched #(
-  parameter int ENTRIES = 256
+  parameter int ENTRIES = 256,
+  parameter int SLOT_BITS = 9
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -32,7 +33,7 @@ module rtx_retx_sched #(
   input  logic [127:0]       mf_rd_data,
 
   output logic               st_rd_req,
-  output logic [8:0]         st_rd_slot,
+  output logic [SLOT_BITS-1:0] st_rd_slot,
   input  logic               st_rd_valid,
   input  logic [255:0]       st_rd_data,
 
@@ -41,7 +42,7 @@ module rtx_retx_sched #(
   output logic [511:0]       rtx_data,
   output logic [6:0]         rtx_len,
   output logic               rtx_two,
-  output logic [8:0]         rtx_slot,
+  output logic [SLOT_BITS-1:0] rtx_slot,
   output logic [2:0]         rtx_rsn_offset,
   output logic [15:0]        rtx_base_rsn,
   output logic               rtx_last,
@@ -51,6 +52,7 @@ module rtx_retx_sched #(
 );
 
   localparam int GROUPS = (ENTRIES + 15) / 16;
+  localparam int RECORD_BITS = SLOT_BITS + 4;
   localparam logic [8:0] FULL = 9'(ENTRIES);
 
   // oldest pending entry: rotated priority search in groups of 16
@@ -152,7 +154,7 @@ module rtx_retx_sched #(
   logic [15:0]  replay_seq_q;
   logic [7:0]   replay_entry_q;
   logic [15:0]  base_q;
-  logic [103:0] records_q;
+  logic [8*RECORD_BITS-1:0] records_q;
 
   // The reused entry maps to the replay's sequence number once the tail has stepped past it, which
   // happens at the end of the pick's result cycle: a completion read in that cycle still sees the
@@ -165,7 +167,7 @@ module rtx_retx_sched #(
   // records still to fetch
   logic [7:0]  left_q;
   logic [2:0]  next_index;
-  logic [12:0] next_record;
+  logic [RECORD_BITS-1:0] next_record;
   logic [7:0]  next_left;
   logic        fetch_busy_q;
   logic        second_beat_q;
@@ -182,7 +184,7 @@ module rtx_retx_sched #(
     end
   end
 
-  assign next_record = records_q[13 * next_index +: 13];
+  assign next_record = records_q[RECORD_BITS * next_index +: RECORD_BITS];
   assign next_left = left_q & ~(8'd1 << next_index);
   assign out_take = rtx_valid && rtx_ready;
   assign fetch_start = state_q == SEND && left_q != 8'd0 && !fetch_busy_q && (!rtx_valid || out_take);
@@ -256,13 +258,13 @@ module rtx_retx_sched #(
     end
     if (state_q == WORD) begin
       base_q <= mf_rd_data[15:0];
-      records_q <= mf_rd_data[119:16];
+      records_q <= mf_rd_data[16 +: 8 * RECORD_BITS];
     end
   end
 
   // store reads, one record at a time
   logic        record_two_q;
-  logic [8:0]  record_slot_q;
+  logic [SLOT_BITS-1:0] record_slot_q;
   logic [2:0]  record_offset_q;
   logic        record_last_q;
 
@@ -275,7 +277,7 @@ module rtx_retx_sched #(
       left_q <= '0;
     end else begin
       st_rd_req <= fetch_start || second_beat_q;
-      second_beat_q <= fetch_start && next_record[12];
+      second_beat_q <= fetch_start && next_record[RECORD_BITS-1];
       if (state_q == WORD) begin
         left_q <= copy_q;
       end else if (fetch_start) begin
@@ -294,13 +296,13 @@ module rtx_retx_sched #(
 
   always_ff @(posedge clk) begin
     if (fetch_start) begin
-      st_rd_slot <= next_record[8:0];
-      record_two_q <= next_record[12];
-      record_slot_q <= next_record[8:0];
-      record_offset_q <= next_record[11:9];
+      st_rd_slot <= next_record[SLOT_BITS-1:0];
+      record_two_q <= next_record[RECORD_BITS-1];
+      record_slot_q <= next_record[SLOT_BITS-1:0];
+      record_offset_q <= next_record[SLOT_BITS +: 3];
       record_last_q <= next_left == 8'd0;
     end else if (second_beat_q) begin
-      st_rd_slot <= st_rd_slot + 9'd1;
+      st_rd_slot <= st_rd_slot + SLOT_BITS'(1);
     end
   end
 

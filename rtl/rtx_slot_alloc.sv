@@ -1,64 +1,69 @@
-module rtx_slot_alloc (
+module rtx_slot_alloc #(
+  parameter int SLOTS = 512,
+  parameter int SLOT_BITS = $clog2(SLOTS)
+) (
   input  logic       clk,
   input  logic       rst,
   input  logic       alloc_take,
   input  logic       alloc_two,
   input  logic       hold,
-  output logic [8:0] alloc_slot,
+  output logic [SLOT_BITS-1:0] alloc_slot,
   output logic       alloc_ok,
   output logic       alloc_ok_single,
   output logic       alloc_ok_pair,
   input  logic       free_valid,
-  input  logic [8:0] free_slot,
+  input  logic [SLOT_BITS-1:0] free_slot,
   input  logic       free_two
 );
 
-  logic [511:0] in_use_q;
-  logic [511:0] set_mask;
-  logic [511:0] clear_mask;
+  localparam int GROUPS = SLOTS / 16;
 
-  logic [31:0] single_any_d;
-  logic [31:0] pair_any_d;
-  logic [3:0]  single_index_d [32];
-  logic [3:0]  pair_index_d [32];
-  logic [31:0] single_any_q;
-  logic [31:0] pair_any_q;
-  logic [3:0]  single_index_q [32];
-  logic [3:0]  pair_index_q [32];
+  logic [SLOTS-1:0]      in_use_q;
+  logic [SLOTS-1:0]      set_mask;
+  logic [SLOTS-1:0]      clear_mask;
 
-  logic [31:0] recent_group_q1;
-  logic [31:0] recent_group_q2;
-  logic [31:0] single_open;
-  logic [31:0] pair_open;
-  logic [31:0] single_first;
-  logic [31:0] pair_first;
-  logic [31:0] single_below;
-  logic [31:0] pair_below;
-  logic        single_found;
-  logic        pair_found;
-  logic [8:0]  single_pick;
-  logic [8:0]  pair_pick;
+  logic [GROUPS-1:0]     single_any_d;
+  logic [GROUPS-1:0]     pair_any_d;
+  logic [3:0]            single_index_d [GROUPS];
+  logic [3:0]            pair_index_d [GROUPS];
+  logic [GROUPS-1:0]     single_any_q;
+  logic [GROUPS-1:0]     pair_any_q;
+  logic [3:0]            single_index_q [GROUPS];
+  logic [3:0]            pair_index_q [GROUPS];
 
-  logic [1:0]  single_count_q;
-  logic [1:0]  pair_count_q;
-  logic [8:0]  single_slot_q [2];
-  logic [8:0]  pair_slot_q [2];
-  logic        take_single;
-  logic        take_pair;
-  logic [1:0]  single_left;
-  logic [1:0]  pair_left;
-  logic        refill_single;
-  logic        refill_pair;
+  logic [GROUPS-1:0]     recent_group_q1;
+  logic [GROUPS-1:0]     recent_group_q2;
+  logic [GROUPS-1:0]     single_open;
+  logic [GROUPS-1:0]     pair_open;
+  logic [GROUPS-1:0]     single_first;
+  logic [GROUPS-1:0]     pair_first;
+  logic [GROUPS-1:0]     single_below;
+  logic [GROUPS-1:0]     pair_below;
+  logic                  single_found;
+  logic                  pair_found;
+  logic [SLOT_BITS-1:0]  single_pick;
+  logic [SLOT_BITS-1:0]  pair_pick;
 
-  logic        reserve_valid_q;
-  logic        reserve_two_q;
-  logic [8:0]  reserve_slot_q;
-  logic [8:0]  reserve_next_slot;
-  logic [8:0]  free_next_slot;
+  logic [1:0]            single_count_q;
+  logic [1:0]            pair_count_q;
+  logic [SLOT_BITS-1:0]  single_slot_q [2];
+  logic [SLOT_BITS-1:0]  pair_slot_q [2];
+  logic                  take_single;
+  logic                  take_pair;
+  logic [1:0]            single_left;
+  logic [1:0]            pair_left;
+  logic                  refill_single;
+  logic                  refill_pair;
 
-  // group summaries, 32 groups of 16 slots
+  logic                  reserve_valid_q;
+  logic                  reserve_two_q;
+  logic [SLOT_BITS-1:0]  reserve_slot_q;
+  logic [SLOT_BITS-1:0]  reserve_next_slot;
+  logic [SLOT_BITS-1:0]  free_next_slot;
+
+  // group summaries, 16 slots a group
   always_comb begin
-    for (int g = 0; g < 32; g++) begin
+    for (int g = 0; g < GROUPS; g++) begin
       single_any_d[g] = 1'b0;
       single_index_d[g] = 4'd0;
       pair_any_d[g] = 1'b0;
@@ -86,7 +91,7 @@ module rtx_slot_alloc (
       single_any_q <= single_any_d;
       pair_any_q <= pair_any_d;
     end
-    for (int g = 0; g < 32; g++) begin
+    for (int g = 0; g < GROUPS; g++) begin
       single_index_q[g] <= single_index_d[g];
       pair_index_q[g] <= pair_index_d[g];
     end
@@ -99,9 +104,9 @@ module rtx_slot_alloc (
   assign pair_open = pair_any_q & ~recent_group_q1 & ~recent_group_q2;
 
   always_comb begin
-    for (int g = 0; g < 32; g++) begin
-      single_below[g] = |(single_open & ((32'd1 << g) - 32'd1));
-      pair_below[g] = |(pair_open & ((32'd1 << g) - 32'd1));
+    for (int g = 0; g < GROUPS; g++) begin
+      single_below[g] = |(single_open & ((GROUPS'(1) << g) - GROUPS'(1)));
+      pair_below[g] = |(pair_open & ((GROUPS'(1) << g) - GROUPS'(1)));
     end
   end
 
@@ -111,14 +116,14 @@ module rtx_slot_alloc (
   assign pair_found = |pair_open;
 
   always_comb begin
-    single_pick = 9'd0;
-    pair_pick = 9'd0;
-    for (int g = 0; g < 32; g++) begin
+    single_pick = '0;
+    pair_pick = '0;
+    for (int g = 0; g < GROUPS; g++) begin
       if (single_first[g]) begin
-        single_pick = single_pick | {5'(g), single_index_q[g]};
+        single_pick = single_pick | {(SLOT_BITS - 4)'(g), single_index_q[g]};
       end
       if (pair_first[g]) begin
-        pair_pick = pair_pick | {5'(g), pair_index_q[g]};
+        pair_pick = pair_pick | {(SLOT_BITS - 4)'(g), pair_index_q[g]};
       end
     end
   end
@@ -170,20 +175,20 @@ module rtx_slot_alloc (
       recent_group_q2 <= '0;
     end else begin
       reserve_valid_q <= refill_single | refill_pair;
-      recent_group_q1 <= refill_single ? single_first : (refill_pair ? pair_first : 32'd0);
+      recent_group_q1 <= refill_single ? single_first : (refill_pair ? pair_first : '0);
       recent_group_q2 <= recent_group_q1;
     end
     reserve_two_q <= refill_pair;
     reserve_slot_q <= refill_pair ? pair_pick : single_pick;
   end
 
-  assign reserve_next_slot = reserve_slot_q + 9'd1;
-  assign free_next_slot = free_slot + 9'd1;
+  assign reserve_next_slot = reserve_slot_q + SLOT_BITS'(1);
+  assign free_next_slot = free_slot + SLOT_BITS'(1);
 
   always_comb begin
-    for (int s = 0; s < 512; s++) begin
-      set_mask[s] = reserve_valid_q && (reserve_slot_q == 9'(s) || (reserve_two_q && reserve_next_slot == 9'(s)));
-      clear_mask[s] = free_valid && (free_slot == 9'(s) || (free_two && free_next_slot == 9'(s)));
+    for (int s = 0; s < SLOTS; s++) begin
+      set_mask[s] = reserve_valid_q && (reserve_slot_q == SLOT_BITS'(s) || (reserve_two_q && reserve_next_slot == SLOT_BITS'(s)));
+      clear_mask[s] = free_valid && (free_slot == SLOT_BITS'(s) || (free_two && free_next_slot == SLOT_BITS'(s)));
     end
   end
 

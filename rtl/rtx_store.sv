@@ -1,31 +1,36 @@
-module rtx_store (
+module rtx_store #(
+  parameter int SLOTS = 512,
+  parameter int SLOT_BITS = $clog2(SLOTS)
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
 
   input  logic         alloc_take,
   input  logic         alloc_two,
-  output logic [8:0]   alloc_slot,
+  output logic [SLOT_BITS-1:0] alloc_slot,
   output logic         alloc_ok,
   output logic         alloc_ok_single,
   output logic         alloc_ok_pair,
 
   input  logic         beat_valid,
-  input  logic [8:0]   beat_slot,
+  input  logic [SLOT_BITS-1:0] beat_slot,
   input  logic [255:0] beat_data,
 
   input  logic         st_rd_req,
-  input  logic [8:0]   st_rd_slot,
+  input  logic [SLOT_BITS-1:0] st_rd_slot,
   output logic         st_rd_valid,
   output logic [255:0] st_rd_data,
 
   input  logic         free_valid,
-  input  logic [8:0]   free_slot,
+  input  logic [SLOT_BITS-1:0] free_slot,
   input  logic         free_two
 );
 
+  localparam int DEPTHS = SLOTS / 512;
+
   logic         queue_valid_q [2];
-  logic [8:0]   queue_slot_q [2];
+  logic [SLOT_BITS-1:0] queue_slot_q [2];
   logic [255:0] queue_data_q [2];
   logic         queue_load [2];
   logic         queue_gclk [2];
@@ -34,7 +39,7 @@ module rtx_store (
   logic         queue_hit [2][2];
   logic         incoming_hit [2];
   logic         write_enable [2];
-  logic [8:0]   write_slot [2];
+  logic [SLOT_BITS-1:0] write_slot [2];
   logic [255:0] write_data [2];
   logic         queue_done [2];
   logic         incoming_done;
@@ -45,13 +50,19 @@ module rtx_store (
   logic         bank_we [2];
   logic [7:0]   bank_addr [2];
   logic [255:0] bank_rdata [2];
+  logic         bank_upper [2];
 
   logic         read_pending_q;
   logic         read_bank_q;
   logic         read_gclk;
+  logic         read_upper_q;
+  logic [255:0] upper_read;
 
   // allocation
-  rtx_slot_alloc u_alloc (
+  rtx_slot_alloc #(
+    .SLOTS     (SLOTS),
+    .SLOT_BITS (SLOT_BITS)
+  ) u_alloc (
     .clk             (clk),
     .rst             (rst),
     .alloc_take      (alloc_take),
@@ -130,7 +141,7 @@ module rtx_store (
       .gclk    (queue_gclk[e])
     );
 
-    logic [8:0]   slot_q;
+    logic [SLOT_BITS-1:0] slot_q;
     logic [255:0] data_q;
 
     always_ff @(posedge queue_gclk[e]) begin
@@ -143,9 +154,11 @@ module rtx_store (
   end
 
   // banks
+  // With two depths only the half that the top slot bit picks is enabled.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_ce[b] = read_bank[b] | write_enable[b];
+      bank_upper[b] = DEPTHS > 1 && (read_bank[b] ? st_rd_slot[SLOT_BITS-1] : write_slot[b][SLOT_BITS-1]);
+      bank_ce[b] = (read_bank[b] | write_enable[b]) && !bank_upper[b];
       bank_we[b] = write_enable[b];
       bank_addr[b] = read_bank[b] ? st_rd_slot[8:1] : write_slot[b][8:1];
     end
@@ -191,6 +204,67 @@ module rtx_store (
     .rdata   (bank_rdata[1][255:128])
   );
 
+  // upper depth
+  if (DEPTHS > 1) begin : g_upper
+    logic         upper_ce [2];
+    logic [255:0] upper_rdata [2];
+
+    always_comb begin
+      for (int b = 0; b < 2; b++) begin
+        upper_ce[b] = (read_bank[b] | write_enable[b]) && bank_upper[b];
+      end
+    end
+
+    rtx_sram_256x128 u_bank0_lo (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (upper_ce[0]),
+      .we      (bank_we[0]),
+      .addr    (bank_addr[0]),
+      .wdata   (write_data[0][127:0]),
+      .rdata   (upper_rdata[0][127:0])
+    );
+
+    rtx_sram_256x128 u_bank0_hi (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (upper_ce[0]),
+      .we      (bank_we[0]),
+      .addr    (bank_addr[0]),
+      .wdata   (write_data[0][255:128]),
+      .rdata   (upper_rdata[0][255:128])
+    );
+
+    rtx_sram_256x128 u_bank1_lo (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (upper_ce[1]),
+      .we      (bank_we[1]),
+      .addr    (bank_addr[1]),
+      .wdata   (write_data[1][127:0]),
+      .rdata   (upper_rdata[1][127:0])
+    );
+
+    rtx_sram_256x128 u_bank1_hi (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (upper_ce[1]),
+      .we      (bank_we[1]),
+      .addr    (bank_addr[1]),
+      .wdata   (write_data[1][255:128]),
+      .rdata   (upper_rdata[1][255:128])
+    );
+
+    always_ff @(posedge clk) begin
+      read_upper_q <= st_rd_slot[SLOT_BITS-1];
+    end
+
+    assign upper_read = read_bank_q ? upper_rdata[1] : upper_rdata[0];
+  end else begin : g_single
+    assign read_upper_q = 1'b0;
+    assign upper_read = '0;
+  end
+
   // read port
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -210,8 +284,13 @@ module rtx_store (
     .gclk    (read_gclk)
   );
 
+  // the depth mux follows the bank mux, ahead of the read register
   always_ff @(posedge read_gclk) begin
-    st_rd_data <= read_bank_q ? bank_rdata[1] : bank_rdata[0];
+    if (DEPTHS > 1 && read_upper_q) begin
+      st_rd_data <= upper_read;
+    end else begin
+      st_rd_data <= read_bank_q ? bank_rdata[1] : bank_rdata[0];
+    end
   end
 
   // checks
