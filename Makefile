@@ -39,6 +39,13 @@ endif
 include tools/flow.mk
 -include model/model.mk
 
+# stage scripts and settings that a level may replace; empty or the base's own for borkum_rtx
+LEVEL_SETTINGS = $(if $(LEVEL),flow/levels/$(LEVEL).mk)
+LEVEL_SDC = $(filter-out constraints/borkum_rtx_func.sdc constraints/borkum_rtx_shift.sdc,$(SDC_FUNC) $(SDC_SHIFT))
+MACROS_TCL ?= flow/macros.tcl
+PINS_SCRIPT ?= scripts/pins.py
+CLOCK_TREE_TCL ?= flow/clock_tree.tcl
+
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
 ROUTED_DB = $(FLOW_DIR)/13_eco_timing.odb
@@ -85,7 +92,7 @@ synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 # A grade with RELEASED_FLOORPLAN set takes the outline and pins of release 1.0 as they are, so that
 # it drops into the NIC top in place of the 1.0 GHz grade; its starting utilization is checked instead.
 ifeq ($(RELEASED_FLOORPLAN),)
-$(FLOW_DIR)/outline.tcl: $(SYNTH_DIR)/$(DESIGN_TOP).v scripts/floorplan.py flow/settings.mk
+$(FLOW_DIR)/outline.tcl: $(SYNTH_DIR)/$(DESIGN_TOP).v scripts/floorplan.py flow/settings.mk $(LEVEL_SETTINGS)
 	mkdir -p $(dir $@)
 	python3 scripts/floorplan.py --cells $(SYNTH_DIR)/cells.rpt --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --utilization $(CORE_UTILIZATION) --aspect $(OUTLINE_RATIO) --margin $(CORE_MARGIN) -o $@
@@ -102,17 +109,17 @@ $(FLOW_DIR)/1_floorplan.hash: $(SYNTH_DIR)/$(DESIGN_TOP).v $(FLOW_DIR)/outline.t
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.hash
 	$(call run_stage,flow/floorplan.tcl,$(FLOW_DIR)/logs/1_floorplan.log)
 
-$(FLOW_DIR)/2_macros.hash: $(FLOW_DIR)/1_floorplan.odb flow/macros.tcl flow/libraries.tcl FORCE
-	$(call update_hash,$(LAYOUT_WORDS) $(MACRO_HALO) $(MACRO_EDGE_CLEARANCE) $(STORE_PIN_CHANNEL) $(REGFILE_PIN_CHANNEL) $(MANIFEST_PIN_CHANNEL))
+$(FLOW_DIR)/2_macros.hash: $(FLOW_DIR)/1_floorplan.odb $(MACROS_TCL) flow/libraries.tcl FORCE
+	$(call update_hash,$(LAYOUT_WORDS) $(MACRO_HALO) $(MACRO_EDGE_CLEARANCE) $(STORE_PIN_CHANNEL) $(REGFILE_PIN_CHANNEL) $(MANIFEST_PIN_CHANNEL) $(LEVEL_MACRO_WORDS))
 
 $(FLOW_DIR)/2_macros.odb: $(FLOW_DIR)/2_macros.hash
-	$(call run_stage,flow/macros.tcl,$(FLOW_DIR)/logs/2_macros.log)
+	$(call run_stage,$(MACROS_TCL),$(FLOW_DIR)/logs/2_macros.log)
 
 ifeq ($(RELEASED_FLOORPLAN),)
-$(FLOW_DIR)/pins.tcl: $(FLOW_DIR)/2_macros.odb scripts/pins.py flow/settings.mk
+$(FLOW_DIR)/pins.tcl: $(FLOW_DIR)/2_macros.odb scripts/pins.py $(PINS_SCRIPT) flow/settings.mk $(LEVEL_SETTINGS)
 	mkdir -p $(dir $@)
-	python3 scripts/pins.py --def $(FLOW_DIR)/2_macros.def --lef $(MACRO_LEFS) \
-	  --west $(WEST_PIN_LAYERS) --east $(EAST_PIN_LAYERS) --north $(NORTH_PIN_LAYERS) -o $@
+	python3 $(PINS_SCRIPT) --def $(FLOW_DIR)/2_macros.def --lef $(MACRO_LEFS) \
+	  --west $(WEST_PIN_LAYERS) --east $(EAST_PIN_LAYERS) --north $(NORTH_PIN_LAYERS) $(LEVEL_PIN_OPTIONS) -o $@
 else
 $(FLOW_DIR)/pins.tcl: $(FLOW_DIR)/2_macros.odb $(RELEASED_FLOORPLAN)/pins.tcl $(RELEASED_FLOORPLAN)/macros.tsv scripts/released_floorplan.py
 	mkdir -p $(dir $@)
@@ -154,7 +161,7 @@ $(FLOW_DIR)/6_spares.hash: $(FLOW_DIR)/6_global_place.odb $(FLOW_DIR)/outline.tc
 $(FLOW_DIR)/6_spares.odb: $(FLOW_DIR)/6_spares.hash
 	$(call run_stage,flow/spares.tcl,$(FLOW_DIR)/logs/6_spares.log)
 
-$(FLOW_DIR)/scan_plan.tcl: $(FLOW_DIR)/6_global_place.odb scripts/scan_chains.py flow/settings.mk
+$(FLOW_DIR)/scan_plan.tcl: $(FLOW_DIR)/6_global_place.odb scripts/scan_chains.py flow/settings.mk $(LEVEL_SETTINGS)
 	mkdir -p $(FLOW_DIR)/reports
 	python3 scripts/scan_chains.py --flops $(FLOW_DIR)/scan_flops.tsv --chains $(SCAN_CHAINS) --max-length $(SCAN_MAX_LENGTH) \
 	  --report $(FLOW_DIR)/reports/7_scan_chains.rpt -o $@
@@ -172,8 +179,8 @@ $(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/8_detail_place.hash
 	$(call run_stage,flow/detail_place.tcl,$(FLOW_DIR)/logs/8_detail_place.log)
 
 $(FLOW_DIR)/reports/8_timing_%.rpt: export CHECK_MODE = $*
-$(FLOW_DIR)/reports/8_timing_%.rpt: export CHECK_SDC = constraints/borkum_rtx_$*.sdc
-$(FLOW_DIR)/reports/8_timing_%.rpt: $(FLOW_DIR)/8_detail_place.odb flow/timing_report.tcl flow/wire_rc.tcl constraints/borkum_rtx_%.sdc
+$(FLOW_DIR)/reports/8_timing_%.rpt: export CHECK_SDC = $(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT))
+$(FLOW_DIR)/reports/8_timing_%.rpt: $(FLOW_DIR)/8_detail_place.odb flow/timing_report.tcl flow/wire_rc.tcl constraints/borkum_rtx_%.sdc $(LEVEL_SDC)
 	$(call run_stage,flow/timing_report.tcl,$(FLOW_DIR)/logs/8_timing_$*.log)
 
 # the placed netlist with its scan chains, for the equivalence check
@@ -183,12 +190,12 @@ $(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detail_place.odb flow/placed_netlist
 place: $(FLOW_DIR)/8_detail_place.odb $(FLOW_DIR)/reports/8_timing_func.rpt $(FLOW_DIR)/reports/8_timing_shift.rpt
 
 # clock tree
-$(FLOW_DIR)/9_clock_tree.hash: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/wire_rc.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(FLOW_DIR)/9_clock_tree.hash: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl $(filter-out flow/clock_tree.tcl,$(CLOCK_TREE_TCL)) $(LEVEL_CLOCK_INPUTS) flow/wire_rc.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call update_hash,$(LAYOUT_WORDS) $(CLOCK_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) \
-	  $(SRAM_CLOCK_BUFFER) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(OFFSET_MIN_SLACK) $(CLOCK_DELAY_BUFFER) $(CLOCK_BALANCE_STEP) $(CLOCK_PORT_BUFFER) $(CLOCK_SELECT_REACH) $(CLOCK_SELECT_BUFFER) $(CLOCK_TREE_OPTIONS))
+	  $(SRAM_CLOCK_BUFFER) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(OFFSET_MIN_SLACK) $(CLOCK_DELAY_BUFFER) $(CLOCK_BALANCE_STEP) $(CLOCK_PORT_BUFFER) $(CLOCK_SELECT_REACH) $(CLOCK_SELECT_BUFFER) $(CLOCK_TREE_OPTIONS) $(LEVEL_CLOCK_WORDS))
 
 $(FLOW_DIR)/9_clock_tree.odb: $(FLOW_DIR)/9_clock_tree.hash
-	$(call run_stage,flow/clock_tree.tcl,$(FLOW_DIR)/logs/9_clock_tree.log)
+	$(call run_stage,$(CLOCK_TREE_TCL),$(FLOW_DIR)/logs/9_clock_tree.log)
 
 clock_tree: $(FLOW_DIR)/9_clock_tree.odb
 
@@ -196,7 +203,7 @@ clock_tree: $(FLOW_DIR)/9_clock_tree.odb
 $(FLOW_DIR)/clock_leaves.tsv: $(FLOW_DIR)/9_clock_tree.odb flow/clock_leaves.tcl
 	$(call run_stage,flow/clock_leaves.tcl,$(FLOW_DIR)/logs/9_clock_leaves.log)
 
-$(FLOW_DIR)/scan_order_plan.tcl: $(FLOW_DIR)/clock_leaves.tsv scripts/scan_order.py flow/settings.mk
+$(FLOW_DIR)/scan_order_plan.tcl: $(FLOW_DIR)/clock_leaves.tsv scripts/scan_order.py flow/settings.mk $(LEVEL_SETTINGS)
 	mkdir -p $(FLOW_DIR)/reports
 	python3 scripts/scan_order.py --flops $(FLOW_DIR)/scan_flops.tsv --leaves $(FLOW_DIR)/clock_leaves.tsv \
 	  --chains $(SCAN_CHAINS) --max-length $(SCAN_MAX_LENGTH) --report $(FLOW_DIR)/reports/scan_chains.rpt \
@@ -356,8 +363,8 @@ picture: $(FLOW_DIR)/borkum_rtx_placed.png $(FLOW_DIR)/borkum_rtx_routed.png doc
 CI_MODES = func shift
 
 $(FLOW_DIR)/reports/ci_%.rpt: export CHECK_MODE = $*
-$(FLOW_DIR)/reports/ci_%.rpt: export CHECK_SDC = constraints/borkum_rtx_$*.sdc
-$(FLOW_DIR)/reports/ci_%.rpt: $(FLOW_DIR)/6_global_place.odb flow/ci_checks.tcl constraints/borkum_rtx_%.sdc
+$(FLOW_DIR)/reports/ci_%.rpt: export CHECK_SDC = $(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT))
+$(FLOW_DIR)/reports/ci_%.rpt: $(FLOW_DIR)/6_global_place.odb flow/ci_checks.tcl constraints/borkum_rtx_%.sdc $(LEVEL_SDC)
 	$(call run_stage,flow/ci_checks.tcl,$(FLOW_DIR)/logs/ci_$*.log)
 
 ci-flow: $(foreach mode,$(CI_MODES),$(FLOW_DIR)/reports/ci_$(mode).rpt) equivalence
@@ -366,7 +373,7 @@ ci-flow: $(foreach mode,$(CI_MODES),$(FLOW_DIR)/reports/ci_$(mode).rpt) equivale
 # the floorplan and scan targets, held against the placed design
 check-floorplan: $(FLOW_DIR)/8_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/8_detail_place.def --floorplan-def $(FLOW_DIR)/4_scan_swap.def \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/settings.mk
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/settings.mk $(LEVEL_SETTINGS)
 
 # each check must reject its bad case
 test-checks:

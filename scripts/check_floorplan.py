@@ -12,12 +12,14 @@ CLOCK_PORTS = ("clk_core", "clk_hif", "clk_ring")
 TOLERANCE = 0.01
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the flow; a later file, such as a level's, overrides an earlier one."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"^(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match[1]] = match[2]
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"^(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match[1]] = match[2]
     return settings
 
 
@@ -92,7 +94,7 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="the flow's settings, then a level's")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)

@@ -108,19 +108,10 @@ class Edge:
         return end
 
 
-def main():
-    parser = argparse.ArgumentParser(description="port placement from the data flow and the placed macros")
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF with the placed macros")
-    parser.add_argument("--lef", nargs="+", required=True, help="macro LEF files")
-    parser.add_argument("--west", nargs="+", required=True, help="pin layers of the west edge")
-    parser.add_argument("--east", nargs="+", required=True)
-    parser.add_argument("--north", nargs="+", required=True)
-    parser.add_argument("--edge-reach", type=float, default=3.0, help="a macro this close to an edge blocks its pins")
-    parser.add_argument("-o", "--output", required=True)
-    args = parser.parse_args()
-
-    die, tracks, placed, ports = read_def(args.def_file)
-    masters = read_macro_lefs(args.lef)
+def read_layout(def_file, lef_files):
+    """Die, tracks and ports of a DEF, and its placed macros as boxes with their blocked layers."""
+    die, tracks, placed, ports = read_def(def_file)
+    masters = read_macro_lefs(lef_files)
     macros = {}
     for name, (master, x, y, orient) in placed.items():
         if master in masters:
@@ -128,28 +119,70 @@ def main():
             macros[name] = (x, y, x + width, y + height, blocked)
     if not macros:
         sys.exit("no placed macro in the DEF")
+    return die, tracks, ports, macros
 
-    def matching(pattern):
-        found = [box for name, box in macros.items() if re.search(pattern, name.replace(".", "/"))]
-        if not found:
-            sys.exit(f"no macro matches {pattern}")
-        return found
 
+def matching(macros, pattern):
+    found = [box for name, box in macros.items() if re.search(pattern, name.replace(".", "/"))]
+    if not found:
+        sys.exit(f"no macro matches {pattern}")
+    return found
+
+
+def make_edges(layers, die, tracks, macros, reach):
+    """The west, east and north edges, each with the spans where a macro blocks some pin layers."""
     def obstacles(edge):
         spans = []
         for x0, y0, x1, y1, blocked in macros.values():
-            if edge == "west" and x0 - die[0] < args.edge_reach or edge == "east" and die[2] - x1 < args.edge_reach:
+            if edge == "west" and x0 - die[0] < reach or edge == "east" and die[2] - x1 < reach:
                 spans.append((y0, y1, blocked))
-            elif edge == "north" and die[3] - y1 < args.edge_reach:
+            elif edge == "north" and die[3] - y1 < reach:
                 spans.append((x0, x1, blocked))
         return spans
 
-    edges = {name: Edge(name, layers, die, tracks, obstacles(name))
-             for name, layers in (("west", args.west), ("east", args.east), ("north", args.north))}
+    return {name: Edge(name, layers[name], die, tracks, obstacles(name)) for name in ("west", "east", "north")}
+
+
+def write_plan(edges, ports, path):
+    placed_ports = [line.split("{")[1].split("}")[0] for edge in edges.values() for line in edge.lines]
+    missing = sorted(set(ports) - set(placed_ports))
+    if missing:
+        sys.exit(f"ports without a place: {' '.join(missing[:10])}")
+    if len(placed_ports) != len(set(placed_ports)):
+        sys.exit("a port is placed twice")
+
+    with open(path, "w") as out:
+        for name, edge in edges.items():
+            out.write(f"# {name} edge\n")
+            out.write("\n".join(edge.lines) + "\n\n")
+
+
+def argument_parser(description):
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF with the placed macros")
+    parser.add_argument("--lef", nargs="+", required=True, help="macro LEF files")
+    parser.add_argument("--west", nargs="+", required=True, help="pin layers of the west edge")
+    parser.add_argument("--east", nargs="+", required=True)
+    parser.add_argument("--north", nargs="+", required=True)
+    parser.add_argument("--edge-reach", type=float, default=3.0, help="a macro this close to an edge blocks its pins")
+    parser.add_argument("-o", "--output", required=True)
+    return parser
+
+
+def edges_of(args):
+    """The layout of --def and its three pin edges."""
+    die, tracks, ports, macros = read_layout(args.def_file, args.lef)
+    edges = make_edges({"west": args.west, "east": args.east, "north": args.north}, die, tracks, macros, args.edge_reach)
+    return die, ports, macros, edges
+
+
+def main():
+    args = argument_parser("port placement from the data flow and the placed macros").parse_args()
+    die, ports, macros, edges = edges_of(args)
     west, east, north = edges["west"], edges["east"], edges["north"]
 
-    regfiles = matching(r"u_ingress/u_rf\d/u_mem")
-    band_top = max(box[3] for box in matching(r"u_store/|u_manifest/"))
+    regfiles = matching(macros, r"u_ingress/u_rf\d/u_mem")
+    band_top = max(box[3] for box in matching(macros, r"u_store/|u_manifest/"))
     block_low = min(box[1] for box in regfiles)
     block_high = max(box[3] for box in regfiles)
 
@@ -184,17 +217,7 @@ def main():
         for slot, pair in enumerate(pairs):
             north.place_at(pair, low + (slot + 0.5) * step - SIDE_PITCH)
 
-    placed_ports = [line.split("{")[1].split("}")[0] for edge in edges.values() for line in edge.lines]
-    missing = sorted(set(ports) - set(placed_ports))
-    if missing:
-        sys.exit(f"ports without a place: {' '.join(missing[:10])}")
-    if len(placed_ports) != len(set(placed_ports)):
-        sys.exit("a port is placed twice")
-
-    with open(args.output, "w") as out:
-        for name, edge in edges.items():
-            out.write(f"# {name} edge\n")
-            out.write("\n".join(edge.lines) + "\n\n")
+    write_plan(edges, ports, args.output)
 
 
 if __name__ == "__main__":

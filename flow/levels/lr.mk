@@ -1,2 +1,34 @@
 # the derivative gets a floorplan of its own, computed from its synthesized area
 RELEASED_FLOORPLAN =
+
+# floorplan
+# The eight store macros stand in two rows against the north-west corner, each channel faced by
+# both depth halves of one bank half, so that the depth mux sits at their read pins. The manifest
+# stands east of the store with its pins towards the ack table.
+MACROS_TCL = flow/levels/lr/macros.tcl
+PINS_SCRIPT = scripts/pins_lr.py
+LEVEL_PIN_OPTIONS = --chains $(SCAN_CHAINS)
+
+# routing
+# The tree reaches about 360 um from the north centre to the south corners, against 300 um in the
+# base. Its trunks go on M6 and M7, whose resistance per um is about 40% under M5's: on M5 and M6 the
+# latest register's insertion came to 357 ps at SS, on M6 and M7 to 324 ps (placement estimates).
+CLOCK_LAYERS = M6-M7
+
+# scan
+# The RTL's scan port width is the chain count; clk_core takes the lower numbers. The first
+# synthesis gave 16,704 clk_core flops, which need at least 19 chains of 900.
+SCAN_CHAINS = clk_core:20 clk_hif:1 clk_ring:1
+
+# clock tree
+# The base's tree stage runs with the derivative's SRAM count; the offsets have a list of their own.
+CLOCK_TREE_TCL = flow/levels/lr/clock_tree.tcl
+SRAM_CLOCK_PINS = 10
+LEVEL_CLOCK_WORDS = $(SRAM_CLOCK_PINS)
+OFFSETS_FILE = flow/levels/lr/offsets.tsv
+export SRAM_CLOCK_PINS
+
+# constraints
+# The functional mode re-times the scan ports of the derivative's chains; shift mode times every
+# scan port on scan_clk and serves as it is.
+SDC_FUNC = constraints/borkum_rtx_lr_func.sdc
