@@ -29,3 +29,32 @@ check-release-def-of:
 	$(call compare_release_def,$(RELEASE_DEF_INPUT))
 
 .PHONY: check-release-def test-check-release-def check-release-def-of
+
+# A release run starts with the locked limits beside its clone, so that sign-off judges lock in the
+# same run. Sign-off gives lock as not applicable where they are missing, and the release bars pass
+# that, so this check asks for a pass.
+RELEASE_LOCK_ROOT ?= .
+RELEASE_LOCK_LOG = $(abspath $(BUILD))/release/lock$(if $(filter .,$(RELEASE_LOCK_ROOT)),,_$(notdir $(RELEASE_LOCK_ROOT))).log
+
+check-release-lock:
+	@mkdir -p $(BUILD)/release
+	@cd $(RELEASE_LOCK_ROOT) && { signoff lock > $(RELEASE_LOCK_LOG) 2>&1; echo "exit $$?" >> $(RELEASE_LOCK_LOG); }
+	@if grep -q "^LOCK PASS" $(RELEASE_LOCK_LOG) && grep -q "^exit 0" $(RELEASE_LOCK_LOG); then \
+	  echo "PASS lock in $(RELEASE_LOCK_ROOT): $$(grep -m 1 '^pass files' $(RELEASE_LOCK_LOG))"; \
+	else \
+	  grep -v "^exit" $(RELEASE_LOCK_LOG); \
+	  echo "FAIL lock in $(RELEASE_LOCK_ROOT) did not pass, so a release run there would not judge it"; exit 1; \
+	fi
+
+# a folder without the locked limits beside it must fail the check
+test-check-release-lock:
+	@rm -rf $(BUILD)/tests/release_lock && mkdir -p $(BUILD)/tests/release_lock/project
+	@if $(MAKE) --no-print-directory check-release-lock RELEASE_LOCK_ROOT=$(BUILD)/tests/release_lock/project \
+	    > $(BUILD)/tests/release_lock/check.log 2>&1; then \
+	  echo "the release lock check passed a folder without the locked limits beside it"; exit 1; \
+	fi
+	@grep -q "^LOCK N/A" $(BUILD)/tests/release_lock/check.log && grep -q "^FAIL lock in .*release_lock/project did not pass" $(BUILD)/tests/release_lock/check.log \
+	  || { cat $(BUILD)/tests/release_lock/check.log; exit 1; }
+	@echo "the release lock check rejects $(BUILD)/tests/release_lock/project, which has no locked limits beside it"
+
+.PHONY: check-release-lock test-check-release-lock
