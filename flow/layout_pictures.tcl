@@ -110,10 +110,11 @@ proc short_name {name} {
   if {[lindex $words end] eq "mem" && [llength $words] > 2} {
     set words [lrange $words 0 end-1]
   }
-  if {[lindex $words end] in {lo hi}} {
-    return [join [lrange $words end-1 end] _]
+  set name [lindex $words end]
+  if {$name in {lo hi}} {
+    set name [join [lrange $words end-1 end] _]
   }
-  return [lindex $words end]
+  return [expr {"g_upper" in $words ? "upper_$name" : $name}]
 }
 
 proc macro_labels {macros color} {
@@ -151,7 +152,9 @@ proc plain_view {} {
   gui::set_display_controls "Misc/Scale bar" visible true
 }
 
-set frame [list -48 -6 [expr {$die_x1 + 95}] [expr {$die_y1 + 30}]]
+# room on the right for the legend's longest macro line
+set longest [tcl::mathfunc::max {*}[lmap line [macro_names $macros] {string length $line}]]
+set frame [list -48 -6 [expr {$die_x1 + max(95, 2.8 * $longest - 5)}] [expr {$die_y1 + 30}]]
 set legend_x [expr {$die_x1 + 22}]
 
 gui::show {
