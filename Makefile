@@ -278,7 +278,7 @@ $(FLOW_DIR)/reports/13_clock_targets.rpt: $(FLOW_DIR)/final.spef scripts/clock_t
 
 $(FLOW_DIR)/reports/13_cell_targets.rpt: $(FLOW_DIR)/final.def scripts/cell_targets.py
 	python3 scripts/cell_targets.py --def $(FLOW_DIR)/final.def --floorplan-def $(FLOW_DIR)/4_scan_swap.def \
-	  --lef $(TECH_LEF) $(ROUTED_CELL_LEFS) $(MACRO_LEFS) > $@ || { cat $@; exit 1; }
+	  --lef $(TECH_LEF) $(ROUTED_CELL_LEFS) $(MACRO_LEFS) $(CELL_TARGET_OPTIONS) > $@ || { cat $@; exit 1; }
 
 # GDS: the DEF streamed with the cells' layouts by KLayout
 # The macros are abstracts with no layout in the kit, so their cells may stay empty. A run-time

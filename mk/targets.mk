@@ -45,7 +45,7 @@ clock-corners:
 cell-targets:
 	@test -f $(CELL_DEF) || { echo "FAIL no layout $(CELL_DEF)"; exit 1; }
 	@test -f $(FLOORPLAN_DEF) || { echo "FAIL no floorplan $(FLOORPLAN_DEF)"; exit 1; }
-	python3 scripts/cell_targets.py --def $(CELL_DEF) --floorplan-def $(FLOORPLAN_DEF) --lef $(TARGET_LEFS)
+	python3 scripts/cell_targets.py --def $(CELL_DEF) --floorplan-def $(FLOORPLAN_DEF) --lef $(TARGET_LEFS) $(CELL_TARGET_OPTIONS)
 
 # scan shift through every chain
 # The platform's cell models are written for RVT, so the other threshold voltages get renamed
@@ -65,14 +65,14 @@ SCAN_CHAIN_COUNT = $(shell awk 'NR > 1 && NF' $(SCAN_REPORT) 2>/dev/null | wc -l
 
 # $(1) netlist, $(2) folder of the run
 scan_sim = mkdir -p $(2) && \
-  iverilog -g2012 -s scan_tb -Pscan_tb.CHAINS=$(SCAN_CHAIN_COUNT) -o $(2)/scan.vvp \
+  iverilog -g2012 -s scan_tb -Pscan_tb.CHAINS=$(SCAN_CHAIN_COUNT) -DSCAN_TOP=$(DESIGN_TOP) -o $(2)/scan.vvp \
     tests/scan/scan_tb.sv $(1) $(SCAN_DIR)/cells.v $(MACRO_MODELS) > $(2)/compile.log 2>&1 && \
   vvp -n $(2)/scan.vvp +chains=$(SCAN_REPORT) > $(2)/scan.log 2>&1
 
 scan-sim: $(SCAN_DIR)/cells.v
 	@test -f $(SCAN_NETLIST) || { echo "FAIL no netlist $(SCAN_NETLIST)"; exit 1; }
 	@test -f $(SCAN_REPORT) || { echo "FAIL no chain report $(SCAN_REPORT)"; exit 1; }
-	$(call scan_sim,$(SCAN_NETLIST),$(SCAN_DIR)/netlist) || { tail -30 $(SCAN_DIR)/netlist/compile.log $(SCAN_DIR)/netlist/scan.log; exit 1; }
+	$(call scan_sim,$(SCAN_NETLIST),$(SCAN_DIR)/netlist) || { tail -n 30 $(SCAN_DIR)/netlist/compile.log $(SCAN_DIR)/netlist/scan.log; exit 1; }
 	@grep -v "finish called" $(SCAN_DIR)/netlist/scan.log
 
 # four-state run of the RTL through the resets and a short burst

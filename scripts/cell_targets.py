@@ -84,6 +84,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="DEF after hold repair")
     parser.add_argument("--floorplan-def", required=True, help="DEF at the floorplan, with the scan flops")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--die-area-limit", default=str(DIE_AREA_LIMIT),
+                        help="die area goal in um2, or none for a level that has no goal yet")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
@@ -158,8 +160,12 @@ def main():
     print(f"{'utilization at the floorplan, %':<36} {utilization:>9.2f} {'53 +- 1':>13}  "
           + judge(abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE, f"utilization at the floorplan is {utilization:.2f}%"))
     print(f"{'  the same without spares, %':<36} {bare:>9.2f} {'':>13}  ")
-    print(f"{'die area, um2':<36} {die_area:>9.1f} {'<= 34600':>13}  "
-          + judge(die_area > DIE_AREA_LIMIT, f"die area is {die_area:.1f} um2"))
+    if args.die_area_limit == "none":
+        print(f"{'die area, um2':<36} {die_area:>9.1f} {'no goal':>13}  ")
+    else:
+        limit = float(args.die_area_limit)
+        print(f"{'die area, um2':<36} {die_area:>9.1f} {'<= ' + f'{limit:g}':>13}  "
+              + judge(die_area > limit, f"die area is {die_area:.1f} um2"))
     print(f"{'outline height / width':<36} {ratio:>9.4f} {'1.5 +- 1%':>13}  "
           + judge(abs(ratio / OUTLINE_RATIO - 1) > RATIO_TOLERANCE, f"outline ratio is {ratio:.4f}"))
     print(f"spare cells {spares} ({spare_area:.1f} um2), counted in the utilization and the cells")

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the level under test; the long-reach derivative gives its own top
+`ifndef SCAN_TOP
+`define SCAN_TOP borkum_rtx
+`endif
+
 module scan_tb #(
   parameter int CHAINS = 16
 );
@@ -22,7 +27,7 @@ module scan_tb #(
   wire               ring_out_valid;
   wire  [47:0]       ring_out_data;
 
-  borkum_rtx dut (
+  `SCAN_TOP dut (
     .clk_core       (1'b0),
     .clk_hif        (1'b0),
     .clk_ring       (1'b0),
