@@ -30,7 +30,9 @@
     "rtl/rtx_csr.sv",
     "rtl/borkum_rtx.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk_core",
