@@ -10,7 +10,7 @@ EQUIV_DIR = $(abspath $(shell readlink -f $(BUILD)))/$(EQUIV_NAME)
 EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),$(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-$(BUILD)/$(EQUIV_NAME)/inputs.hash: $(EQUIV_NETLIST) $(RTL_FILES) tools/equivalence.mk scripts/remove_ports.py FORCE
+$(BUILD)/$(EQUIV_NAME)/inputs.hash: $(EQUIV_NETLIST) $(RTL_FILES) $(RTL_INCLUDES) tools/equivalence.mk scripts/remove_ports.py FORCE
 	$(call update_hash,$(EQUIV_VTS))
 
 $(BUILD)/$(EQUIV_NAME)/result: $(BUILD)/$(EQUIV_NAME)/inputs.hash
@@ -62,14 +62,14 @@ MUTANT_BUILD = $(BUILD)/mutants/$(MUTANT)
 MUTANT_DIR = $(abspath $(shell readlink -f $(BUILD)))/mutants/$(MUTANT)
 MUTANT_RTL_FILES = $(foreach file,$(RTL_FILES),$(MUTANT_DIR)/src/$(file))
 
-$(MUTANT_BUILD)/inputs.hash: $(MUTANT_PATCH) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/flow.mk tools/equivalence.mk FORCE
+$(MUTANT_BUILD)/inputs.hash: $(MUTANT_PATCH) $(RTL_FILES) $(RTL_INCLUDES) $(SDC_FUNC) tools/synth.tcl tools/flow.mk tools/equivalence.mk FORCE
 	@test -n "$(MUTANT)" || { echo "equivalence-mutant: give MUTANT=N"; exit 1; }
 	$(call update_hash,$(SYNTH_VTS) $(DONT_USE_CELLS) $(MUTANT_RESET_TICKS) $(MUTANT_BUDGET_S))
 
 $(MUTANT_BUILD)/result: $(MUTANT_BUILD)/inputs.hash
 	rm -rf $(MUTANT_DIR)/src $(MUTANT_DIR)/synth $(MUTANT_DIR)/in $(MUTANT_DIR)/job.yaml $(MUTANT_DIR)/exit_code $@
 	mkdir -p $(MUTANT_DIR)/src $(MUTANT_DIR)/in
-	tar -cf - $(RTL_FILES) | tar -xf - -C $(MUTANT_DIR)/src
+	tar -cf - $(RTL_FILES) $(RTL_INCLUDES) | tar -xf - -C $(MUTANT_DIR)/src
 	patch -d $(MUTANT_DIR)/src -p1 --no-backup-if-mismatch -s < $(MUTANT_PATCH)
 	DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(MUTANT_DIR)/synth SDC=$(SDC_FUNC) RTL_FILES="$(MUTANT_RTL_FILES)" TMPDIR=/tmp \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(MUTANT_DIR)/synth.log 2>&1 || { tail -20 $(MUTANT_DIR)/synth.log; exit 1; }
