@@ -120,15 +120,18 @@ Sizes
      - 256 flops
    * - Synthesized cells
      - 55,430
-     - about 68,000, planned
+     - 75,081
    * - Synthesized flops
      - 14,382
-     - about 17,300, planned
+     - 17,374
 
 The base's figures come from the first synthesis (run ``synthesis_entries``). The same run gave 66,465
 cells and 16,122 flops at 256 entries with the 512-slot store, and the derivative adds the second half of
 the in-use vector and of the group summaries, the flag vector, one bit on each slot register and the
-depth mux. Its cell and flop counts are planned figures until it is synthesized.
+depth mux. The derivative's figures come from its first synthesis (run ``lr_first_synthesis``). The plan
+had about 68,000 cells. The synthesized count is 10% above it, mostly in the ack table's 1,680 added
+flops with their read and write logic, the store's 904 (in-use vector and group summaries) and the
+completion unit's 291, and the planned size is corrected to the synthesized one.
 
 Record store
 ~~~~~~~~~~~~
