@@ -103,17 +103,44 @@ test-compare-def-nets:
 eco-handoff: eco-layout
 	$(MAKE) handoff check-views check-pins HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DB=$(ECO_FLOW)/final.odb HANDOFF_DIR=$(ECO_DIR)/handoff
 
-$(ECO_FLOW)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/settings.mk
+# The LEF paths of the technology file count from the folder's real place. It is written again on
+# every call and kept only where it changed, so that a folder moved or reached by another link
+# streams with paths that resolve.
+$(ECO_FLOW)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/settings.mk FORCE
 	mkdir -p $(dir $@)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@.new \
 	  --lef-files $(TECH_LEF) $(ROUTED_CELL_LEFS) $(MACRO_LEFS) --reference-dir $(ECO_FLOW)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# A LEF that the merge can't find costs the stream its vias with warnings alone, so every warning
+# outside the expected ones fails the GDS.
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(ECO_FLOW)/klayout.lyt scripts/gds_repeat.py
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(ECO_FLOW)/final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO_FLOW)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FLOW)/logs/gds.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/gds.log; rm -f $@; exit 1; }
 	@! grep -q "ERROR" $(ECO_FLOW)/logs/gds.log || { grep ERROR $(ECO_FLOW)/logs/gds.log | head; rm -f $@; exit 1; }
+	python3 scripts/gds_repeat.py merge-log $(ECO_FLOW)/logs/gds.log || { rm -f $@; exit 1; }
 	python3 scripts/gds_repeat.py stamp $@ >> $(ECO_FLOW)/logs/gds.log 2>&1 || { tail -1 $(ECO_FLOW)/logs/gds.log; rm -f $@; exit 1; }
+
+# the merge check must pass a clean merge and name each kind of warning of one without its LEF files
+GDS_MERGE_TESTS = $(BUILD)/tests/gds_merge
+
+test-gds-merge-log:
+	@mkdir -p $(GDS_MERGE_TESTS)
+	@python3 scripts/gds_repeat.py merge-log tests/cases/gds_merge/clean.txt > $(GDS_MERGE_TESTS)/clean.log 2>&1 \
+	  || { cat $(GDS_MERGE_TESTS)/clean.log; echo "gds_repeat.py merge-log failed tests/cases/gds_merge/clean.txt"; exit 1; }
+	@if python3 scripts/gds_repeat.py merge-log tests/cases/gds_merge/no_lef.txt > $(GDS_MERGE_TESTS)/no_lef.log 2>&1; then \
+	  echo "gds_repeat.py merge-log passed tests/cases/gds_merge/no_lef.txt"; exit 1; \
+	fi
+	@grep -q "^FAIL .*no_lef.txt: 2 warnings 'Invalid via name', first line 7" $(GDS_MERGE_TESTS)/no_lef.log
+	@grep -q "^FAIL .*no_lef.txt: 1 warnings 'Macro not found in LEF file'" $(GDS_MERGE_TESTS)/no_lef.log
+	@grep -q "^FAIL .*no_lef.txt: 1 warnings 'Cannot determine routing layers for via'" $(GDS_MERGE_TESTS)/no_lef.log
+	@test $$(grep -c "^FAIL" $(GDS_MERGE_TESTS)/no_lef.log) -eq 3 || { cat $(GDS_MERGE_TESTS)/no_lef.log; exit 1; }
+	@if python3 scripts/gds_repeat.py merge-log tests/cases/gds_merge/none.txt > $(GDS_MERGE_TESTS)/none.log 2>&1; then \
+	  echo "gds_repeat.py merge-log passed a missing log"; exit 1; \
+	fi
+	@grep -q "^FAIL cannot read tests/cases/gds_merge/none.txt" $(GDS_MERGE_TESTS)/none.log
+	@echo "gds_repeat.py merge-log passes tests/cases/gds_merge/clean.txt and names the three warnings of no_lef.txt"
 
 # the bench case must fail on the released RTL and pass on the changed one
 # It is built by Verilator as sign-off builds the bench: the four-state simulator fires the RTL's
@@ -209,4 +236,4 @@ eco-rehearsal:
 
 eco-function: eco-layout $(ECO_DIR)/synth/$(DESIGN_TOP).v eco-equivalence eco-bench
 
-.PHONY: eco-bench eco-equivalence eco-layout eco-function eco-premap eco-rehearsal eco-handoff test-eco test-eco-spares test-compare-def-nets
+.PHONY: eco-bench eco-equivalence eco-layout eco-function eco-premap eco-rehearsal eco-handoff test-eco test-eco-spares test-compare-def-nets test-gds-merge-log

@@ -8,6 +8,69 @@ applicable, and the rehearsal with a spare flop was judged by the frozen check a
 on layouts rebuilt from commits whose RTL and flow give release 1.2's final DEF files, which ``make
 check-release-def`` confirmed for both grades before anything else was run.
 
+ECO GDS of the working copy and a clean clone
+---------------------------------------------
+
+The metal-only ECO of each grade was built in the working copy and in a clean clone of commit fe74715
+(an empty home folder, ``build/`` a plain folder, the clone one folder deeper than the working copy's
+build folder) with ``make GRADE=g1100 eco-function ECO=id_revision_metal`` and ``make eco-function
+ECO=id_revision_metal``, which stream the GDS. RTL, ECO patches, constraints, stage scripts and the ECO
+rules of that commit are those of d82bb8d, and its ``Makefile`` adds only the derivative's level
+setting. Checksums (sha256):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - File
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - Base final DEF, both builds
+     - ``9f6eff0ac9d9faec...``
+     - ``b9ed90a088edfbdf...``
+   * - ECO final DEF, both builds
+     - ``4f0f0d41439155572cd3...``
+     - ``f62ee06d41e80155965...``
+   * - ECO GDS, working copy
+     - ``a4275a489a41f918613a...``
+     - ``cbd8d00039586ce668dc...``
+   * - ECO GDS, clean clone
+     - ``a4275a489a41f918613a...``
+     - ``cbd8d00039586ce668dc...``
+
+``scripts/gds_repeat.py compare`` found each pair equal byte for byte. Every DEF and GDS equals its
+release 1.2 checksum in ``runs/release_1_2.rst``, and the 1.1 GHz ECO GDS equals the clean clone's GDS
+of release 1.2 (``cbd8d000...``). The working copy's GDS of release 1.2 (``9f0409ca...``) was not made
+again. Its build folder has since been replaced, so its records could not be compared with these, and
+the cause of that difference is not known.
+
+One way for equal DEF files to give other GDS bytes while the merge passes was found. The technology
+file of the merge names the LEF files by paths relative to the real folder of the ECO. Where a path
+does not resolve, KLayout reads the DEF without that LEF, makes dummy macros, drops the vias, prints
+warnings and still writes the stream, and the GDS rule looked for ``ERROR`` lines only. The 1.1 GHz ECO
+DEF streamed in a scratch folder with a technology file whose paths were one folder short gave
+723,264 ``Invalid via name`` warnings, 189 ``Macro not found in LEF file`` and 3 ``Cannot determine
+routing layers for via``, 204 structures instead of 207, and sha256 ``dada0d302c7fe227...`` after the
+stamp.
+
+The ECO's GDS rule (``mk/eco.mk``) now runs ``scripts/gds_repeat.py merge-log`` on the merge's log
+before the stamp. It fails the GDS on every warning except the two that each good merge prints (the
+DEF's units against the reader's database unit, and each empty macro that ``GDS_ALLOW_EMPTY`` admits).
+It passed the logs of all four ECO streams above (4 expected warnings each) and failed the scratch
+stream's log with one line for each of the three kinds. The technology file of the ECO is written again
+on every call and kept only where its text changed, so a folder reached by another link or moved
+streams with paths that resolve. ``make test-gds-merge-log`` passes ``tests/cases/gds_merge/clean.txt``
+and requires the three failures of ``no_lef.txt`` and a failure on a missing log. It failed as it must
+with a copy of the script that accepts every warning.
+
+The 1.1 GHz ECO GDS of the working copy was then streamed again under the changed rule (``make
+GRADE=g1100 build/g1100/eco/id_revision_metal/flow/final.gds ECO=id_revision_metal``). The technology
+file came out equal and was kept, the merge check passed with its 4 expected warnings, and the stream
+gave ``cbd8d00039586ce668dc...`` once more.
+
+The base GDS rule in the ``Makefile`` still checks for ``ERROR`` lines alone and keeps a technology
+file once written. It was not changed here.
+
 Lock in the release run
 -----------------------
 

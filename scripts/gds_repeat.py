@@ -3,6 +3,7 @@ import argparse
 import hashlib
 import itertools
 import os
+import re
 import struct
 import sys
 
@@ -21,6 +22,15 @@ STAMPED = (BGNLIB, BGNSTR)
 ASCII = 6
 TIME_LENGTH = 28
 EXAMPLES = 3
+
+# warnings that every good merge of this kit prints: the DEF's units against the reader's database
+# unit, and the macro abstracts that GDS_ALLOW_EMPTY leaves empty
+EXPECTED_WARNINGS = (
+    re.compile(r"^Warning: DEF UNITS does not match reader DBU "),
+    re.compile(r"^\[WARNING\] LEF Cell '[^']+' ignored\. Matches GDS_ALLOW_EMPTY\.$"),
+)
+WARNING = re.compile(r"^(Warning:|\[WARNING\]|\[ERROR\]|ERROR)")
+MERGE_START = "[INFO] Reporting cells prior to loading DEF"
 
 
 class Unreadable(Exception):
@@ -228,6 +238,47 @@ def stamp(path):
     return 0
 
 
+def warning_kind(line):
+    message = re.sub(r"\s*\(line=.*$", "", line)
+    if message.startswith("Warning: "):
+        return message.split(": ")[1]
+    return re.sub(r"'[^']*'", "'...'", message)
+
+
+def merge_log(path):
+    """Fail on every warning of the merge but the expected ones.
+
+    KLayout reads the DEF with the LEF files that the technology file names. Where they can't be
+    found it warns, makes dummy macros and drops the vias, and still writes a GDS.
+    """
+    try:
+        with open(path, errors="replace") as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    if not any(line.startswith(MERGE_START) for line in lines):
+        raise Unreadable(f"{path}: no merge in the log")
+
+    kinds = {}
+    expected = 0
+    for number, line in enumerate(lines, 1):
+        if not WARNING.match(line):
+            continue
+        if any(pattern.match(line) for pattern in EXPECTED_WARNINGS):
+            expected += 1
+            continue
+        kind = warning_kind(line)
+        count, first = kinds.get(kind, (0, None))
+        kinds[kind] = (count + 1, first or f"line {number}: {line[:160]}")
+
+    for kind, (count, first) in sorted(kinds.items()):
+        print(f"FAIL {path}: {count} warnings '{kind}', first {first}")
+    if kinds:
+        return 1
+    print(f"PASS {path}: no unexpected warning, {expected} expected")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="repeatable GDSII: zero time stamps, compare record by record")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -236,11 +287,15 @@ def main():
     compare_parser = commands.add_parser("compare", help="name the records where two GDS files differ")
     compare_parser.add_argument("first")
     compare_parser.add_argument("second")
+    log_parser = commands.add_parser("merge-log", help="fail on a merge that warned of a missing LEF cell, via or layer")
+    log_parser.add_argument("log")
     args = parser.parse_args()
 
     try:
         if args.command == "stamp":
             return stamp(args.gds)
+        if args.command == "merge-log":
+            return merge_log(args.log)
         return compare(args.first, args.second)
     except Unreadable as error:
         print(f"FAIL {error}")
