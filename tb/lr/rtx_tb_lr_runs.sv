@@ -128,6 +128,7 @@ module rtx_tb_lr_runs;
     realtime resumed;
     int old_seq;
     int quiet_acks;
+    int unsigned tag;
     u_control.power_on();
     u_acker.rtt_ns = ROUND_TRIP_NS;
     u_receiver.credit_delay_min = 2;
@@ -156,6 +157,18 @@ module rtx_tb_lr_runs;
     quiet_acks = u_score.acks_quiet;
     if (quiet_acks != 2) begin
       u_score.error($sformatf("old_ack: %0d acks taken in the quiet time, expected the 2 old ones", quiet_acks));
+    end
+
+    // a new packet of the old number must still wait for its own ack once the old one has been applied
+    if ($realtime < released + OLD_ACK_NS + 100.0) begin
+      #(released + OLD_ACK_NS + 100.0 - $realtime);
+    end
+    if (u_score.pkt_tag.exists(u_score.key(old_seq, 0))) begin
+      tag = u_score.pkt_tag[u_score.key(old_seq, 0)];
+      if (u_score.rec_state[tag] == REC_DONE && $realtime < u_score.pkt_end_ns[old_seq] + ROUND_TRIP_NS) begin
+        u_score.error($sformatf("old_ack: record RSN %0d of the new packet %0d completed by an ack from before the core reset",
+                                u_score.rec_rsn[tag], old_seq));
+      end
     end
     u_control.wait_hif(1600);
     u_control.drain(4000.0);
