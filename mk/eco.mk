@@ -234,6 +234,27 @@ eco-rehearsal:
 	signoff run signoff/borkum_rtx_eco.toml $(if $(GRADE),-D grade=$(GRADE)) -D eco=$(REHEARSAL_DIR) --only frozen \
 	  --out $(REHEARSAL_DIR)/signoff
 
+# equivalence of a netlist with the RTL listed in rtl/files.f of a source folder: EQUIV_OF_NETLIST,
+# EQUIV_OF_ROOT, EQUIV_OF_DIR (a resolved folder for the job) and EQUIV_OF_HINTS
+source_rtl = $(foreach file,$(filter-out -% +%,$(shell sed -e 's://.*::' -e 's:#.*::' $(1)/rtl/files.f)),$(if $(findstring /models/,$(file)),,$(1)/$(file)))
+
+equivalence-of:
+	$(call eco_equivalence,$(EQUIV_OF_NETLIST),$(call source_rtl,$(EQUIV_OF_ROOT)),$(EQUIV_OF_DIR),$(EQUIV_OF_HINTS))
+	@echo "$(EQUIV_OF_NETLIST) is equal to the RTL of $(EQUIV_OF_ROOT): $$(grep -m 1 -i "verdict" $(EQUIV_OF_DIR)/run.log)"
+
+# the same job against that RTL with a known fault must not pass
+EQUIV_FAULT = tests/cases/mutants/flit_valid_reset.patch
+
+equivalence-fault-of: $(EQUIV_FAULT)
+	rm -rf $(EQUIV_OF_DIR)_src && mkdir -p $(EQUIV_OF_DIR)_src
+	cp -r $(EQUIV_OF_ROOT)/rtl $(EQUIV_OF_DIR)_src/
+	patch -d $(EQUIV_OF_DIR)_src -p1 --no-backup-if-mismatch -s < $(EQUIV_FAULT)
+	@if $(MAKE) --no-print-directory equivalence-of EQUIV_OF_ROOT=$(EQUIV_OF_DIR)_src > $(EQUIV_OF_DIR).log 2>&1; then \
+	  echo "FAIL $(EQUIV_OF_NETLIST) was proved equal to the RTL with $(EQUIV_FAULT)"; exit 1; \
+	fi
+	@grep -q "^equivalence: exit code [1-9]" $(EQUIV_OF_DIR).log || { tail -20 $(EQUIV_OF_DIR).log; exit 1; }
+	@echo "$(EQUIV_OF_NETLIST) is not proved equal to the RTL with $(EQUIV_FAULT): $$(grep -m 1 '^equivalence: exit code' $(EQUIV_OF_DIR).log)"
+
 eco-function: eco-layout $(ECO_DIR)/synth/$(DESIGN_TOP).v eco-equivalence eco-bench
 
-.PHONY: eco-bench eco-equivalence eco-layout eco-function eco-premap eco-rehearsal eco-handoff test-eco test-eco-spares test-compare-def-nets test-gds-merge-log
+.PHONY: eco-bench eco-equivalence eco-layout eco-function eco-premap eco-rehearsal eco-handoff test-eco test-eco-spares test-compare-def-nets test-gds-merge-log equivalence-of equivalence-fault-of

@@ -58,3 +58,33 @@ test-check-release-lock:
 	@echo "the release lock check rejects $(BUILD)/tests/release_lock/project, which has no locked limits beside it"
 
 .PHONY: check-release-lock test-check-release-lock
+
+# each released level proved equal to the released RTL: the grade's routed netlist against the RTL of
+# the release commit, and its ECO revision's netlist against that RTL with the ECO's own patch of the
+# same commit
+RELEASED_COMMIT = d82bb8d
+RELEASED_DIR = $(abspath $(shell readlink -f $(BUILD)))/released
+RELEASED_ECO = id_revision_metal
+
+$(RELEASED_DIR)/src/extracted:
+	rm -rf $(RELEASED_DIR)/src $(RELEASED_DIR)/eco_src && mkdir -p $(RELEASED_DIR)/src
+	git archive $(RELEASED_COMMIT) rtl eco | tar -x -C $(RELEASED_DIR)/src
+	cp -r $(RELEASED_DIR)/src $(RELEASED_DIR)/eco_src
+	patch -d $(RELEASED_DIR)/eco_src -p1 --no-backup-if-mismatch -s < $(RELEASED_DIR)/src/eco/$(RELEASED_ECO)/rtl.patch
+	touch $@
+
+released-equivalence: $(RELEASED_DIR)/src/extracted
+	@test -f $(FLOW_DIR)/final.v && test -f $(BUILD)/eco/$(RELEASED_ECO)/flow/equivalence.v \
+	  || { echo "FAIL no routed netlist of the grade or of its ECO revision"; exit 1; }
+	status=0; \
+	$(MAKE) --no-print-directory equivalence-of EQUIV_OF_NETLIST=$(FLOW_DIR)/final.v EQUIV_OF_ROOT=$(RELEASED_DIR)/src \
+	  EQUIV_OF_DIR=$(RELEASED_DIR)/base EQUIV_OF_HINTS=$(BUILD)/synth/stages || status=1; \
+	$(MAKE) --no-print-directory equivalence-of EQUIV_OF_NETLIST=$(BUILD)/eco/$(RELEASED_ECO)/flow/equivalence.v \
+	  EQUIV_OF_ROOT=$(RELEASED_DIR)/eco_src EQUIV_OF_DIR=$(RELEASED_DIR)/eco EQUIV_OF_HINTS=$(BUILD)/eco/$(RELEASED_ECO)/synth/stages || status=1; \
+	exit $$status
+
+test-released-equivalence: $(RELEASED_DIR)/src/extracted
+	$(MAKE) --no-print-directory equivalence-fault-of EQUIV_OF_NETLIST=$(FLOW_DIR)/final.v EQUIV_OF_ROOT=$(RELEASED_DIR)/src \
+	  EQUIV_OF_DIR=$(RELEASED_DIR)/base_fault EQUIV_OF_HINTS=$(BUILD)/synth/stages
+
+.PHONY: released-equivalence test-released-equivalence
