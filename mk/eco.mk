@@ -223,16 +223,33 @@ eco-layout: $(ECO_FLOW)/final.gds $(if $(filter metal,$(ECO_STYLE)),$(ECO_FLOW)/
 eco-premap:
 	$(MAKE) eco-layout eco-equivalence ECO_STYLE=function ECO_FUNCTION_CHANGES=$(ECO_SPARE_CHANGES) ECO_DIR=$(ECO_DIR)/premap
 
-# the rehearsal: a change that needs a spare flop, mapped and judged by sign-off's frozen check; it
-# leaves the function alone, so the grade's own design description serves
+# the rehearsal: a change that needs a spare flop, mapped and judged by sign-off's frozen check and
+# by equivalence; it leaves the function alone, so the grade's own design description serves and
+# its own RTL is the project's RTL
 REHEARSAL_CHANGES = tests/cases/eco_spares/rehearsal_flop.txt
 REHEARSAL_DIR = $(BUILD)/eco/rehearsal_flop
+REHEARSAL_NETLIST = $(REHEARSAL_DIR)/flow/equivalence.v
+REHEARSAL_REAL_DIR = $(abspath $(shell readlink -f $(BUILD)))/eco/rehearsal_flop
 
 eco-rehearsal:
 	$(MAKE) eco-layout ECO=rehearsal_flop ECO_SPARE_CHANGES=$(REHEARSAL_CHANGES)
 	cp $(ECO_DESIGN) $(REHEARSAL_DIR)/design.json
+	status=0; \
 	signoff run signoff/borkum_rtx_eco.toml $(if $(GRADE),-D grade=$(GRADE)) -D eco=$(REHEARSAL_DIR) --only frozen \
-	  --out $(REHEARSAL_DIR)/signoff
+	  --out $(REHEARSAL_DIR)/signoff || status=1; \
+	$(MAKE) eco-rehearsal-equivalence || status=1; \
+	exit $$status
+
+# the grade's own synthesis gives the hints, since no register of the RTL changes
+eco-rehearsal-equivalence:
+	@test -f $(REHEARSAL_NETLIST) && test -d $(BUILD)/synth/stages || { echo "FAIL no $(REHEARSAL_NETLIST) or synthesis stages: run make eco-rehearsal"; exit 1; }
+	$(MAKE) --no-print-directory equivalence-of EQUIV_OF_NETLIST=$(REHEARSAL_NETLIST) EQUIV_OF_ROOT=. \
+	  EQUIV_OF_DIR=$(REHEARSAL_REAL_DIR)/equivalence EQUIV_OF_HINTS=$(BUILD)/synth/stages
+
+test-eco-rehearsal-equivalence:
+	@test -f $(REHEARSAL_NETLIST) && test -d $(BUILD)/synth/stages || { echo "FAIL no $(REHEARSAL_NETLIST) or synthesis stages: run make eco-rehearsal"; exit 1; }
+	$(MAKE) --no-print-directory equivalence-fault-of EQUIV_OF_NETLIST=$(REHEARSAL_NETLIST) EQUIV_OF_ROOT=. \
+	  EQUIV_OF_DIR=$(REHEARSAL_REAL_DIR)/equivalence_fault EQUIV_OF_HINTS=$(BUILD)/synth/stages
 
 # equivalence of a netlist with the RTL listed in rtl/files.f of a source folder: EQUIV_OF_NETLIST,
 # EQUIV_OF_ROOT, EQUIV_OF_DIR (a resolved folder for the job) and EQUIV_OF_HINTS
@@ -257,4 +274,4 @@ equivalence-fault-of: $(EQUIV_FAULT)
 
 eco-function: eco-layout $(ECO_DIR)/synth/$(DESIGN_TOP).v eco-equivalence eco-bench
 
-.PHONY: eco-bench eco-equivalence eco-layout eco-function eco-premap eco-rehearsal eco-handoff test-eco test-eco-spares test-compare-def-nets test-gds-merge-log equivalence-of equivalence-fault-of
+.PHONY: eco-bench eco-equivalence eco-layout eco-function eco-premap eco-rehearsal eco-handoff test-eco test-eco-spares test-compare-def-nets test-gds-merge-log eco-rehearsal-equivalence test-eco-rehearsal-equivalence equivalence-of equivalence-fault-of

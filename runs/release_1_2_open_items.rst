@@ -113,3 +113,30 @@ now stop at its first call.
 
 ``make test-check-release-lock`` runs the check on an empty folder inside the build folder, where the
 lock command answers not applicable. It passes only if the check fails there, and it did.
+
+Rehearsal with a spare flop
+---------------------------
+
+The rehearsal (``tests/cases/eco_spares/rehearsal_flop.txt``) registers ``access_q`` in a spare flop and
+feeds a NAND2 whose output is left unread, so it has no RTL patch and its own RTL is the project's.
+``make eco-rehearsal`` now runs ``make eco-rehearsal-equivalence`` after sign-off's frozen check and
+fails if either fails. The equivalence is the ECO job of ``tools/equivalence.mk`` on the rehearsal's
+netlist (``equivalence.v`` of its extraction) against the project's RTL, with the hints of the grade's
+own synthesis, since no register of the RTL changes.
+
+``make GRADE=g1100 eco-rehearsal`` ran in the working copy on the 1.1 GHz base (release 1.2's final
+DEF), with the RTL of commit 0125a91, whose synthesis gives the released netlist
+(``runs/released_levels_unchanged.rst``).
+The mapping took ``spare_030_dff_1`` (12.2 um) and ``spare_093_nand2_0`` (3.3 um) as at release 1.2,
+and the net comparison found two nets added and four rewired, all in the change::
+
+  PASS  frozen       3 of 3 items passed, 238 s
+  build/g1100/eco/rehearsal_flop/flow/equivalence.v is equal to the RTL of .: ... Verdict: EQUIVALENT (exit 0)
+
+``make GRADE=g1100 test-eco-rehearsal-equivalence`` runs the same job against the RTL with
+``tests/cases/mutants/flit_valid_reset.patch`` applied and passes only if the job fails. It ended
+``NOT-EQUIVALENT (exit 1)`` with a difference at ``flit_valid``, so the test passed.
+
+The rehearsal of the 1.0 GHz grade was not run again. The spare flop and gate are still not switched
+in any simulation, and the proof covers the function at the ports only: the flop's clock leaf and its
+timing are judged by the frozen check and the ECO's own timing report alone.
