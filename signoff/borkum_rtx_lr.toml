@@ -98,3 +98,32 @@ reason = "register answer, held by the registers from before they raise the ackn
 what = "unread_input"
 names = ["ack_data[25]", "ack_data[26]", "ack_data[27]", "ack_data[28]", "ack_data[29]", "ack_data[30]", "ack_data[31]", "ack_data[32]", "ack_data[33]", "ack_data[34]", "ack_data[35]", "ack_data[36]", "ack_data[37]", "ack_data[38]", "ack_data[39]", "ack_data[40]", "ack_data[41]", "ack_data[42]", "ack_data[43]", "ack_data[44]", "ack_data[45]", "ack_data[46]", "ack_data[47]", "ack_data[48]", "ack_data[49]", "ack_data[50]", "ack_data[51]", "ack_data[52]", "ack_data[53]", "ack_data[54]", "ack_data[55]", "ack_data[56]", "ack_data[57]", "ack_data[58]", "ack_data[59]", "ack_data[60]", "ack_data[61]", "ack_data[62]", "ack_data[63]"]
 reason = "bits 63:25 of an ack flit are reserved, and the block ignores them"
+
+# mutants of the logic that the derivative changes, each of which the bench must catch
+[[fault]]
+patch = "tests/cases/lr_mutants/slot_free_nine_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lr_mutants/depth_select_bit_eight.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lr_mutants/upper_depth_always_enabled.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lr_mutants/manifest_word_127_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lr_mutants/replay_flag_entry_seven_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lr_mutants/quiet_cycles_base.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lr_mutants/id_base_value.patch"
+fails = "bench"
