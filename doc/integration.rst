@@ -109,8 +109,8 @@ Each grade's hand-off folder holds the same files, all named for ``borkum_rtx``.
        counts from the clock at its port, so it holds the block's budget plus that corner's clock
        latency to the register that the budget counts from. Output delays lack the reconvergence
        credit of the block's own timing. On the functional outputs that ``make compare-views`` reads,
-       this made setup and hold 10.9 to 32.0 ps tighter in ``borkum_rtx`` (run ``routed_hold_12``) and
-       10.6 to 36.9 ps in ``borkum_rtx-g1100`` (run ``g1100_base``), over the three corners
+       this made setup and hold 12.7 to 24.1 ps tighter in ``borkum_rtx`` (run ``spares_base_g1000``)
+       and 14.1 to 27.4 ps in ``borkum_rtx-g1100`` (run ``spares_base_g1100``), over the three corners
    * - ``borkum_rtx_offsets.tsv``
      - Scheduled clock offsets, one row per macro clock pin with its clock, its offset (0 where none is
        scheduled) and the reason
@@ -273,29 +273,29 @@ at 5 fF plus its pin's own capacitance. The clock-to-output figures hold the clo
    :widths: 50 25 25
 
    * - Figure, ps
-     - ``borkum_rtx``, run ``routed_hold_12``
-     - ``borkum_rtx-g1100``, run ``g1100_base``
+     - ``borkum_rtx``, run ``spares_base_g1000``
+     - ``borkum_rtx-g1100``, run ``spares_base_g1100``
    * - Latest clock to ``ring_out_*`` at SS
-     - 312.1
-     - 304.2
+     - 312.9
+     - 313.5
    * - The same with the 5% late derate
-     - 327.7
-     - 319.5
+     - 328.6
+     - 329.1
    * - Link budget, 4,000 less the derated clock to output
-     - 3,672.3
-     - 3,680.5
+     - 3,671.4
+     - 3,670.9
    * - Earliest change of ``ring_out_*`` at FF
-     - 138.9
-     - 139.0
+     - 136.0
+     - 143.8
    * - Largest hold of ``ring_in_*`` at FF
-     - 17.8
-     - 28.2
+     - 26.4
+     - 28.3
    * - Receiver lag, earliest change less hold and 8 ps uncertainty
-     - 113.1
-     - 102.8
+     - 101.5
+     - 107.6
    * - Receiver lag with the 5% early derate on the output
-     - 106.2
-     - 95.9
+     - 94.7
+     - 100.4
 
 A link between neighbours has the link budget for its wire and for the lateness of the sender's
 ``clk_ring`` pin against the receiver's, within the 4 ns that each side assumed. On hold, the
@@ -324,36 +324,36 @@ grade that it places.
      - Latest register, ps
      - Mean of registers, ps
      - Skew, ps
-   * - ``borkum_rtx``, ``routed_hold_12``
+   * - ``borkum_rtx``, ``spares_base_g1000``
      - SS
-     - 291.3
-     - 282.6
-     - 56.3
-   * - ``borkum_rtx``, ``routed_hold_12``
+     - 293.8
+     - 284.3
+     - 59.6
+   * - ``borkum_rtx``, ``spares_base_g1000``
      - TT
-     - 229.2
-     - 220.8
-     - 44.2
-   * - ``borkum_rtx``, ``routed_hold_12``
+     - 228.6
+     - 221.9
+     - 42.2
+   * - ``borkum_rtx``, ``spares_base_g1000``
      - FF
-     - 197.0
-     - 188.4
-     - 37.6
-   * - ``borkum_rtx-g1100``, ``g1100_base``
+     - 195.9
+     - 189.0
+     - 32.3
+   * - ``borkum_rtx-g1100``, ``spares_base_g1100``
      - SS
-     - 302.5
-     - 294.4
-     - 48.9
-   * - ``borkum_rtx-g1100``, ``g1100_base``
+     - 288.1
+     - 278.3
+     - 60.6
+   * - ``borkum_rtx-g1100``, ``spares_base_g1100``
      - TT
-     - 236.9
-     - 229.9
-     - 33.5
-   * - ``borkum_rtx-g1100``, ``g1100_base``
+     - 227.4
+     - 218.1
+     - 41.7
+   * - ``borkum_rtx-g1100``, ``spares_base_g1100``
      - FF
-     - 203.2
      - 195.8
-     - 25.9
+     - 186.4
+     - 31.1
 
 No clock pin of either grade has a scheduled offset (``borkum_rtx_offsets.tsv``). The timing models carry
 each clock's insertion delay in their arcs, so a top that reads the models balances against them

@@ -13,10 +13,15 @@ ECO GDS of the working copy and a clean clone
 
 The metal-only ECO of each grade was built in the working copy and in a clean clone of commit fe74715
 (an empty home folder, ``build/`` a plain folder, the clone one folder deeper than the working copy's
-build folder) with ``make GRADE=g1100 eco-function ECO=id_revision_metal`` and ``make eco-function
-ECO=id_revision_metal``, which stream the GDS. RTL, ECO patches, constraints, stage scripts and the ECO
-rules of that commit are those of d82bb8d, and its ``Makefile`` adds only the derivative's level
-setting. Checksums (sha256):
+build folder). RTL, ECO patches, constraints, stage scripts and the ECO rules of that commit are those
+of d82bb8d, and its ``Makefile`` adds only the derivative's level setting. The clone ran ``make
+GRADE=g1100 eco-function ECO=id_revision_metal`` and ``make eco-function ECO=id_revision_metal``, which
+stream the GDS, and both passed. In the working copy the RTL was being parameterized at the time. There
+the 1.1 GHz call built the layout and GDS of the ECO and then stopped at its bench case, which could
+not be compiled from the half-changed top, and the 1.0 GHz ECO was built by its GDS target alone
+with synthesis held (``make -o build/synth/inputs.hash -o build/synth/borkum_rtx.v
+build/eco/id_revision_metal/flow/final.gds ECO=id_revision_metal``). Both working-copy bases were
+release 1.2's final DEF. Checksums (sha256):
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +75,117 @@ gave ``cbd8d00039586ce668dc...`` once more.
 
 The base GDS rule in the ``Makefile`` still checks for ``ERROR`` lines alone and keeps a technology
 file once written. It was not changed here.
+
+Port timing figures of the integration notes
+--------------------------------------------
+
+The ring figures of ``doc/integration.rst`` (section Register ring between instances) came from the
+release 1.1 layouts. In the clean clone of the previous section, ``make handoff integration-figures``
+and ``make GRADE=g1100 handoff integration-figures`` built the hand-off views of the release 1.2 layouts
+and read the functional models at SS and FF. Each manifest gave 19 files, commit fe74715 and a clean
+tree, with the GDS equal to the release's (``9d12be91...`` and ``a2a630c1...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure, ps
+     - ``spares_base_g1000``
+     - ``spares_base_g1100``
+     - ``routed_hold_12`` (1.1)
+     - ``g1100_base`` (1.1)
+   * - Latest clock to ``ring_out_*`` at SS
+     - 312.9
+     - 313.5
+     - 312.1
+     - 304.2
+   * - The same with the 5% late derate
+     - 328.6
+     - 329.1
+     - 327.7
+     - 319.5
+   * - Link budget
+     - 3,671.4
+     - 3,670.9
+     - 3,672.3
+     - 3,680.5
+   * - Earliest change of ``ring_out_*`` at FF
+     - 136.0
+     - 143.8
+     - 138.9
+     - 139.0
+   * - Largest hold of ``ring_in_*`` at FF
+     - 26.4
+     - 28.3
+     - 17.8
+     - 28.2
+   * - Receiver lag
+     - 101.5
+     - 107.6
+     - 113.1
+     - 102.8
+   * - Receiver lag, output derated
+     - 94.7
+     - 100.4
+     - 106.2
+     - 95.9
+
+Against release 1.1 the 1.0 GHz grade lost 11.6 ps of receiver lag (113.1 to 101.5 ps), mostly
+because the largest ring input hold at FF grew from 17.8 to 26.4 ps (now ``ring_in_data[8]``), and the
+1.1 GHz grade gained 4.8 ps. The link budget moved by less than 10 ps in both. The ring table of the
+integration notes now gives these figures and names the two runs.
+
+The same clone then ran ``make compare-views clock-corners`` and ``make clock-targets`` for each grade
+(``GRADE=g1100`` for the second). ``compare-views`` found 96 arcs within 2 ps of the block in each
+grade. On the functional outputs that it reads (``flit_valid``, ``flit_data[0]``, ``cpl_valid``,
+``cpl_data[0]``), the hand-off SDC made setup and hold 12.7 to 24.1 ps tighter than the block's own
+constraints in ``borkum_rtx`` and 14.1 to 27.4 ps in ``borkum_rtx-g1100``, over the three corners,
+against 10.9 to 32.0 and 10.6 to 36.9 ps on the release 1.1 layouts. The ``clk_core`` insertion at SS
+equals the README's release 1.2 figures. At the three corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Grade, run
+     - Corner
+     - Latest register, ps
+     - Mean of registers, ps
+     - Skew, ps
+   * - ``borkum_rtx``, ``spares_base_g1000``
+     - SS
+     - 293.8
+     - 284.3
+     - 59.6
+   * - ``borkum_rtx``, ``spares_base_g1000``
+     - TT
+     - 228.6
+     - 221.9
+     - 42.2
+   * - ``borkum_rtx``, ``spares_base_g1000``
+     - FF
+     - 195.9
+     - 189.0
+     - 32.3
+   * - ``borkum_rtx-g1100``, ``spares_base_g1100``
+     - SS
+     - 288.1
+     - 278.3
+     - 60.6
+   * - ``borkum_rtx-g1100``, ``spares_base_g1100``
+     - TT
+     - 227.4
+     - 218.1
+     - 41.7
+   * - ``borkum_rtx-g1100``, ``spares_base_g1100``
+     - FF
+     - 195.8
+     - 186.4
+     - 31.1
+
+The integration notes give these figures too (sections Views and Clocks). Their section Static drop
+still gives the sign-off figures of run ``routed_hold_12``, because sign-off's ``ir`` check was not run
+on the release 1.2 layouts here.
 
 Lock in the release run
 -----------------------
