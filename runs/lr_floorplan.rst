@@ -96,7 +96,7 @@ period to spare::
 
   path                                          slack_ps  startpoint -> endpoint
   store read into its register                     504.7  u_store.u_bank1_hi.u_mem/rd_out[94] -> u_store.st_rd_data[222]$_DFF_P_/D
-  store read register through the depth mux        594.0  u_store.st_rd_data[6]$_DFF_P_/QN -> u_retx_sched.rtx_len[2]$_DFFE_PP_/D
+  from the store read register                     594.0  u_store.st_rd_data[6]$_DFF_P_/QN -> u_retx_sched.rtx_len[2]$_DFFE_PP_/D
   manifest read, worst path                        626.0  u_manifest.u_lo.u_mem/rd_out[25] -> u_manifest.mf_rd_data[25]$_DFFE_PP_/D
   into the store address                           233.5  u_store.g_queue[0].slot_q[0]$_DFF_P_/QN -> u_store.u_bank0_lo.u_mem/addr_in[0]
   into the ack table decode                        251.2  u_rst_core_sync.stage_q[2]$_DFF_P_/QN -> u_ack_table.retire_group_q[0]$_SDFF_PP0_/D

@@ -33,7 +33,7 @@ puts $summary [format "%-44s %9s  %s" path slack_ps "startpoint -> endpoint"]
 set store [get_cells u_store.*.u_mem]
 set manifest [get_cells u_manifest.*.u_mem]
 worst "store read into its register" -from $store
-worst "store read register through the depth mux" -from [get_cells u_store.st_rd_data*]
+worst "from the store read register" -from [get_cells u_store.st_rd_data*]
 worst "manifest read, worst path" -from $manifest
 worst "into the store address" -to [get_pins -of_objects $store -filter "name =~ addr_in*"]
 set decode [get_cells {u_ack_table.ack_*_q* u_ack_table.retire_*_q* u_ack_table.mark_*_q* u_ack_table.close_*_q*}]
