@@ -228,7 +228,7 @@ are missing or changed: signoff/borkum_rtx_lr.limits.toml``, so a release run fr
 now stop at its first call.
 
 ``make test-check-release-lock`` runs the check on an empty folder inside the build folder, where the
-lock command answers not applicable. It passes only if the check fails there, and it did.
+lock command answers not applicable. It passes only if the check fails there, and it passed.
 
 Rehearsal with a spare flop
 ---------------------------
@@ -253,6 +253,12 @@ and the net comparison found two nets added and four rewired, all in the change:
 ``tests/cases/mutants/flit_valid_reset.patch`` applied and passes only if the job fails. It ended
 ``NOT-EQUIVALENT (exit 1)`` with a difference at ``flit_valid``, so the test passed.
 
-The rehearsal of the 1.0 GHz grade was not run again. The spare flop and gate are still not switched
-in any simulation, and the proof covers the function at the ports only: the flop's clock leaf and its
+``make eco-rehearsal`` on the 1.0 GHz base mapped the change onto ``spare_089_dff_1`` (10.8 um) and
+``spare_089_nand2_0`` (5.3 um), with two nets added and three rewired, all in the change::
+
+  PASS  frozen       3 of 3 items passed, 335 s
+  build/eco/rehearsal_flop/flow/equivalence.v is equal to the RTL of .: ... Verdict: EQUIVALENT (exit 0)
+
+The fault case was run on the 1.1 GHz grade only. The spare flop and gate are still not switched in
+any simulation, and the proof covers the function at the ports only. The flop's clock leaf and its
 timing are judged by the frozen check and the ECO's own timing report alone.
