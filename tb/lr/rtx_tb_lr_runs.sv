@@ -326,6 +326,18 @@ module rtx_tb_lr_runs;
     fragment(0);
     fragment(1);
 
+    // Pairs of both alignments swept through every group at the full round trip, so that a second beat
+    // that is not freed at any one slot shows in the free count below.
+    u_score.note("case store_pair_sweep");
+    u_acker.rtt_ns = ROUND_TRIP_NS;
+    u_source.length_mode = LENGTH_LIST;
+    u_source.length_list = '{64, 64, 32};
+    u_source.generate_left = -1;
+    u_source.enable = 1;
+    u_control.wait_hif(4000);
+    u_control.drain(4000.0);
+    u_acker.rtt_ns = 100.0;
+
     // a slot lost by any case above shows as one beat less
     capacity("store_free_count", end_beats);
     if (end_beats != start_beats) begin
