@@ -1,13 +1,5 @@
-# modes, ports, macros, crossings and waivers shared by each grade's base and ECO revisions
-[[mode]]
-name = "func"
-sdc = ["constraints/borkum_rtx_func.sdc"]
-vars = { CLK_CORE_PERIOD = "$clk_core_period" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/borkum_rtx_shift.sdc"]
-
+# ports, macros, crossings and waivers shared by every level: each grade's base and ECO revisions and the
+# long-reach derivative, which keeps the base's names
 # scan ports in functional mode: timed like the east-edge ports of clk_core, since scan_en holds them
 # out of every functional path
 [[timing.port]]

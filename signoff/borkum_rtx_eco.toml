@@ -1,7 +1,7 @@
 # The metal-only ECO revision of a grade: 'signoff run signoff/borkum_rtx_eco.toml -D grade=g1100'
 # signs off borkum_rtx-g1100-eco. The ECO is made on a copy of the grade's routed layout by
 # 'make eco-function ECO=id_revision_metal' (mk/eco.mk); -D eco=FOLDER judges another copy.
-include = ["signoff/borkum_rtx.limits.toml", "signoff/grades/$grade.toml", "signoff/borkum_rtx.common.toml"]
+include = ["signoff/borkum_rtx.limits.toml", "signoff/grades/$grade.toml", "signoff/borkum_rtx.modes.toml", "signoff/borkum_rtx.common.toml"]
 name = "borkum_rtx$suffix-eco"
 design = "$eco/design.json"
 
