@@ -403,6 +403,46 @@ the two designs, and it found no such relation within its budget.
 No survivor is shown either way, so the reasons above are arguments and not proofs, and the four
 survivors remain weaknesses of the testbench. The runs are recorded in the run record Mutant survivors.
 
+Long-reach bench
+~~~~~~~~~~~~~~~~
+
+``borkum_rtx_lr`` has its own bench top ``borkum_rtx_lr_tb`` and constants package (``tb/lr/``), listed
+in its design description ``design_lr.json``. The package keeps the name ``rtx_tb_pkg``, so that the
+other modules above are reused unchanged, and gives the derivative's values: 256 entries, 1,024 slots, a
+quiet time of 2,048 cycles, a 1,200 ns round trip and ID 0x52545881. The locked bench keeps the base's
+values and its 600 ns round trip, so a derivative with the base's quiet time would pass it. The runs of
+the derivative that differ from the base's are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Plusargs
+     - Contents
+   * - ``+test=workload``
+     - 32-byte records at full rate against the 1,200 ns round trip, printing ``FIGURE ingress_gbps``,
+       then a NACK every eight packets at full rate, and a 100 ns ack stall that fills the store once
+   * - ``+test=short_packets``
+     - Packets of two and three beats at full offered rate with ``IDLE_CLOSE`` = 0, where the window
+       binds, with the rate of each printed as a figure
+   * - ``+test=old_ack``
+     - A core reset in traffic and two old acks taken 2,018 ns after it, just inside the drain bound.
+       They must complete nothing, and the new packet of the old sequence number must wait for its own
+       ack. With the base's quiet time of 1,024 cycles the case fails
+   * - ``+test=store``
+     - The whole store of 1,024 slots and 60 FIFO places held, eight-record packets of two-beat records
+       replayed at five store positions with completion bit 32 checked, fragmentation passes, a sweep of
+       two-beat pairs through the whole store, and the free count checked before and after
+   * - ``+test=window``
+     - The base's window cases at 256 entries, with ``TIMEOUT`` 63 so that the timeout does not expire
+       while 256 entries are filled
+   * - ``+test=ring``
+     - The base's ring run, with ``ID`` read as 0x52545881
+
+The other runs (mixed, latency, cplstall, loss, resets, scan) are the base's, at the derivative's sizes.
+Seven mutants of the logic that the derivative changes are listed as faults in its sign-off
+configuration, each of which its bench must catch.
+
 Debugging
 ~~~~~~~~~
 

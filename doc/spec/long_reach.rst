@@ -320,6 +320,14 @@ therefore needs packets of at least 1,240 / (1.25 x 256) = 3.875 beats on averag
 The window binds where packets average fewer than 3.875 beats. A mix of three one-beat records a packet,
 which the base sustains, is limited to 158.6 Gb/s (163.8 Gb/s if the 40 ns of block latency were left out).
 
+The table gives upper bounds. The derivative's bench measures two mixes with ``IDLE_CLOSE`` = 0 (run
+``+test=short_packets``). 64-byte records make packets of two beats and reach 105.98 Gb/s with every entry
+live, so the window binds there as stated. 32-byte and 64-byte records in turn make packets of three beats
+and reach 139.52 Gb/s with at most 221 entries live, below the bound of 158.6 Gb/s, so another limit binds
+first in that mix. Its cause has not been found. Three one-beat records a packet cannot be formed at full
+offered rate, because with ``IDLE_CLOSE`` = 0 a backlogged FIFO leaves an empty cycle only after a
+two-beat record, and with a larger setting one-beat records fill packets of eight.
+
 A packet closes after eight records, when a replay record waits while a fresh packet is open, or after
 ``IDLE_CLOSE`` cycles in which the packer had no fresh record. Eight records are at least eight beats,
 and replays come only with loss, so the idle close decides whether fresh packets stay above the limit.
