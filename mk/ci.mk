@@ -1,5 +1,5 @@
 # checks of every landing, as .ci/run calls them through make ci
-SIGNOFF_CONFIG = signoff/borkum_rtx.toml
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 SIGNOFF_GRADE = $(if $(GRADE),-D grade=$(GRADE))
 SIGNOFF_FLAGS ?=
 CI_CORES ?= 12
@@ -19,9 +19,15 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) --early $(FLOW_DIR)/8_detail_place.def --out $(BUILD)/signoff/ci_early
 
 ci: ci-model-tests unit test-checks test-cell-targets test-xprop test-hold-cells test-check-views test-compare-views test-check-pins test-integration-figures \
-  test-check-release-def test-pictures test-gds-repeat test-spare-reach test-compare-def-nets ci-flow check-floorplan ci-early ci-function
+  test-check-release-def test-check-release-lock test-pictures test-gds-repeat test-gds-merge-log test-spare-reach test-compare-def-nets \
+  ci-flow check-floorplan ci-early ci-function ci-lr
 
-.PHONY: ci ci-model-tests unit ci-function ci-early
+# the long-reach derivative: its flow through placement with the proof of that netlist, the floorplan
+# check, its early sign-off and its bench runs with coverage and mutants
+ci-lr:
+	$(MAKE) --no-print-directory LEVEL=lr ci-flow check-floorplan ci-early ci-function
+
+.PHONY: ci ci-model-tests unit ci-function ci-early ci-lr
 
 # the whole sign-off of a grade's base: every stage from the committed files to GDS and the hand-off
 # views, the sign-off command, and the project's own checks of the targets that it does not measure;
