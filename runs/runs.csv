@@ -55,3 +55,7 @@ eco_metal_g1100,metal ECO,58.7,0.0,12.6,,0,10537,288.1,d82bb8d
 eco_metal_g1100,signoff,69.9,0.0,10.1,,0,10537,288.1,d82bb8d
 release_1_2_g1000,signoff (release),94.5,0.0,10.4,,0,10534,293.8,d82bb8d
 release_1_2_g1100,signoff (release),69.9,0.0,10.5,,0,10537,288.1,d82bb8d
+lr_first_pass,detailed placement,89.9,0.0,,,,,,374b2ae
+lr_first_pass,global route,98.2,0.0,15.8,0,,,,374b2ae
+lr_first_pass,timing ECO,118.6,0.0,12.6,,0,13675,327.0,374b2ae
+lr_first_pass,signoff,120.6,0.0,7.3,,0,13675,327.0,374b2ae

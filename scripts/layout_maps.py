@@ -57,9 +57,10 @@ def short_name(name):
     parts = [part[2:] if part.startswith("u_") else part for part in re.split(r"[./]", name)]
     if parts[-1] == "mem" and len(parts) > 2:
         parts = parts[:-1]
-    if parts[-1] in ("lo", "hi") and len(parts) > 1:
-        return f"{parts[-2]}_{parts[-1]}"
-    return parts[-1]
+    name = parts[-1]
+    if name in ("lo", "hi") and len(parts) > 1:
+        name = f"{parts[-2]}_{parts[-1]}"
+    return f"upper_{name}" if "g_upper" in parts else name
 
 
 class Picture:
