@@ -2,7 +2,9 @@
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 SIGNOFF_GRADE = $(if $(GRADE),-D grade=$(GRADE))
 SIGNOFF_FLAGS ?=
-CI_CORES ?= 12
+# CI runs the base and the long-reach derivative side by side, each on about half the cores
+CI_CORES ?= 7
+SIGNOFF_CORES ?= 12
 
 ci-model-tests:
 	python3 -m pytest -q tests/test_model.py
@@ -18,16 +20,25 @@ ci-function:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) --early $(FLOW_DIR)/8_detail_place.def --out $(BUILD)/signoff/ci_early
 
-ci: ci-model-tests unit test-checks test-cell-targets test-xprop test-hold-cells test-check-views test-compare-views test-check-pins test-integration-figures \
-  test-check-release-def test-check-release-lock test-pictures test-gds-repeat test-gds-merge-log test-spare-reach test-compare-def-nets \
-  ci-flow check-floorplan ci-early ci-function ci-lr
+CI_BASE = ci-model-tests unit test-checks test-cell-targets test-xprop test-hold-cells test-check-views test-compare-views \
+  test-check-pins test-integration-figures test-check-release-def test-check-release-lock test-pictures test-gds-repeat \
+  test-gds-merge-log test-spare-reach test-compare-def-nets ci-flow check-floorplan ci-early ci-function
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-base ci-lr
+
+ci-base:
+	$(MAKE) --no-print-directory -j 1 $(CI_BASE)
 
 # the long-reach derivative: its flow through placement with the proof of that netlist, the floorplan
-# check, its early sign-off and its bench runs with coverage and mutants
+# check, its early sign-off and its short bench runs (coverage and mutants run in its whole sign-off)
 ci-lr:
-	$(MAKE) --no-print-directory LEVEL=lr ci-flow check-floorplan ci-early ci-function
+	$(MAKE) --no-print-directory -j 1 LEVEL=lr ci-flow check-floorplan ci-early ci-lr-function
 
-.PHONY: ci ci-model-tests unit ci-function ci-early ci-lr
+ci-lr-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_function
+
+.PHONY: ci ci-base ci-model-tests unit ci-function ci-early ci-lr ci-lr-function
 
 # the whole sign-off of a grade's base: every stage from the committed files to GDS and the hand-off
 # views, the sign-off command, and the project's own checks of the targets that it does not measure;
@@ -36,7 +47,7 @@ ci-lr:
 signoff:
 	$(MAKE) gds handoff final-report grade-files
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) targets test-targets || status=1; \
 	exit $$status
 
@@ -49,7 +60,7 @@ RELEASE_ECO = id_revision_metal
 signoff-eco:
 	$(MAKE) eco-function eco-handoff ECO=$(RELEASE_ECO)
 	status=0; \
-	signoff run signoff/borkum_rtx_eco.toml $(SIGNOFF_GRADE) -j $(CI_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/borkum_rtx_eco.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) test-eco-spares ECO=$(RELEASE_ECO) || status=1; \
 	$(MAKE) eco-rehearsal || status=1; \
 	$(if $(GRADE),$(MAKE) eco-premap ECO=$(RELEASE_ECO) || status=1;) \
