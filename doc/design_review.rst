@@ -337,3 +337,60 @@ faults in operation, at limits and mode changes, and against the budgets.
      - The chain, floorplan and view checks count ``spare_*`` apart, by name, and report them
      - CI on the base with spares, and ``make test-checks`` (``tests/cases/unchained_flop``: an unchained
        register that is no spare)
+
+Release 1.3 review: long-reach derivative
+-----------------------------------------
+
+The derivative ``borkum_rtx_lr`` (256 entries, a 1,024-slot store in eight 256x128 macros, a 1,200 ns
+round trip) was worked through the released design in operation, at limits and mode changes, and against
+the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The packer writes the replay flag at bit 120 of the manifest word and the completion unit
+       returns it in completion bit 32, so the base word is 121 bits. A 10-bit first slot makes it 129
+       bits, one more than the pair of 256x64 macros holds, so either bit 32 of a replayed record's
+       completion or the beat bit of record 7, whose second slot is then never freed, is lost
+     - high
+     - The flag leaves the word for a 256-flop vector in the completion unit, written at packet close
+       and read at the completion grant. The derivative's word is 128 bits (specification, section
+       Long-reach derivative)
+     - derivative bench ``+test=store`` (eight-record packets of two-beat records replayed, bit 32 and
+       the free count checked), faults ``manifest_word_127_bits`` and ``replay_flag_entry_seven_bits``
+   * - Only ``ENTRIES`` was a parameter. Making the slot width, the record field and the quiet counter
+       parameters rewrites RTL that both grades and both ECO revisions build from, so release 1.2's
+       layouts could change without notice
+     - high
+     - Parameters whose defaults give the base, every changed module listed in the specification, and
+       the four released levels rebuilt from the parameterized RTL before any derivative layout
+     - ``make check-release-def`` on both grades, the ECO GDS checksums and ``make
+       released-equivalence`` against the RTL of release 1.2 (``runs/released_levels_unchanged.rst``)
+   * - The locked bench fixes the quiet time at 1,024 cycles, a 600 ns acker and the ``borkum_rtx`` top,
+       so a derivative that kept the base's quiet time passes every reused reset case, while an old ack
+       1,100 ns after a core reset completes a new packet of the same sequence number
+     - high
+     - The derivative has its own bench top, constants package and design description, with a quiet
+       time of 2,048 cycles, 256 entries and a 1,200 ns round trip
+     - derivative bench ``+test=old_ack`` (fails with the base's quiet time), fault
+       ``quiet_cycles_base``
+   * - 960 beats in flight and about 40 ns of block latency over 256 entries need packets of about 3.9
+       beats, so mixes that the base sustains fall below the port rate, and 256 is the most entries the
+       requirements allow
+     - medium
+     - The specification states the limit, the mixes at which it binds and the ``IDLE_CLOSE`` setting
+       (3 or more) that keeps fresh packets above it
+     - derivative bench ``+test=short_packets`` (two-beat packets reach 105.98 Gb/s against the bound of
+       105.7 Gb/s; three-beat packets stop at 139.52 Gb/s, below the window's bound, for a cause not yet
+       found)
+   * - With the registers unchanged the derivative reads the base's ID 0x52545801, so driver software
+       cannot tell that it needs the longer quiet time, drain bound and timeout settings
+     - medium
+     - The ID value is a parameter of the top with the base's value as default, and the derivative
+       reads 0x52545881
+     - derivative bench ``+test=ring``, fault ``id_base_value``
