@@ -77,8 +77,7 @@ at 11.0 ps in shift mode at FF, under the 12 ps margin, and added two hold buffe
 ``hold14058``). Design areas include the macros.
 
 The store's pin channels carry the most wire. On M3, M5 and M7 the global routes fill them to 70 to
-82%, against a worst tile of 82% anywhere off the macros, and 114 of 113,946 routing cells on M2, M4
-and M6 are full, all at macro edges.
+82%, the worst tile off the macros, and 114 of 113,946 routing cells on M2, M4 and M6 are full.
 
 .. image:: pictures/lr_first_pass/borkum_rtx_lr.floorplan.png
    :width: 100%
@@ -129,8 +128,10 @@ Clock tree
 
 The tree of clk_core starts at the mux beside the clk_core pin at the north centre and reaches the
 south corners about 360 um away, against about 300 um in the base. Three trial trees were built on
-the RTL of the working copy before commit 92926b6, which differed from it only in the scan port
-width, and timed with placement estimates (``scripts/clock_targets.tcl``, no derate):
+the RTL of the working copy before commit 92926b6 and timed with placement estimates
+(``scripts/clock_targets.tcl``, no derate). That RTL had 20 scan ports, so the trials ran with the
+base's functional constraints and a chain limit of 930 flops for its 18 clk_core chains. Its
+registers were those of this run (17,374) and its cells within 0.3% of them.
 
 =========================  ===========  ==========  ========
 Trial                      Latest, ps   Mean, ps    Skew, ps
@@ -140,8 +141,8 @@ the same, clusters of 80   377.7        354.0       69.8
 trunks on M6 and M7        324.2        304.1       56.7
 =========================  ===========  ==========  ========
 
-The path to the latest register passed ten buffer levels and a clock gate, and the first trunk from
-the root to the centre alone took 50.6 ps. Larger clusters lengthened every leaf. M6 and M7 have
+In the first trial the path to the latest register passed nine buffers, the scan clock mux and a
+clock gate, and the first trunk from the root towards the centre alone took 50.6 ps. Larger clusters lengthened every leaf. M6 and M7 have
 about 40% less resistance per um than M5, so ``CLOCK_LAYERS`` is M6-M7 for the derivative, which the
 router's estimate for the trunks follows. On the extracted routes of this run:
 
