@@ -323,10 +323,26 @@ which the base sustains, is limited to 158.6 Gb/s (163.8 Gb/s if the 40 ns of bl
 The table gives upper bounds. The derivative's bench measures two mixes with ``IDLE_CLOSE`` = 0 (run
 ``+test=short_packets``). 64-byte records make packets of two beats and reach 105.98 Gb/s with every entry
 live, so the window binds there as stated. 32-byte and 64-byte records in turn make packets of three beats
-and reach 139.52 Gb/s with at most 221 entries live, below the bound of 158.6 Gb/s, so another limit binds
-first in that mix. Its cause has not been found. Three one-beat records a packet cannot be formed at full
-offered rate, because with ``IDLE_CLOSE`` = 0 a backlogged FIFO leaves an empty cycle only after a
-two-beat record, and with a larger setting one-beat records fill packets of eight.
+and reach 139.52 Gb/s with at most 221 entries live, below the bound of 158.6 Gb/s, because the read
+admission (forward path, Read admission) binds first in that mix. Three one-beat records a packet cannot
+be formed at full offered rate, because with ``IDLE_CLOSE`` = 0 a backlogged FIFO leaves an empty cycle
+only after a two-beat record, and with a larger setting one-beat records fill packets of eight.
+
+A packet of one 32-byte and one 64-byte record has 2 header granules, 24 record granules and the CRC
+granule, so it leaves in four flits, and one flit a cycle would allow a packet every 4 cycles
+(192 Gb/s). The flit room of the read admission is smaller. It counts the new record as a two-beat
+record, counts a two-beat record followed by an idle close of 0 as one flit more, and counts every empty
+read slot as a possible flush that drains nothing. Behind a backlog the read controller therefore reads
+two packets in 6 cycles (32-byte record, 64-byte record, second beat, and again), after which the
+flits of the second packet hold the bound above 1 for 5 cycles, until the queue behind the flit register
+is down to one flit. Two packets of three beats every 11 cycles give 6 x 256 bit / 11 ns = 139.6 Gb/s for
+this mix at any window size. The run ``lr_short_packet_rate`` shows this pattern throughout the
+measured 2,000 ns, with ``egress_advance`` high in every cycle, a credit always held, no allocation wait and
+never more than 2 flits queued. The base is held at the same 139.52 Gb/s with 112 of its 160 entries
+live, below its window bound of 192 Gb/s. The limit is the read admission as this specification states
+it, not a fault of the RTL. The rate of a mix is the lower of the window's bound and this limit. The
+same run holds packets of two beats in the base to one every 4.5 cycles on average (113.66 Gb/s), above
+the derivative's window bound of 105.7 Gb/s, so the window still binds there in the derivative.
 
 A packet closes after eight records, when a replay record waits while a fresh packet is open, or after
 ``IDLE_CLOSE`` cycles in which the packer had no fresh record. Eight records are at least eight beats,
