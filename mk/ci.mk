@@ -14,13 +14,29 @@ unit:
 	BUILD_DIR=$(BUILD)/unit/fwd sh tests/unit/fwd/run.sh
 	BUILD_DIR=$(BUILD)/unit/infra sh tests/unit/infra/run.sh
 
+# the slot allocator's unit test must fail on the pair-free mutant, at the ports and not only on an assertion
+UNIT_MUTANT = tests/cases/mutants/slot_alloc_pair_free.patch
+UNIT_MUTANT_DIR = $(BUILD)/tests/unit_mutant
+
+test-unit-mutants: $(UNIT_MUTANT)
+	rm -rf $(UNIT_MUTANT_DIR) && mkdir -p $(UNIT_MUTANT_DIR)
+	cp -r rtl $(UNIT_MUTANT_DIR)/
+	patch -d $(UNIT_MUTANT_DIR) -p1 --no-backup-if-mismatch -s < $(UNIT_MUTANT)
+	@if RTL_DIR=$(UNIT_MUTANT_DIR)/rtl BUILD_DIR=$(UNIT_MUTANT_DIR) sh tests/unit/fwd/slot_alloc.sh > $(UNIT_MUTANT_DIR).log 2>&1; then \
+	  echo "the slot allocator's unit test passed $(UNIT_MUTANT)"; exit 1; \
+	fi
+	@grep -q "^ERROR cycle [0-9]*: slot [0-9]* granted while held" $(UNIT_MUTANT_DIR).log \
+	  && grep -q "^ERROR cycle [0-9]*: refill gave" $(UNIT_MUTANT_DIR).log \
+	  || { echo "the slot allocator's unit test failed $(UNIT_MUTANT) for another reason"; tail -20 $(UNIT_MUTANT_DIR).log; exit 1; }
+	@echo "the slot allocator's unit test rejects $(UNIT_MUTANT): $$(grep -c '^ERROR' $(UNIT_MUTANT_DIR).log) port errors"
+
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) --early $(FLOW_DIR)/8_detail_place.def --out $(BUILD)/signoff/ci_early
 
-CI_BASE = ci-model-tests unit test-checks test-cell-targets test-xprop test-hold-cells test-check-views test-compare-views \
+CI_BASE = ci-model-tests unit test-unit-mutants test-checks test-cell-targets test-xprop test-hold-cells test-check-views test-compare-views \
   test-check-pins test-integration-figures test-check-release-def test-check-release-lock test-pictures test-gds-repeat \
   test-gds-merge-log test-spare-reach test-compare-def-nets ci-flow check-floorplan ci-early ci-function
 
@@ -38,7 +54,7 @@ ci-lr:
 ci-lr-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_function
 
-.PHONY: ci ci-base ci-model-tests unit ci-function ci-early ci-lr ci-lr-function
+.PHONY: ci ci-base ci-model-tests unit test-unit-mutants ci-function ci-early ci-lr ci-lr-function
 
 # the whole sign-off of a grade's base: every stage from the committed files to GDS and the hand-off
 # views, the sign-off command, and the project's own checks of the targets that it does not measure;
