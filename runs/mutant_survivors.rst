@@ -88,3 +88,44 @@ Result
 None of the four survivors is shown either way. No bench case can reach them under the interface, and
 the equivalence check cannot decide them. They remain weaknesses, and the mutant score is unchanged at
 27 of 30 and 19 of 20 (``release_probe``).
+
+Slot allocator pair free
+------------------------
+
+The mutant check of sign-off, as CI runs it on the base, reports survivor 2 of the all draw::
+
+  rtl/rtx_slot_alloc.sv:191: bit 0 of a constant inverted in 'free_next_slot == SLOT_BITS'(s)', in the logic of u_store.u_alloc
+
+The constant is the slot index of the clear mask for a pair's second slot. Freeing the pair at slot k then
+clears slot k again when k is even and slot k + 2 when k is odd, and slot k + 1 stays in use in both
+cases. The testbench misses it. The derivative's bench catches the same mutant in its whole-store sweep,
+but no check of the base did. ``tests/cases/mutants/slot_alloc_pair_free.patch`` holds the mutant in the
+form that ``make equivalence-mutant`` reads.
+
+The allocator's unit test (``tests/unit/fwd/tb_slot_alloc.sv``, run by ``tests/unit/fwd/run.sh`` and so
+by ``make unit``) drives ``rtx_slot_alloc`` alone at 512 slots and checks it at its ports only. It fills
+the store, taking a pair whenever one is offered, and frees every pair while the singles stay held. It
+then takes singles until nothing is offered, frees every slot and fills the store again. Each grant is
+checked against the slots the bench holds, and each fill and refill must return exactly the slots that
+were free. ``make test-unit-mutants`` applies the patch to a copy of ``rtl/`` and must see the unit test
+fail with a slot granted while held and a short refill. It builds and runs in about 25 s.
+
+===============================  ==========================================================  =========
+Run                              Result                                                      Outcome
+===============================  ==========================================================  =========
+``tests/unit/fwd/run.sh``        512 slots in 263 grants, 235 pairs freed from an even slot  pass
+                                 and 14 from an odd one, 498 slots refilled, 512 again
+``make test-unit-mutants``       slots 15 and 47 granted while held, 251 of 498 slots        fail
+                                 refilled, 263 held after the refill, 263 of 512 on the
+                                 second fill, and 13 failures of the allocator's assertion
+                                 on freeing a slot not in use
+===============================  ==========================================================  =========
+
+The target was also seen to fail on a patch that only adds parentheses to the same line, because the
+unit test then passes. The sign-off mutant check still runs the testbench alone, so its score is
+unchanged by this test. ``make equivalence-mutant MUTANT=slot_alloc_pair_free`` was not run.
+
+The odd alignment is reached only through the allocator's own pick order, which gives 14 pairs of 249.
+The bench fails if either alignment is missing, but it does not steer the picks. A slot granted while held
+is seen only when slot k + 2 is still held as a single, as it was for slots 15 and 47. Frees in the cycle
+of a grant and the ``hold`` input are not exercised.
