@@ -12,14 +12,18 @@ the stages from synthesis to GDS took 7 minutes 25 seconds. The final DEF has sh
 Sign-off
 --------
 
-The whole sign-off ran once on this layout, in both modes at SS, TT and FF, with 4 cores and its own
-output folder, in 1 hour 56 minutes. Every check that judges the layout passed. The verdict was
-``SIGNOFF FAIL`` for one check, ``record``, because ``runs/signoff.csv`` had no row for the derivative
-yet. Only a run with ``--record`` writes that row::
+The whole sign-off ran twice on this layout, in both modes at SS, TT and FF, each with its own output
+folder. The first run (4 cores, 1 hour 56 minutes) passed every check but ``record``, because
+``runs/signoff.csv`` had no row for the derivative yet::
 
   ERROR record       0 of 1 items passed, 0 s
           error run: runs/signoff.csv has no row for borkum_rtx_lr: run once with --record, and commit it
   SIGNOFF FAIL borkum_rtx_lr (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+The second run, with ``--record`` (6 cores, 1 hour 27 minutes), wrote that row, which is committed,
+and gave the same figures::
+
+  SIGNOFF PASS borkum_rtx_lr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 Passed: lock, size, design, structure, crossings, equiv, placement, grid, lvs, bench, electrical,
 parasitics, slack, corners, rtl, coverage, macros, power, exceptions, constrained, clocks, sdc, ir,
@@ -49,9 +53,6 @@ and regfile models and is an estimate. Sign-off reads hold about 5 ps lower than
 
 The worst drop is at the regfile rf0, 9.0 mV on VDD. The picture's macro table is cut below the
 eighth macro.
-
-A second whole run with ``--record`` was started on the same layout to write the derivative's row of
-``runs/signoff.csv``.
 
 Layout stages
 -------------
@@ -209,9 +210,8 @@ Of the hold buffers, 3,987 serve functional data, 886 SRAM inputs and 1,027 scan
 Misses and weaknesses
 ---------------------
 
-Every target of the specification that this run measures is met. The one failing sign-off check,
-``record``, stands in ``signoff/pending`` until the derivative's row of ``runs/signoff.csv`` is
-committed. The following weaknesses are not failures of any check:
+Every target of the specification that this run measures is met, and sign-off passes, so no row
+stands in ``signoff/pending``. The following weaknesses are not failures of any check:
 
 - 71 registers lie in pin channels, where no spare group may stand. The reach check reports them
   apart and does not judge them. Their nearest group is up to 28.6 um away

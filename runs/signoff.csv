@@ -63,3 +63,21 @@ borkum_rtx-g1100-eco,setup_slack_ns,0.069945
 borkum_rtx-g1100-eco,synth_cells,56261
 borkum_rtx-g1100-eco,timed_endpoints,75021
 borkum_rtx-g1100-eco,wire_length_um,545996
+borkum_rtx_lr,bench_cycles,18295
+borkum_rtx_lr,bench_ingress_gbps,204.8
+borkum_rtx_lr,bench_latency_max_ns,16.205
+borkum_rtx_lr,bench_three_beat_packets_gbps,139.52
+borkum_rtx_lr,bench_two_beat_packets_gbps,105.984
+borkum_rtx_lr,cell_area_um2,13675.3
+borkum_rtx_lr,core_area_um2,48706.2
+borkum_rtx_lr,die_area_um2,50672.6
+borkum_rtx_lr,excepted_endpoints,330
+borkum_rtx_lr,exceptions,17
+borkum_rtx_lr,hold_slack_ns,0.007279
+borkum_rtx_lr,max_delays_ns,0.8
+borkum_rtx_lr,period_ns,1
+borkum_rtx_lr,power_mw,114.772
+borkum_rtx_lr,setup_slack_ns,0.120612
+borkum_rtx_lr,synth_cells,75067
+borkum_rtx_lr,timed_endpoints,90961
+borkum_rtx_lr,wire_length_um,753957
