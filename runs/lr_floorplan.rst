@@ -49,24 +49,24 @@ the store, centred on its two rows, with its pins facing east to the scheduler, 
 ack table. The four regfiles form the base's 2 x 2 block flush with the west edge, in the band below
 the store, at least 14 um above the south edge.
 
-===================================  ===========  ============  ============
-Macro                                Orientation  x, um         y, um
-===================================  ===========  ============  ============
-``u_store.u_bank0_lo.u_mem``         MY           2.160         89.472
-``u_store.g_upper.u_bank0_lo.u_mem`` R0           30.880        89.472
-``u_store.u_bank0_hi.u_mem``         MY           51.600        89.472
-``u_store.g_upper.u_bank0_hi.u_mem`` R0           80.320        89.472
-``u_store.u_bank1_lo.u_mem``         MY           2.160         175.488
-``u_store.g_upper.u_bank1_lo.u_mem`` R0           30.880        175.488
-``u_store.u_bank1_hi.u_mem``         MY           51.600        175.488
-``u_store.g_upper.u_bank1_hi.u_mem`` R0           80.320        175.488
-``u_manifest.u_lo.u_mem``            MY           101.040       131.472
-``u_manifest.u_hi.u_mem``            MY           101.040       175.488
-``u_ingress.u_rf0.u_mem``            MY           2.160         16.176
-``u_ingress.u_rf1.u_mem``            MY           22.520        16.176
-``u_ingress.u_rf2.u_mem``            MY           2.160         46.176
-``u_ingress.u_rf3.u_mem``            MY           22.520        46.176
-===================================  ===========  ============  ============
+======================================  ===========  ============  ============
+Macro                                   Orientation  x, um         y, um
+======================================  ===========  ============  ============
+``u_store.u_bank0_lo.u_mem``            MY           2.160         89.472
+``u_store.g_upper.u_bank0_lo.u_mem``    R0           30.880        89.472
+``u_store.u_bank0_hi.u_mem``            MY           51.600        89.472
+``u_store.g_upper.u_bank0_hi.u_mem``    R0           80.320        89.472
+``u_store.u_bank1_lo.u_mem``            MY           2.160         175.488
+``u_store.g_upper.u_bank1_lo.u_mem``    R0           30.880        175.488
+``u_store.u_bank1_hi.u_mem``            MY           51.600        175.488
+``u_store.g_upper.u_bank1_hi.u_mem``    R0           80.320        175.488
+``u_manifest.u_lo.u_mem``               MY           101.040       131.472
+``u_manifest.u_hi.u_mem``               MY           101.040       175.488
+``u_ingress.u_rf0.u_mem``               MY           2.160         16.176
+``u_ingress.u_rf1.u_mem``               MY           22.520        16.176
+``u_ingress.u_rf2.u_mem``               MY           2.160         46.176
+``u_ingress.u_rf3.u_mem``               MY           22.520        46.176
+======================================  ===========  ============  ============
 
 Pins keep the base's edges and layers. The rec_* pins are centred on the regfiles and the cpl_* pins
 lie between the regfiles and the south edge. The flit_* pins run along the band below the store, and
