@@ -298,6 +298,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt scripts/gds
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@! grep -q "ERROR" $(FLOW_DIR)/logs/gds.log || { grep ERROR $(FLOW_DIR)/logs/gds.log | head; rm -f $@; exit 1; }
+	python3 scripts/gds_repeat.py merge-log $(FLOW_DIR)/logs/gds.log || { rm -f $@; exit 1; }
 	python3 scripts/gds_repeat.py stamp $@ >> $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -1 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
 
 gds: $(FLOW_DIR)/final.gds
