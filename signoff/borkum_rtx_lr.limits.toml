@@ -74,3 +74,9 @@ macro_mw.fakeregfile_64x64 = 2.0
 [[goal]]
 figure = "bench_ingress_gbps"
 min = 204.8
+
+# the outline of the RTL freeze: 183.816 x 275.670 um (50,672.6 um2) at 53% starting
+# utilization, height 1.5 times the width, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 50750
