@@ -40,11 +40,20 @@ def constraint(text, pattern, what, path):
     return float(found[0])
 
 
-def read_constraints(path):
+def read_sdc_text(path):
     try:
         text = open(path).read()
     except OSError as error:
         raise Missing(f"cannot read {path}: {error.strerror}")
+    # a level's constraints may source the base's; helpers outside the project hold no budgets
+    for sourced in re.findall(r"^source (\S+)\s*$", text, re.M):
+        if not os.path.isabs(sourced):
+            text += read_sdc_text(sourced)
+    return text
+
+
+def read_constraints(path):
+    text = read_sdc_text(path)
     return {
         "early": constraint(text, r"^set_timing_derate -early ([0-9.]+)\s*$", "the global early derate", path),
         "late": constraint(text, r"^set_timing_derate -late ([0-9.]+)\s*$", "the global late derate", path),
@@ -129,12 +138,152 @@ def largest_check(model, pin_list, clock, timing_type):
     return worst
 
 
+def read_layout(path):
+    """Outline, pin shapes and macros of a DEF; every pin is placed in orientation N."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Missing(f"cannot read {path}: {error.strerror}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not (units and die and section):
+        raise Missing(f"{path}: no units, rectangular die area at the origin or pin section")
+    scale = float(units.group(1))
+    width, height = (int(value) / scale for value in die.groups())
+
+    shapes = {}
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = words[1]
+        port = []
+        for match in re.finditer(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)|"
+                                 r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", statement):
+            if match.group(1):
+                port.append((match.group(1), [int(value) for value in match.groups()[1:5]]))
+                continue
+            if match.group(8) != "N":
+                raise Missing(f"{path}: pin {name} is placed in orientation {match.group(8)}, which is not read")
+            x, y = int(match.group(6)), int(match.group(7))
+            for layer, (x0, y0, x1, y1) in port:
+                shapes.setdefault(name, []).append((layer, (x + x0) / scale, (y + y0) / scale,
+                                                    (x + x1) / scale, (y + y1) / scale))
+            port = []
+        if name not in shapes:
+            raise Missing(f"{path}: pin {name} has no placed shape")
+
+    macros = {}
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for master in re.findall(r"^\s*- \S+ (fake\w+) ", components.group(1) if components else "", re.M):
+        macros[master] = macros.get(master, 0) + 1
+    return width, height, shapes, macros
+
+
+def edge(shape, width, height):
+    _, x0, y0, x1, y1 = shape
+    sides = [side for side, touches in (("west", x0 <= 0), ("east", x1 >= width), ("south", y0 <= 0),
+                                         ("north", y1 >= height)) if touches]
+    return sides[0] if len(sides) == 1 else None
+
+
+def bus(name):
+    return name.split("[")[0]
+
+
+def layout_figures(path):
+    width, height, shapes, macros = read_layout(path)
+    print(f"outline {width:.3f} x {height:.3f} um, {width * height:,.1f} um2")
+    figures = [("die_width_um", width), ("die_height_um", height), ("die_area_um2", width * height)]
+
+    # signal pins by edge
+    sides = {}
+    for name, pin_shapes in sorted(shapes.items()):
+        if name in ("VDD", "VSS"):
+            continue
+        found = {edge(shape, width, height) for shape in pin_shapes}
+        if len(found) != 1 or None in found:
+            fail(f"{path}: pin {name} is not on exactly one edge of the die")
+            continue
+        layers, buses = sides.setdefault(found.pop(), (set(), {}))
+        layers.update(shape[0] for shape in pin_shapes)
+        buses[bus(name)] = buses.get(bus(name), 0) + 1
+    for side in ("west", "east", "north", "south"):
+        if side not in sides:
+            continue
+        layers, buses = sides[side]
+        print(f"{side} edge: {sum(buses.values())} pins on {' '.join(sorted(layers))}: "
+              + ", ".join(f"{name} ({count})" for name, count in sorted(buses.items())))
+        figures.append((f"pins_{side}", sum(buses.values())))
+
+    # ring and clock pins along the north edge
+    for name in ("ring_in", "ring_out"):
+        xs = [x for pin, pin_shapes in shapes.items() if pin.startswith(name + "_")
+              for _, x0, _, x1, _ in pin_shapes for x in (x0, x1)]
+        if not xs:
+            fail(f"{path}: no pin {name}_*")
+            continue
+        print(f"{name}_* spans x = {min(xs):.1f} to {max(xs):.1f} um")
+        figures += [(f"{name}_x_min_um", min(xs)), (f"{name}_x_max_um", max(xs))]
+    for name in ("clk_core", "clk_hif", "clk_ring"):
+        if name not in shapes:
+            fail(f"{path}: no pin {name}")
+            continue
+        layer, x0, y0, x1, y1 = shapes[name][0]
+        print(f"{name} at x = {(x0 + x1) / 2:.3f}, y = {(y0 + y1) / 2:.3f} um on {layer}")
+        figures += [(f"{name}_x_um", (x0 + x1) / 2), (f"{name}_y_um", (y0 + y1) / 2)]
+
+    # supply straps: vertical on M9, horizontal on M8
+    for net in ("VDD", "VSS"):
+        for layer, axis in (("M9", 0), ("M8", 1)):
+            straps = sorted(shape for shape in shapes.get(net, []) if shape[0] == layer)
+            if not straps:
+                fail(f"{path}: {net} has no pin shape on {layer}")
+                continue
+            centres = sorted((shape[1 + axis] + shape[3 + axis]) / 2 for shape in straps)
+            widths = {round(shape[3 + axis] - shape[1 + axis], 3) for shape in straps}
+            pitches = {round(b - a, 3) for a, b in zip(centres, centres[1:])}
+            print(f"{net} on {layer}: {len(straps)} straps of {' '.join(f'{w:g}' for w in sorted(widths))} um, "
+                  f"centres {centres[0]:.2f} to {centres[-1]:.2f} um, pitch {' '.join(f'{p:g}' for p in sorted(pitches)) or '-'} um")
+            figures += [(f"{net}_{layer}_straps", len(straps)), (f"{net}_{layer}_first_um", centres[0])]
+
+    print("macros: " + ", ".join(f"{count} {master}" for master, count in sorted(macros.items())))
+    figures.append(("macros", sum(macros.values())))
+    return figures
+
+
+def clock_figures(paths):
+    figures = []
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            fail(f"cannot read {path}: {error.strerror}")
+            continue
+        corner = re.findall(r"^clk_core at (\w+), no derate", text, re.M)
+        values = {name: re.findall(rf"^FIGURE clk_core_{name}_ps ([0-9.]+)\s*$", text, re.M)
+                  for name in ("insertion", "insertion_mean", "skew")}
+        if len(corner) != 1 or any(len(found) != 1 for found in values.values()):
+            fail(f"{path}: not one corner with its insertion, mean and skew")
+            continue
+        if re.search(r"^FAIL ", text, re.M) or not re.search(r"^clock targets met\s*$", text, re.M):
+            fail(f"{path}: the clock targets at {corner[0]} are not met")
+        print(f"clk_core at {corner[0]}: latest register {values['insertion'][0]} ps, "
+              f"mean {values['insertion_mean'][0]} ps, skew {values['skew'][0]} ps")
+        figures += [(f"clk_core_{name}_{corner[0]}_ps", float(found[0])) for name, found in values.items()]
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser(description="port figures of the integration notes from the hand-off's timing models")
     parser.add_argument("--handoff", required=True, help="folder of the models TOP_func_CORNER.lib")
     parser.add_argument("--top", required=True)
     parser.add_argument("--sdc", required=True, help="functional constraints, for the derates, load, hold uncertainty and ring budget")
     parser.add_argument("--groups", nargs="+", choices=sorted(GROUPS), default=["ring", "east", "west"])
+    parser.add_argument("--def", dest="layout", help="routed DEF, for the outline, pins, supply straps and macros")
+    parser.add_argument("--clocks", nargs="+", default=[], help="clk_core insertion reports, one a corner")
+    parser.add_argument("--scan-chains", type=int, help="the level's chain count, which scan_in and scan_out must match")
     args = parser.parse_args()
 
     try:
@@ -148,6 +297,14 @@ def main():
     rows = []
     figures = []
     notes = []
+
+    # a model of another level has another scan width
+    if args.scan_chains is not None:
+        for model in (slow, fast):
+            for name, direction in (("scan_in", "input"), ("scan_out", "output")):
+                width = len(pins(model[2], [f"{name}[[]*[]]"], direction))
+                if width != args.scan_chains:
+                    fail(f"{model[0]}: {name} has {width} bits, not the level's {args.scan_chains} chains")
     for group in args.groups:
         clock, output_patterns, input_patterns, may_be_untimed = GROUPS[group]
         timed = {}
@@ -212,8 +369,18 @@ def main():
         print(f"{group:6}{corner:8}{what:26}{value:10.1f}{derated_text:>12}  {pin}")
     for note in notes:
         print(note)
-    for name, value in figures:
-        print(f"FIGURE {name} {value:.1f}")
+
+    if args.layout:
+        try:
+            figures += layout_figures(args.layout)
+        except Missing as error:
+            fail(str(error))
+    figures += clock_figures(args.clocks)
+
+    # figures of a failed input are never printed, so that no stale or partial figure is copied
+    if not failures:
+        for name, value in figures:
+            print(f"FIGURE {name} {value:.1f}")
 
     if failures:
         print(f"{len(failures)} failures")
