@@ -4,6 +4,8 @@ Integration
 Borkum-RTX is handed to the NIC top as one hard block, ``borkum_rtx``, of 151.740 x 227.610 um with its
 ten SRAM macros inside. ``make handoff`` builds the views of each speed grade from its own routed
 database, and every timing figure below names the grade and the layout run that it comes from.
+The long-reach derivative ``borkum_rtx_lr`` has an outline, pins and interface times of its own, which
+are given in `Integration of the long-reach derivative <integration_lr.rst>`_.
 
 Speed grades
 ------------

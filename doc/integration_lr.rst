@@ -1,0 +1,338 @@
+Integration of the long-reach derivative
+========================================
+
+``borkum_rtx_lr`` is the long-reach derivative of Borkum-RTX, for a fabric with a round trip of
+1,200 ns. It is handed to the NIC top as one hard block of 183.816 x 275.670 um (50,672.6 um2) with
+fourteen SRAM macros inside, and runs ``clk_core`` at 1.0 GHz only. Its ports, clocks, modes, port
+budgets and resets are those of ``borkum_rtx`` except for the width of ``scan_in`` and ``scan_out``. Its
+outline and pins differ, so it cannot be placed where the base was. What the base's integration notes
+say about the spare cells and metal-only ECOs, the crossings and the resets holds for the derivative,
+and this document gives everything that differs.
+
+The derivative is not released and has no hand-off views yet, so no abstract, merged GDS, shift-mode
+or TT model or hand-off SDC has been built or checked for it. Every layout figure below comes from its
+first-pass layout, run ``lr_first_pass``, and the figures will change with its final layout. ``make
+LEVEL=lr integration-figures`` measures them again on the routed database, SPEF and DEF in
+``build/lr``. It writes the functional timing models at SS and FF with the hand-off's own model script,
+and the ``clk_core`` insertion at SS, TT and FF, each in a session that reads only that corner's
+libraries, into ``build/lr/integration``. The static drop and the power come from the whole sign-off
+run of the same layout, which that target does not repeat. Every figure that involves a macro rests
+on the kit's typical-only SRAM views and is an estimate.
+
+Outline and pins
+----------------
+
+In R0 the host interface is on the west edge, the fabric on the east edge and the register ring, the
+test ports, ``clk_core``, ``clk_ring`` and the other resets on the north edge, as in the base. West and
+east pins are on M4 and M6 and north pins on M5 and M7, so the block may be placed in R0, MY, MX or
+R180 under the rules of the base (Integration, section Placement and orientation), and never with a
+quarter turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 66
+
+   * - Edge in R0
+     - Layers
+     - Pins
+     - Ports
+   * - West
+     - M4, M6
+     - 326
+     - ``rec_*``, ``cpl_*``, ``clk_hif``, ``rst_hif_n``
+   * - East
+     - M4, M6
+     - 325
+     - ``flit_*``, ``ack_*``
+   * - North
+     - M5, M7
+     - 149
+     - ``ring_*``, ``scan_in[21:0]``, ``scan_out[21:0]``, ``scan_clk``, ``scan_en``, ``scan_mode``,
+       ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``
+
+On the north edge ``ring_in_*`` spans x = 79.2 to 91.5 um and ``ring_out_*`` x = 92.3 to 104.6 um.
+The ``clk_core`` pin is on M5 at x = 91.884 um, near the centre of the edge, where the clock tree
+starts, and ``clk_ring`` is at x = 77.0 um. ``clk_hif`` is on the west edge at y = 15.3 um. Signals inside the
+block use M2 to M7, and the top routes no signal across the block.
+
+Supplies and static drop
+------------------------
+
+``VDD`` and ``VSS`` are pins on M9 and M8, with straps of 1.6 um at a pitch of 21.6 um. On M9 the
+vertical straps run over the full height, eight of ``VDD`` centred at x = 9.36 um and every 21.6 um
+after it and nine of ``VSS``, 3.2 um west of each ``VDD`` strap and once more at x = 178.96 um. On M8
+the horizontal straps run over the full width, thirteen of each net, ``VDD`` centred at y = 9.36 um and
+``VSS`` at y = 6.16 um. The top feeds the block through its M9 pin shapes and places no M9 wire of the
+other net over them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 32 30
+
+   * - Macro
+     - Count
+     - Use
+     - Power in the specification
+   * - ``fakeram_256x128``
+     - 8
+     - Record store, two depth halves
+     - 4.0 mW each
+   * - ``fakeram_256x64``
+     - 2
+     - Manifest
+     - 2.5 mW each
+   * - ``fakeregfile_64x64``
+     - 4
+     - Ingress FIFO
+     - 2.0 mW each
+
+The macros cover 13,576 um2. In the sign-off run of ``lr_first_pass`` the block takes 114.8 mW at TT
+on its sustained workload, 93.6 mW of it in the macros. With ideal supplies on its M9 pins it drops at
+most 8.95 mV (1.28%) on ``VDD`` and 8.18 mV (1.17%) on ``VSS``, both at the register file
+``u_ingress.u_rf0.u_mem``. Of the 3% per rail that the specification allows, the block takes 1.28% and
+leaves 1.72% (12.0 mV) to the top's grid and bumps. These figures are estimates, because the macros
+have typical-only power views and their power is the specification's.
+
+Timing at the ports
+-------------------
+
+The derivative was closed with the base's port budgets, driver and load (Integration, section Timing
+at the ports). The figures below are read from the functional timing models at SS and FF, with 0 ps
+slew on the clock and data pins and an output at 5 fF plus its pin's own capacitance, as for the
+base. Clock-to-output figures hold the clock insertion delay, and the derated ones carry the block's
+5% late or early derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure, ps, run ``lr_first_pass``
+     - ``ring_*``
+     - ``flit_*``, ``ack_*``
+     - ``rec_*``, ``cpl_*``
+   * - Latest clock to output at SS
+     - 320.6
+     - 560.2
+     - 518.4
+   * - The same with the 5% late derate
+     - 336.6
+     - 588.2
+     - 544.4
+   * - Largest setup at SS
+     - 120.1
+     - -59.6
+     - 210.6
+   * - Earliest change of an output at FF
+     - 141.5
+     - 251.2
+     - 182.0
+   * - The same with the 5% early derate
+     - 134.4
+     - 238.6
+     - 172.9
+   * - Largest hold at FF
+     - 17.5
+     - 161.2
+     - 62.4
+
+``ack_data[63:25]`` drive nothing and have no arcs. Between two instances of the derivative the link
+budget of the ring, 4,000 ps less the derated clock to output, is 3,663.4 ps. The receiver's
+``clk_ring`` pin may lag the sender's by 116.0 ps (the earliest ring output less the largest ring hold
+and the 8 ps hold uncertainty), or by 108.9 ps where the top applies the early derate to the model.
+Placed side by side in R0, neighbours' ring pins are about 171 um apart plus the gap between the
+blocks, and the delay of that route is the top's to time.
+
+Clocks
+------
+
+The ``clk_core`` insertion delay, from the pin to the registers without derate, is the figure that the
+MAC shim is balanced with. The tree has M6 and M7 trunks and reaches the south corners about 360 um
+from the pin. No clock pin has a scheduled offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Run
+     - Corner
+     - Latest register, ps
+     - Mean of registers, ps
+     - Skew, ps
+   * - ``lr_first_pass``
+     - SS
+     - 327.0
+     - 301.2
+     - 51.4
+   * - ``lr_first_pass``
+     - TT
+     - 258.3
+     - 236.9
+     - 39.7
+   * - ``lr_first_pass``
+     - FF
+     - 222.6
+     - 203.0
+     - 33.2
+
+The latest sink at every corner is the clock pin of the store macro ``u_store.u_bank0_lo.u_mem``.
+The insertion is about 33 ps later than that of ``borkum_rtx`` at SS, so a top that places both kinds
+of block balances each shim against the block that it serves.
+
+Quiet time and drain bound
+--------------------------
+
+After a core reset the derivative drops acks, opens no packet and ignores ``flit_credit`` for a quiet
+time of 2,048 ``clk_core`` cycles, against 1,024 in the base. The NIC top must make the fabric deliver
+or drop every flit, ack and credit sent before a core reset within 2,048 ns of the rise of
+``rst_core_n``. The quiet time ends three cycles later, after the reset synchronizer, and these cycles
+are kept as margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 16
+
+   * - Time after the rise of ``rst_core_n``
+     - ``clk_core`` cycles
+     - ns
+   * - Latest ack of a flit sent before the reset, at the 1,200 ns round trip
+     -
+     - 1,171
+   * - Fabric drain bound
+     - 2,048
+     - 2,048
+   * - End of the quiet time
+     - 2,051
+     - 2,051
+
+The drain bound leaves 877 ns for queuing in the fabric beyond its round trip. The base's bound of
+1,024 ns is too short for this fabric, because an old ack that arrives after it is applied to the new
+packet of the same sequence number. Ingress after a core reset resumes 1,024 ns later than in the
+base, and the minimum length of ``rst_core_n`` stays 32 cycles.
+
+Timeout
+-------
+
+A packet whose records are not all acknowledged is marked for replay between (``TIMEOUT`` - 1) x tick
++ 1 and ``TIMEOUT`` x tick + 259 ``clk_core`` cycles after its close, where the tick is ``TICK_DIV``
+cycles and never less than 8. Software must keep (``TIMEOUT`` - 1) x ``TICK_DIV`` at or above 1,216
+cycles (the round trip and 16 cycles of the block's own path) and ``TIMEOUT`` above 0, which disables
+the timeout. Since ``TIMEOUT`` has six bits, ``TICK_DIV`` must be at least 20 for any timeout above
+the round trip. A shorter setting replays packets whose acks are still on their way, which costs
+entries and egress bandwidth but completes no record twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 24 24
+
+   * - ``TIMEOUT``
+     - ``TICK_DIV``
+     - (``TIMEOUT`` - 1) x tick
+     - Earliest mark, ns
+     - Latest mark, ns
+   * - 32 (reset)
+     - 64 (reset)
+     - 1,984
+     - 1,985
+     - 2,307
+   * - 20
+     - 64
+     - 1,216
+     - 1,217
+     - 1,539
+   * - 63
+     - 20
+     - 1,240
+     - 1,241
+     - 1,519
+
+Window and idle close
+---------------------
+
+The derivative holds 256 packets in flight. At the full ingress rate of 204.8 Gb/s they must average at
+least 3.875 beats, because a packet keeps its entry for the round trip and about 40 ns of the block's
+own latency. ``IDLE_CLOSE`` must be at least 3, so that packets closed on idle cannot fill the window
+from fresh traffic. The reset value 4 keeps at most 207 entries live from fresh traffic and 3 keeps at
+most 248, at any host rate and record mix. Lower settings can bind. With ``IDLE_CLOSE`` at 0 each
+two-beat record at full rate closes a packet of one record, and the rate falls to 105.7 Gb/s.
+
+Where packets are short, the lower of two limits binds: the window's bound of 52.85 Gb/s per beat of
+the average packet, and the packer's read admission, which holds a read while the flits already read
+could make the new record late at the east port (Borkum-RTX specification, section Long-reach
+derivative, Window limit). The derivative's testbench measured two mixes with ``IDLE_CLOSE`` at 0
+(``+test=short_packets``, seed 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 16 20 20
+
+   * - Packet mix
+     - Beats
+     - Window bound, Gb/s
+     - Measured, Gb/s
+     - Binding limit
+   * - Four or more one-beat records, or two two-beat records
+     - 4 or more
+     - 204.8 (port rate)
+     - not measured
+     - port rate
+   * - 32-byte and 64-byte records in turn
+     - 3
+     - 158.6
+     - 139.52, 221 entries live
+     - read admission, 139.6
+   * - Three one-beat records
+     - 3
+     - 158.6
+     - not formed at full rate
+     - window
+   * - 64-byte records
+     - 2
+     - 105.7
+     - 105.98, every entry live
+     - window
+   * - One one-beat record
+     - 1
+     - 52.9
+     - not measured
+     - window
+
+The read admission holds two packets of three beats to every 11 cycles, 6 x 256 bit / 11 ns, at any
+window size, and the base is held to the same 139.52 Gb/s (run ``lr_short_packet_rate``). Three
+one-beat records a packet cannot be formed at the full offered rate, because with ``IDLE_CLOSE`` at 0
+a backlogged FIFO leaves an empty cycle only after a 64-byte record, and with a larger setting one-beat
+records fill packets of eight. Under loss the window binds at larger packets, because a lost packet
+keeps its entry until a NACK or its timeout.
+
+Identifier
+----------
+
+``ID`` (ring address 0x00) reads 0x52545881 in the derivative, against 0x52545801 in the base. Bit 7 of
+the revision byte marks the long-reach derivative and bits 6:0 keep the base's revision. Driver
+software must read ``ID`` before it applies the derivative's drain bound, quiet time and timeout
+settings.
+
+Test
+----
+
+Shift mode is that of the base, on ``scan_clk`` at 100 MHz with the same budgets, over 22 chains from
+``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chains
+     - Domain
+     - Flops
+   * - 0 to 19
+     - ``clk_core``
+     - 835 or 836 each
+   * - 20
+     - ``clk_hif``
+     - 488
+   * - 21
+     - ``clk_ring``
+     - 182
+
+A pattern load takes 836 shift cycles, 8.36 us at 100 MHz. The chains are stitched again after the
+clock tree, so their order changes with every layout.
