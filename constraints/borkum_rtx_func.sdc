@@ -69,22 +69,29 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # scan ports, timed on the clock of their chain's domain
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-                              scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core -max 500 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 450 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$hif -max 500 [get_ports {scan_in[16]}]
-set_input_delay {*}$hif -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$hif -max 500 [get_ports {scan_out[16]}]
-set_output_delay {*}$hif -min 0 [get_ports {scan_out[16]}]
-set_input_delay {*}$ring -max 4000 [get_ports {scan_in[17]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[17]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[17]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[17]}]
+# The chain count is read from the width of scan_in, which is 18 in borkum_rtx and 22 in
+# borkum_rtx_lr. The last two chains hold the clk_hif and clk_ring flops, all before them clk_core flops.
+set chains [llength [get_ports {scan_in[*]}]]
+set hif_chain [expr {$chains - 2}]
+set ring_chain [expr {$chains - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set index 0} {$index < $hif_chain} {incr index} {
+  lappend core_scan_in "scan_in\[$index\]"
+  lappend core_scan_out "scan_out\[$index\]"
+}
+set_input_delay {*}$core -max 500 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 450 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$hif -max 500 [get_ports "scan_in\[$hif_chain\]"]
+set_input_delay {*}$hif -min 0 [get_ports "scan_in\[$hif_chain\]"]
+set_output_delay {*}$hif -max 500 [get_ports "scan_out\[$hif_chain\]"]
+set_output_delay {*}$hif -min 0 [get_ports "scan_out\[$hif_chain\]"]
+set_input_delay {*}$ring -max 4000 [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring -max 4000 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
 # crossings between the asynchronous domains
 # Gray pointers, synchronized levels and the data they qualify are bounded to 800 ps so that

@@ -28,11 +28,6 @@ LEVEL_CLOCK_WORDS = $(SRAM_CLOCK_PINS)
 OFFSETS_FILE = flow/levels/lr/offsets.tsv
 export SRAM_CLOCK_PINS
 
-# constraints
-# The functional mode times the scan ports of the derivative's chains; shift mode times every
-# scan port on scan_clk and serves as it is.
-SDC_FUNC = constraints/borkum_rtx_lr_func.sdc
-
 # targets
 # The derivative's die-area goal joins its limits at its RTL freeze; until then the figure is
 # reported without a verdict.
