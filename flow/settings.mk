@@ -52,6 +52,10 @@ SPARE_REACH = 20
 SPARE_REACH_MARGIN = 2
 SPARE_CSR_UNIT = u_csr
 SPARE_CSR_GROUPS = 3
+# SPARE_CHANNEL_GROUPS lets groups stand in the soft-blocked part of a pin channel. A SPARE_FLOP_REACH
+# above 0 gives every clk_hif and clk_ring register a spare flop of its clock within that many um.
+SPARE_CHANNEL_GROUPS = 0
+SPARE_FLOP_REACH = 0
 
 # scan
 SCAN_CHAINS = clk_core:16 clk_hif:1 clk_ring:1

@@ -61,7 +61,12 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+# A soft blockage bars only the global placer, so with SPARE_CHANNEL_GROUPS a group may stand in a
+# channel as the registers there do.
 foreach blockage [$block getBlockages] {
+  if {$::env(SPARE_CHANNEL_GROUPS) && [$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -285,6 +290,67 @@ foreach domain {clk_hif clk_ring} {
     incr have
   }
 }
+
+# flops of the smaller domains within reach
+# With SPARE_FLOP_REACH, every clk_hif and clk_ring register gets a spare flop of its own clock within
+# that reach, less the margin: the nearest clk_core group within it changes clock, else a group is
+# added on the nearest lattice point that fits.
+proc nearest_group {x y domains} {
+  set best -1
+  set best_distance inf
+  set index 0
+  foreach group $::groups {
+    lassign $group px py own
+    set distance [expr {abs($px + $::group_width / 2 - $x) + abs($py + $::row_height - $y)}]
+    if {[lsearch -exact $domains $own] >= 0 && $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return [list $best $best_distance]
+}
+
+set changed 0
+set flop_added 0
+if {$::env(SPARE_FLOP_REACH) > 0} {
+  set flop_reach [um [expr {$::env(SPARE_FLOP_REACH) - $::env(SPARE_REACH_MARGIN)}]]
+  foreach register $registers {
+    lassign $register name x y domain
+    if {$domain eq "clk_core" || [lindex [nearest_group $x $y $domain] 1] <= $flop_reach} {
+      continue
+    }
+    lassign [nearest_group $x $y clk_core] index distance
+    if {$index >= 0 && $distance <= $flop_reach} {
+      lset groups $index 2 $domain
+      incr changed
+      continue
+    }
+    set ranked {}
+    foreach point $lattice {
+      lassign $point px py
+      lappend ranked [list [expr {abs($px + $group_width / 2 - $x) + abs($py + $row_height - $y)}] $point]
+    }
+    set placed 0
+    foreach pair [lsort -real -index 0 $ranked] {
+      if {[lindex $pair 0] > $flop_reach} {
+        break
+      }
+      set place [settle {*}[lindex $pair 1]]
+      if {[llength $place] && [lsearch -exact $points $place] < 0} {
+        lappend points $place
+        lappend groups [list {*}$place $domain]
+        incr flop_added
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      puts "no place for a $domain spare flop within reach of $name"
+    }
+  }
+}
+puts "groups that changed clock for flop reach: $changed, added: $flop_added"
 
 # clock net of a domain near a place: the one on the nearest register's clock pin
 proc clock_net {x y domain} {

@@ -89,6 +89,7 @@ spare-reach: $(FLOW_DIR)/final.def
 	mkdir -p $(TARGETS_DIR)
 	python3 scripts/spare_reach.py --def $(FLOW_DIR)/final.def --spares $(FLOW_DIR)/spares.tsv --registers $(FLOW_DIR)/scan_flops.tsv \
 	  --reach $(SPARE_REACH) --near $(SPARE_REACH) --csr $(SPARE_CSR_UNIT). --csr-least $(SPARE_CSR_GROUPS) \
+	  $(if $(filter 1,$(SPARE_CHANNEL_GROUPS)),--channel-groups) $(if $(filter-out 0,$(SPARE_FLOP_REACH)),--flop-reach $(SPARE_FLOP_REACH)) \
 	  > $(TARGETS_DIR)/spare_reach.rpt || { cat $(TARGETS_DIR)/spare_reach.rpt; exit 1; }
 	@cat $(TARGETS_DIR)/spare_reach.rpt
 
@@ -102,6 +103,15 @@ test-spare-reach:
 	  && grep -q "^FAIL u_csr.addr_q has 1 spare groups within 20 um" $(TARGET_TESTS)/spare_reach.log \
 	  || { cat $(TARGET_TESTS)/spare_reach.log; echo "spare_reach.py failed tests/cases/spare_reach/far.def for another cause"; exit 1; }
 	@echo "the reach check rejects a register beyond reach and a CSR register with one group near"
+	@if python3 scripts/spare_reach.py --def tests/cases/spare_reach_lr/channel.def --spares tests/cases/spare_reach_lr/spares.tsv \
+	    --registers tests/cases/spare_reach_lr/registers.tsv --reach 20 --near 20 --csr-least 1 --channel-groups --flop-reach 20 \
+	    > $(TARGET_TESTS)/spare_reach_lr.log 2>&1; then \
+	  echo "spare_reach.py passed tests/cases/spare_reach_lr/channel.def"; exit 1; \
+	fi
+	@grep -q "^FAIL u_store.g_queue_q has its nearest spare group at 49.8 um" $(TARGET_TESTS)/spare_reach_lr.log \
+	  && grep -q "^FAIL u_ingress.in_q has its nearest clk_hif spare flop at 77.5 um" $(TARGET_TESTS)/spare_reach_lr.log \
+	  || { cat $(TARGET_TESTS)/spare_reach_lr.log; echo "spare_reach.py failed tests/cases/spare_reach_lr/channel.def for another cause"; exit 1; }
+	@echo "with groups allowed in the channels, the reach check rejects a channel register and a clk_hif register beyond reach"
 
 # both grades keep release 1.0's pins, give release 1.2's final DEF and hold the record latency on
 # every bench run; the 1.1 GHz grade runs its own bench case too

@@ -82,6 +82,10 @@ def main():
     parser.add_argument("--near", type=float, required=True, help="um (Manhattan) for the density figures and the CSRs")
     parser.add_argument("--csr", default="u_csr.", help="name prefix of the registers that need --csr-least groups near")
     parser.add_argument("--csr-least", type=int, default=3)
+    parser.add_argument("--channel-groups", action="store_true",
+                        help="groups may stand in the pin channels, so registers there are judged too")
+    parser.add_argument("--flop-reach", type=float, default=0,
+                        help="um (Manhattan) within which every clk_hif and clk_ring register has a spare flop of its clock")
     args = parser.parse_args()
 
     scale, components = read_components(args.layout)
@@ -130,11 +134,12 @@ def main():
     in_channel = []
     for name, domain, x, y in registers:
         distances = sorted(abs(gx - x) + abs(gy - y) for gx, gy in centres.values())
-        # No group may sit in a pin channel, so a register that detailed placement put there is
-        # reported apart.
+        # Unless groups may stand in the pin channels, a register that detailed placement put in one
+        # is reported apart.
         if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in channels):
             in_channel.append((distances[0], name))
-            continue
+            if not args.channel_groups:
+                continue
         nearest.append(distances[0])
         if distances[0] > args.reach:
             faults.append(f"{name} has its nearest spare group at {distances[0]:.1f} um, beyond {args.reach:g} um")
@@ -144,8 +149,12 @@ def main():
             faults.append(f"{name} has {near} spare groups within {args.near:g} um, fewer than {args.csr_least}")
         flops = [abs(gx - x) + abs(gy - y) for group, (gx, gy) in centres.items() if group_clock.get(group) == domain]
         same_clock[domain].append(min(flops) if flops else float("inf"))
+        if args.flop_reach and domain != "clk_core" and same_clock[domain][-1] > args.flop_reach:
+            faults.append(f"{name} has its nearest {domain} spare flop at {same_clock[domain][-1]:.1f} um, "
+                          f"beyond {args.flop_reach:g} um")
 
-    outside = [register for register in registers if register[0] not in {name for _, name in in_channel}]
+    judged_out = set() if args.channel_groups else {name for _, name in in_channel}
+    outside = [register for register in registers if register[0] not in judged_out]
     csr = sorted(count for (name, *_), count in zip(outside, counts) if name.startswith(args.csr))
     if not csr:
         faults.append(f"no register named {args.csr}*")
@@ -155,14 +164,15 @@ def main():
           f"median {sorted(nearest)[len(nearest) // 2]:.1f} um")
     print(f"groups within {args.near:g} um of a register: least {ordered[0]}, median {ordered[len(ordered) // 2]}, "
           f"most {ordered[-1]}; {sum(1 for count in counts if count == 0)} registers have none")
-    print(f"registers in a pin channel, not judged: {len(in_channel)}"
+    print(f"registers in a pin channel, {'judged' if args.channel_groups else 'not judged'}: {len(in_channel)}"
           + (f", nearest group at most {max(in_channel)[0]:.1f} um ({max(in_channel)[1]})" if in_channel else ""))
     if csr:
         print(f"groups within {args.near:g} um of a CSR register ({args.csr}*): least {csr[0]} "
               f"(bound {args.csr_least}), of {len(csr)} registers")
     for domain, distances in sorted(same_clock.items()):
+        bound = f", bound {args.flop_reach:g} um" if args.flop_reach and domain != "clk_core" else ""
         print(f"nearest spare flop on {domain}: at most {max(distances):.1f} um from its registers "
-              f"({sum(1 for group in group_clock.values() if group == domain)} groups)")
+              f"({sum(1 for group in group_clock.values() if group == domain)} groups{bound})")
     for fault in faults[:20]:
         print(f"FAIL {fault}")
     print(f"FIGURE spare_groups {len(groups)}")

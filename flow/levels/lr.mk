@@ -21,14 +21,22 @@ CLOCK_LAYERS = M6-M7
 SCAN_CHAINS = clk_core:20 clk_hif:1 clk_ring:1
 
 # clock tree
-# The base's tree stage runs with the derivative's SRAM count; the offsets have a list of their own.
+# The base's tree stage runs with the derivative's SRAM count, and its SRAM clock buffers move up
+# the tree to the registers' arrival; the offsets have a list of their own.
 CLOCK_TREE_TCL = flow/levels/lr/clock_tree.tcl
 SRAM_CLOCK_PINS = 10
 LEVEL_CLOCK_WORDS = $(SRAM_CLOCK_PINS)
+LEVEL_CLOCK_INPUTS = flow/levels/lr/sram_clocks.tcl
 OFFSETS_FILE = flow/levels/lr/offsets.tsv
 export SRAM_CLOCK_PINS
 
 # targets
-# The derivative's die-area goal joins its limits at its RTL freeze; until then the figure is
-# reported without a verdict.
-CELL_TARGET_OPTIONS = --die-area-limit none
+# the die-area goal of the derivative's limits, the outline of its RTL freeze
+CELL_TARGET_OPTIONS = --die-area-limit 50750
+
+# spares
+# The write part of each store channel is blocked only for the global placer, and detailed placement
+# put 71 store registers there. Groups may stand there too, and each smaller domain's registers get
+# a spare flop of their own clock within the reach.
+SPARE_CHANNEL_GROUPS = 1
+SPARE_FLOP_REACH = $(SPARE_REACH)
