@@ -51,8 +51,9 @@ and regfile models and is an estimate. Sign-off reads hold about 5 ps lower than
 .. image:: pictures/lr_first_pass/borkum_rtx_lr.ir_drop.png
    :width: 100%
 
-The worst drop is at the regfile rf0, 9.0 mV on VDD. The picture's macro table is cut below the
-eighth macro.
+The worst drop is at the regfile rf0, 9.0 mV on VDD. The picture was drawn again from the same
+sign-off run after the drawing script was corrected to make the picture taller for a long legend,
+so its macro table now lists all fourteen macros. It had been cut below the eighth.
 
 Layout stages
 -------------
@@ -210,12 +211,15 @@ Of the hold buffers, 3,987 serve functional data, 886 SRAM inputs and 1,027 scan
 Misses and weaknesses
 ---------------------
 
-Every target of the specification that this run measures is met, and sign-off passes, so no row
-stands in ``signoff/pending``. The following weaknesses are not failures of any check:
+Sign-off passes, and every target of the specification that this run measures is met but one, the
+spare reach, which stands in ``signoff/pending`` as ``borkum_rtx_lr_spare_reach``:
 
 - 71 registers lie in pin channels, where no spare group may stand. The reach check reports them
   apart and does not judge them. Their nearest group is up to 28.6 um away
   (``u_store.g_queue[1].data_q[215]``), beyond the 20 um reach.
+
+The following weaknesses are not failures of any check:
+
 - The four clk_hif groups leave a clk_hif register 112.7 um from the nearest clk_hif spare flop.
 - The store's SRAM clock pins arrive late: the four bank 0 macros at 338 to 344 ps and the bank 1
   macros at 326 to 332 ps, against 290 to 320 ps at the registers (clock map above). Each SRAM clock

@@ -162,6 +162,11 @@ def tile_panel(picture, offset, tiles, tile, color):
 def write_notes(picture, y, notes):
     for index, note in enumerate(notes):
         picture.text(picture.legend_x, y - index * picture.line_height * 1.15, note)
+    # a long table makes the picture taller rather than running off its foot
+    bottom = y - (len(notes) - 1) * picture.line_height * 1.15 - picture.line_height
+    x0, y0, x1, y1 = picture.area
+    if bottom < y0:
+        picture.area = (x0, bottom, x1, y1)
 
 
 def drop_map(arguments):
