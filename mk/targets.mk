@@ -76,11 +76,13 @@ scan-sim: $(SCAN_DIR)/cells.v
 	@grep -v "finish called" $(SCAN_DIR)/netlist/scan.log
 
 # four-state run of the RTL through the resets and a short burst
+# A level names its top, scan width and quiet time in a header of its own, read ahead of the testbench.
 XPROP_LIST ?= $(RTL_LIST)
+XPROP_LEVEL = $(if $(LEVEL),tests/xprop/level_$(LEVEL).svh)
 
 xprop:
 	mkdir -p $(TARGETS_DIR)
-	$(call four_state_sim,rtl/models.f $(XPROP_LIST),tests/xprop/xprop_tb.sv,xprop_tb) > $(TARGETS_DIR)/xprop.log 2>&1 \
+	$(call four_state_sim,rtl/models.f $(XPROP_LIST),$(XPROP_LEVEL) tests/xprop/xprop_tb.sv,xprop_tb) > $(TARGETS_DIR)/xprop.log 2>&1 \
 	  || { tail -20 $(TARGETS_DIR)/xprop.log; exit 1; }
 	@tail -4 $(TARGETS_DIR)/xprop.log
 

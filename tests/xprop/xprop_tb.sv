@@ -1,11 +1,18 @@
 `timescale 1ns/1ps
 
+`ifndef XPROP_TOP
+`define XPROP_TOP borkum_rtx
+`define XPROP_SCAN_CHAINS 16
+`define XPROP_QUIET_CYCLES 1024
+`endif
+
 module xprop_tb;
 
   localparam int CORE_RESET_CYCLES = 32;
   localparam int HIF_RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 4;
-  localparam int QUIET_CYCLES = 1024;
+  localparam int QUIET_CYCLES = `XPROP_QUIET_CYCLES;
+  localparam int SCAN_CHAINS = `XPROP_SCAN_CHAINS;
   localparam int RECORDS = 12;
   localparam logic [7:0] REG_CTRL = 8'h01;
   localparam logic [7:0] REG_NEXT_RSN = 8'h03;
@@ -31,7 +38,7 @@ module xprop_tb;
   logic         rst_core_n = 0;
   logic         rst_hif_n = 0;
   logic         rst_ring_n = 0;
-  wire  [15:0]  scan_out;
+  wire  [SCAN_CHAINS-1:0] scan_out;
   logic         rec_valid = 0;
   wire          rec_ready;
   logic [255:0] rec_data = 'x;
@@ -50,7 +57,7 @@ module xprop_tb;
   wire          ring_out_valid;
   wire  [47:0]  ring_out_data;
 
-  borkum_rtx dut (
+  `XPROP_TOP dut (
     .clk_core       (clk_core),
     .clk_hif        (clk_hif),
     .clk_ring       (clk_ring),
@@ -60,7 +67,7 @@ module xprop_tb;
     .rst_ring_n     (rst_ring_n),
     .scan_mode      (1'b0),
     .scan_en        (1'b0),
-    .scan_in        (16'd0),
+    .scan_in        ('0),
     .scan_out       (scan_out),
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
