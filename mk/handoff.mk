@@ -130,9 +130,10 @@ HANDOFF_CHECK_ARGS = --top $(DESIGN_TOP) --gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds 
   --sdc $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)) --scan-chains $(HANDOFF_DIR)/$(DESIGN_TOP)_scan_chains.tsv \
   --offsets $(HANDOFF_DIR)/$(DESIGN_TOP)_offsets.tsv --spares $(HANDOFF_DIR)/$(DESIGN_TOP)_spares.tsv \
   --manifest $(HANDOFF_DIR)/MANIFEST.tsv
+HANDOFF_CHAINS = $(shell echo '$(SCAN_CHAINS)' | tr ' ' '\n' | awk -F: '{count += $$2} END {print count + 0}')
 
 check-views: $(HANDOFF_DIR)/MANIFEST.tsv
-	$(PYTHON_EXE) scripts/check_views.py $(HANDOFF_CHECK_ARGS)
+	$(PYTHON_EXE) scripts/check_views.py $(HANDOFF_CHECK_ARGS) --chain-count $(HANDOFF_CHAINS)
 
 # the check must reject its bad case and a missing input
 BAD_VIEWS = tests/cases/bad_views
@@ -169,12 +170,29 @@ test-check-views:
 	fi
 	@grep -q "^FAIL cannot read .*none.gds" $(BAD_VIEWS_OUT)/missing.log
 	@echo "check_views.py rejects tests/cases/bad_views and a missing GDS"
+	@test -z "$(filter lr,$(LEVEL))" || $(MAKE) --no-print-directory test-check-views-lr
+
+# the derivative's own views held to the base's 18 chains
+# The views must be built first: the test asks for no layout stage.
+test-check-views-lr:
+	@test -f $(HANDOFF_DIR)/MANIFEST.tsv || { echo "FAIL no hand-off views in $(HANDOFF_DIR): run make LEVEL=lr handoff"; exit 1; }
+	@mkdir -p $(BAD_VIEWS_OUT)
+	@if $(PYTHON_EXE) scripts/check_views.py $(HANDOFF_CHECK_ARGS) --chain-count 18 > $(BAD_VIEWS_OUT)/chains_lr.log 2>&1; then \
+	  echo "check_views.py passed $(HANDOFF_CHAINS) chains against 18"; exit 1; \
+	fi
+	@grep -q "^FAIL $(DESIGN_TOP)_scan_chains.tsv: $(HANDOFF_CHAINS) chains, the settings give 18" $(BAD_VIEWS_OUT)/chains_lr.log
+	@test $$(grep -c "^FAIL" $(BAD_VIEWS_OUT)/chains_lr.log) -eq 1 || { cat $(BAD_VIEWS_OUT)/chains_lr.log; exit 1; }
+	@echo "check_views.py rejects the derivative's views against the base's chain count"
 
 # each model against the block's own timing at its corner, for a few port arcs of each mode
 COMPARE_INPUTS_func = rec_valid rec_data[0] ack_valid ack_data[0]
 COMPARE_OUTPUTS_func = flit_valid flit_data[0] cpl_valid cpl_data[0]
-COMPARE_INPUTS_shift = scan_en scan_in[0] scan_in[16] scan_in[17]
-COMPARE_OUTPUTS_shift = scan_out[0] scan_out[15] scan_out[16] scan_out[17]
+# In shift mode the first and last clk_core chains, the clk_hif chain and the clk_ring chain, which
+# come last.
+COMPARE_HIF_CHAIN = $(shell expr $(HANDOFF_CHAINS) - 2)
+COMPARE_RING_CHAIN = $(shell expr $(HANDOFF_CHAINS) - 1)
+COMPARE_INPUTS_shift = scan_en scan_in[0] scan_in[$(COMPARE_HIF_CHAIN)] scan_in[$(COMPARE_RING_CHAIN)]
+COMPARE_OUTPUTS_shift = scan_out[0] scan_out[$(shell expr $(HANDOFF_CHAINS) - 3)] scan_out[$(COMPARE_HIF_CHAIN)] scan_out[$(COMPARE_RING_CHAIN)]
 
 # Largest difference of a model arc from the block's own path, in ps. An output arc is read between
 # two load indexes of its table, which leaves it up to about 1 ps off the block. An arc of another
@@ -256,4 +274,4 @@ test-compare-views:
 	done
 	@echo "compare_views.py rejects $(BAD_COMPARE), a missing report and a missing arc"
 
-.PHONY: handoff check-views test-check-views compare-views test-compare-views
+.PHONY: handoff check-views test-check-views test-check-views-lr compare-views test-compare-views

@@ -402,6 +402,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--scan-chains", required=True)
+    parser.add_argument("--chain-count", type=int, help="chains that the level's settings give")
     parser.add_argument("--offsets", required=True)
     parser.add_argument("--spares", help="spare-cell list of the hand-off")
     parser.add_argument("--manifest", required=True)
@@ -449,6 +450,8 @@ def main():
             raise Unreadable(f"cannot read {args.scan_chains}: no such file")
         count, flops = check_scan_chains(args.scan_chains, args.netlist, args.top, netlist)
         print(f"{os.path.basename(args.scan_chains)}: {count} chains, {flops} flops")
+        if args.chain_count is not None and count != args.chain_count:
+            fail(f"{os.path.basename(args.scan_chains)}: {count} chains, the settings give {args.chain_count}")
 
         if not os.path.isfile(args.offsets):
             raise Unreadable(f"cannot read {args.offsets}: no such file")
