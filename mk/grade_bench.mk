@@ -4,13 +4,21 @@
 GRADE_BENCH_DIR = $(BUILD)/grade_bench
 GRADE_BENCH_PERIOD ?= $(or $(BENCH_PERIOD_NS),$(shell python3 -c "print($(or $(CLK_CORE_PERIOD),1000) / 1000)"))
 GRADE_BENCH_CASE = tests/grade/rtx_grade_latency.sv
-GRADE_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-GRADE_BENCH_PROGRAM = $(GRADE_BENCH_DIR)/obj/Vborkum_rtx_tb
+GRADE_BENCH_JSON = design$(if $(LEVEL),_$(LEVEL)).json
+bench_field = $(shell python3 -c 'import json; bench = json.load(open("$(GRADE_BENCH_JSON)"))["bench"]; print($(1))')
+GRADE_BENCH_FILES := $(call bench_field," ".join(bench["files"]))
+GRADE_BENCH_TOP := $(call bench_field,bench["top"])
+GRADE_BENCH_PROGRAM = $(GRADE_BENCH_DIR)/obj/V$(GRADE_BENCH_TOP)
 GRADE_BENCH_RUNS = +test=workload,+seed=1 +test=latency,+seed=3
 
-$(GRADE_BENCH_PROGRAM): $(RTL_FILES) $(GRADE_BENCH_FILES) $(GRADE_BENCH_CASE) rtl/models.f tools/sim.mk
-	mkdir -p $(GRADE_BENCH_DIR)
-	$(call bench_build,rtl/models.f,$(RTL_FILES) $(GRADE_BENCH_FILES) $(GRADE_BENCH_CASE),borkum_rtx_tb,$(GRADE_BENCH_DIR)/obj) \
+# the case binds into the level's own bench top, which this header names
+$(GRADE_BENCH_DIR)/bench_top.svh: $(GRADE_BENCH_JSON)
+	mkdir -p $(dir $@)
+	echo '`define GRADE_BENCH_TOP $(GRADE_BENCH_TOP)' > $@
+
+$(GRADE_BENCH_PROGRAM): $(RTL_FILES) $(GRADE_BENCH_FILES) $(GRADE_BENCH_DIR)/bench_top.svh $(GRADE_BENCH_CASE) rtl/models.f tools/sim.mk
+	@test -n "$(GRADE_BENCH_TOP)" || { echo "no bench top in $(GRADE_BENCH_JSON)"; exit 1; }
+	$(call bench_build,rtl/models.f,$(RTL_FILES) $(GRADE_BENCH_FILES) $(GRADE_BENCH_DIR)/bench_top.svh $(GRADE_BENCH_CASE),$(GRADE_BENCH_TOP),$(GRADE_BENCH_DIR)/obj) \
 	  > $(GRADE_BENCH_DIR)/build.log 2>&1 || { tail -20 $(GRADE_BENCH_DIR)/build.log; exit 1; }
 
 # one run: $(1) plusargs, $(2) log
@@ -44,13 +52,13 @@ test-grade-bench: $(GRADE_BENCH_PROGRAM) $(GRADE_BENCH_BAD)
 
 .PHONY: grade-bench test-grade-bench
 
-# every bench run of design.json against the port-to-port bound of the interface document: one clk_hif
-# cycle and 14 clk_core cycles past the record's own wait in the ingress FIFO
-LATENCY_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+# every bench run of the level's design description against the port-to-port bound of the interface
+# document: one clk_hif cycle and 14 clk_core cycles past the record's own wait in the ingress FIFO
+LATENCY_BENCH_RUNS := $(call bench_field," ".join(run.replace(" "$(comma) "$(comma)") for run in bench["plusargs"]))
 LATENCY_BENCH_BOUND = +grade_latency_cycles=14 +grade_latency_hif=1 +grade_latency_wait
 
 latency-bench: $(GRADE_BENCH_PROGRAM)
-	@test -n "$(LATENCY_BENCH_RUNS)" || { echo "no bench runs in design.json"; exit 1; }
+	@test -n "$(LATENCY_BENCH_RUNS)" || { echo "no bench runs in $(GRADE_BENCH_JSON)"; exit 1; }
 	@status=0; \
 	for run in $(LATENCY_BENCH_RUNS); do \
 	  args="$$(echo $$run | tr , ' ') +period_ns=$(GRADE_BENCH_PERIOD)"; \
@@ -62,10 +70,10 @@ latency-bench: $(GRADE_BENCH_PROGRAM)
 	exit $$status
 
 # the loss run with the bound one cycle short must fail on the case's own error
-LATENCY_BENCH_BAD = tests/cases/grade_latency/wait_short_bound.args
+LATENCY_BENCH_BAD = tests/cases/grade_latency/$(if $(LEVEL),$(LEVEL)_)wait_short_bound.args
 
 test-latency-bench: $(GRADE_BENCH_PROGRAM) $(LATENCY_BENCH_BAD)
-	@log=$(GRADE_BENCH_DIR)/wait_short_bound.$(GRADE_BENCH_PERIOD).log; \
+	@log=$(GRADE_BENCH_DIR)/$(basename $(notdir $(LATENCY_BENCH_BAD))).$(GRADE_BENCH_PERIOD).log; \
 	if $(call grade_bench_run,$$(cat $(LATENCY_BENCH_BAD)) +period_ns=$(GRADE_BENCH_PERIOD),$$log); then \
 	  echo "the latency case passed $(LATENCY_BENCH_BAD)"; exit 1; \
 	fi; \

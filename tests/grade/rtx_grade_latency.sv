@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef GRADE_BENCH_TOP
+`define GRADE_BENCH_TOP borkum_rtx_tb
+`endif
+
 module rtx_grade_latency (
   input logic         clk_core,
   input logic         clk_hif,
@@ -92,15 +96,15 @@ module rtx_grade_latency (
   always @(posedge clk_core) begin
     int count;
     int index;
-    count = int'(borkum_rtx_tb.dut.u_ingress.record_bin_q);
-    index = int'(borkum_rtx_tb.dut.u_ingress.read_count_q);
+    count = int'(`GRADE_BENCH_TOP.dut.u_ingress.record_bin_q);
+    index = int'(`GRADE_BENCH_TOP.dut.u_ingress.read_count_q);
     core_cycle++;
 
     if (!rst_core_n) begin
       read_waits.delete();
     end
 
-    if (borkum_rtx_tb.dut.fresh_rd) begin
+    if (`GRADE_BENCH_TOP.dut.fresh_rd) begin
       read_waits.push_back(ready_known[index] ? int'(core_cycle - ready_cycle[index]) : -1);
       ready_known[index] = 0;
     end
@@ -115,8 +119,8 @@ module rtx_grade_latency (
     end
     counted = count;
 
-    if (borkum_rtx_tb.dut.beat_valid && borkum_rtx_tb.dut.beat_first && read_waits.size() != 0) begin
-      wait_by_tag[int'(borkum_rtx_tb.dut.beat_data[63:32])] = read_waits.pop_front();
+    if (`GRADE_BENCH_TOP.dut.beat_valid && `GRADE_BENCH_TOP.dut.beat_first && read_waits.size() != 0) begin
+      wait_by_tag[int'(`GRADE_BENCH_TOP.dut.beat_data[63:32])] = read_waits.pop_front();
     end
   end
 
@@ -294,7 +298,7 @@ module rtx_grade_latency (
 
 endmodule
 
-bind borkum_rtx_tb rtx_grade_latency u_grade_latency (
+bind `GRADE_BENCH_TOP rtx_grade_latency u_grade_latency (
   .clk_core    (clk_core),
   .clk_hif     (clk_hif),
   .rst_core_n  (rst_core_n),
