@@ -5,17 +5,24 @@ EVIDENCE_OFFSETS ?= $(OFFSETS_FILE)
 EVIDENCE_DIR ?= $(FLOW_DIR)/reports
 EVIDENCE_LOG ?= $(FLOW_DIR)/logs/offset_evidence.log
 
+# macros of the level, master and count
+# The derivative's store has two depth halves of each bank half, so eight 256x128 SRAMs.
+EVIDENCE_STORE_MACROS = $(if $(filter lr,$(LEVEL)),8,4)
+EVIDENCE_MACROS ?= fakeram_256x128 $(EVIDENCE_STORE_MACROS) fakeram_256x64 2 fakeregfile_64x64 4
+EVIDENCE_SRAMS = $(shell echo '$(EVIDENCE_MACROS)' | awk '{for (i = 1; i < NF; i += 2) if ($$i ~ /^fakeram_/) count += $$(i + 1); print count + 0}')
+
 offset-evidence: export EVIDENCE_DB := $(EVIDENCE_DB)
 offset-evidence: export EVIDENCE_SPEF := $(EVIDENCE_SPEF)
 offset-evidence: export EVIDENCE_OFFSETS := $(EVIDENCE_OFFSETS)
 offset-evidence: export EVIDENCE_DIR := $(EVIDENCE_DIR)
+offset-evidence: export EVIDENCE_MACROS := $(EVIDENCE_MACROS)
 offset-evidence:
 	$(call run_stage,scripts/offset_evidence.tcl,$(EVIDENCE_LOG))
 	@grep "^parasitics\|^macro clock pins\|port buffer\|^wrote" $(EVIDENCE_LOG)
 	@grep -v "^#" $(EVIDENCE_DIR)/offset_evidence.tsv | column -t -s "$$(printf '\t')"
 
-# an offset list that names a pin of no macro, parasitics that are not there, and a margin that no
-# read path meets
+# an offset list that names a pin of no macro, parasitics that are not there, a margin that no
+# read path meets and the other level's store, and on the derivative a pin listed twice
 EVIDENCE_TESTS = $(BUILD)/tests/offset_evidence
 
 test-offset-evidence:
@@ -35,7 +42,23 @@ test-offset-evidence:
 	    EVIDENCE_DIR=$(EVIDENCE_TESTS)/margin EVIDENCE_LOG=$(EVIDENCE_TESTS)/margin.log > $(EVIDENCE_TESTS)/margin.out 2>&1; then \
 	  echo "offset_evidence.tcl passed SRAM read paths that miss OFFSET_MIN_SLACK"; exit 1; \
 	fi
-	@test $$(grep -c "^FAIL u_.*/clk needs an early offset and the offset list has none" $(EVIDENCE_TESTS)/margin.log) -eq 6
-	@echo "offset_evidence.tcl rejects its three bad inputs"
+	@test $$(grep -c "^FAIL u_.*/clk needs an early offset and the offset list has none" $(EVIDENCE_TESTS)/margin.log) -eq $(EVIDENCE_SRAMS)
+	@if $(MAKE) --no-print-directory offset-evidence EVIDENCE_MACROS="$(EVIDENCE_OTHER_MACROS)" \
+	    EVIDENCE_DIR=$(EVIDENCE_TESTS)/macros EVIDENCE_LOG=$(EVIDENCE_TESTS)/macros.log > $(EVIDENCE_TESTS)/macros.out 2>&1; then \
+	  echo "offset_evidence.tcl passed the macro counts of the other level"; exit 1; \
+	fi
+	@grep -q "^FAIL $(EVIDENCE_STORE_MACROS) instances of fakeram_256x128 found, $(EVIDENCE_OTHER_STORE) expected" $(EVIDENCE_TESTS)/macros.log
+	@test -z "$(filter lr,$(LEVEL))" || ! $(MAKE) --no-print-directory offset-evidence EVIDENCE_OFFSETS=$(EVIDENCE_TWICE) \
+	  EVIDENCE_DIR=$(EVIDENCE_TESTS)/twice EVIDENCE_LOG=$(EVIDENCE_TESTS)/twice.log > $(EVIDENCE_TESTS)/twice.out 2>&1 \
+	  || { echo "offset_evidence.tcl passed $(EVIDENCE_TWICE)"; exit 1; }
+	@test -z "$(filter lr,$(LEVEL))" || grep -q "^FAIL $(EVIDENCE_TWICE):4: u_store.g_upper.u_bank1_hi.u_mem/clk is listed twice" $(EVIDENCE_TESTS)/twice.log
+	@echo "offset_evidence.tcl rejects its bad inputs on $(DESIGN_TOP)"
+
+# the store macros of the other level
+EVIDENCE_OTHER_STORE = $(if $(filter lr,$(LEVEL)),4,8)
+EVIDENCE_OTHER_MACROS = fakeram_256x128 $(EVIDENCE_OTHER_STORE) fakeram_256x64 2 fakeregfile_64x64 4
+
+# on the derivative, an upper-depth store macro listed twice, which is read as an SRAM clock pin first
+EVIDENCE_TWICE = tests/cases/offset_evidence_lr/offsets.tsv
 
 .PHONY: offset-evidence test-offset-evidence

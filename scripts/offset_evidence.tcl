@@ -89,7 +89,10 @@ proc untimed_pin {pin scene delay} {
 }
 
 # macros and their clock pins
-set expected {fakeram_256x128 4 fakeram_256x64 2 fakeregfile_64x64 4}
+if {![info exists ::env(EVIDENCE_MACROS)] || [llength $::env(EVIDENCE_MACROS)] % 2 || [llength $::env(EVIDENCE_MACROS)] == 0} {
+  fail "EVIDENCE_MACROS, the count of each macro of the level, is not set as pairs of master and count"
+}
+set expected $::env(EVIDENCE_MACROS)
 set found {}
 set clock_pins {}
 set macros {}
@@ -116,6 +119,11 @@ foreach entry [lsort -index 0 $macros] {
 dict for {master count} $expected {
   if {![dict exists $found $master] || [dict get $found $master] != $count} {
     fail "[expr {[dict exists $found $master] ? [dict get $found $master] : 0}] instances of $master found, $count expected"
+  }
+}
+dict for {master count} $found {
+  if {![dict exists $expected $master]} {
+    fail "$count instances of $master found, none expected"
   }
 }
 
@@ -219,7 +227,7 @@ foreach {path stage from to} {
   "store read into the rotator" "retransmit beat to record register" {get_cells u_retx_sched.beat_*} {get_cells u_packer.retx_data_q*}
   "store read into the rotator" "record register to rotator" {get_cells u_packer.retx_data_q*} {get_cells u_packer.u_rotator.*}
   "manifest read into the store address" "read register to scheduler" {get_cells u_manifest.mf_rd_data*} {get_cells u_retx_sched.*}
-  "manifest read into the store address" "scheduler to store address" {get_cells u_retx_sched.*} {get_pins u_store.u_bank*.u_mem/addr_in*}
+  "manifest read into the store address" "scheduler to store address" {get_cells u_retx_sched.*} {get_pins u_store.*u_bank*.u_mem/addr_in*}
 } {
   set starts [eval $from]
   set ends [eval $to]
