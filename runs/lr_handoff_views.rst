@@ -174,13 +174,15 @@ notes and the reference are written again.
 Base
 ----
 
-No target of the base was run on its layout after these changes, for lack of time. Its final DEF
+Of the base's targets, only ``make xprop`` (no unknown output after reset, 25 flits, 12
+completions) and ``make test-check-pins`` were run again after these changes, and both passed. The
+others were not run, for lack of time. Its final DEF
 was not touched (``9f6eff0a...``, release 1.2's), and no flow stage script changed. The base reads
 the same defaults as before: four 256x128 macros in the evidence, its shift-mode ports 0, 15, 16 and
 17, ``design.json`` with ``borkum_rtx_tb`` in the latency case and ``flow/grades/released_floorplan``
 in the pin check. The four-state testbench now drives all 18 scan inputs of the base, where it had
-16. ``check-views``, ``compare-views``, ``xprop``, ``latency-bench``, ``check-pins`` and their tests
-must be run again on the base before these changes are relied on there.
+16. ``check-views``, ``compare-views``, ``latency-bench``, ``offset-evidence``, ``check-pins`` and
+their tests must be run again on the base before these changes are relied on there.
 
 Not run and weaknesses
 ----------------------
