@@ -394,3 +394,53 @@ the budgets.
      - The ID value is a parameter of the top with the base's value as default, and the derivative
        reads 0x52545881
      - derivative bench ``+test=ring``, fault ``id_base_value``
+
+Derivative closure
+------------------
+
+The first pass of the derivative (run ``lr_first_pass``) was read for what it left open, and each finding
+was fixed at its cause in run ``lr_closure`` (``runs/lr_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Each SRAM clock buffer hangs on the input net of the nearest register leaf, which reaches up to
+       64 um into the store's channels, so the store's clock pins arrive 20 to 50 ps after the
+       registers at SS and 886 hold buffers stand on SRAM inputs
+     - medium
+     - Each SRAM clock buffer is moved to the net on the path from its leaf to the clk_core mux at which
+       its pin comes nearest the registers' mean arrival. No offset is used
+     - run ``lr_closure``, ``make LEVEL=lr sram-clocks``, ``clock-targets`` and ``hold-cells``
+   * - Detailed placement puts store registers into the soft-blocked write part of the store's pin
+       channels, where no spare group may stand, so 71 registers have no group within 20 um
+     - medium
+     - Groups may stand where the blockage is soft, and the reach check judges channel registers of
+       the derivative
+     - run ``lr_closure``, ``make LEVEL=lr spare-reach``, bad case ``tests/cases/spare_reach_lr``
+   * - Only three groups of each smaller domain follow its registers, so a clk_hif register lies
+       112.7 um from the nearest clk_hif spare flop
+     - low
+     - Every clk_hif and clk_ring register gets a spare flop of its clock within 20 um, the nearest
+       clk_core group changing clock where one is within reach
+     - run ``lr_closure``, ``make LEVEL=lr spare-reach`` (flop reach per domain)
+   * - The derivative's functional SDC repeats the base's but for its scan ports, so a change to one
+       can miss the other
+     - low
+     - One SDC for both levels takes the chain count from the width of ``scan_in``
+     - ``make check-sdc-unchanged`` on both grades and the derivative (``runs/sdc_single_source.rst``)
+   * - The first-pass record said that no row stood in ``signoff/pending``, and its drop picture cut
+       the macro table at the eighth of fourteen macros
+     - low
+     - The record is corrected, and the drawing script makes the picture taller for a long legend
+     - drop picture of run ``lr_first_pass`` drawn again from its sign-off run
+   * - A layout change that is judged only by the flow's own timing can leave a sign-off check
+       failing
+     - medium
+     - Every layout run of the derivative that changes the layout gets its whole sign-off once it
+       looks closed
+     - whole sign-off of run ``lr_closure``, and the release run of 1.3

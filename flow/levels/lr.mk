@@ -40,3 +40,10 @@ CELL_TARGET_OPTIONS = --die-area-limit 50750
 # a spare flop of their own clock within the reach.
 SPARE_CHANNEL_GROUPS = 1
 SPARE_FLOP_REACH = $(SPARE_REACH)
+
+# timing ECO
+# In run lr_closure the stage read the worst shift-mode hold end at FF, the port path from rec_data[140]
+# into u_ingress.in_data_q[140], at +13.0 ps, and sign-off at -0.8 ps: its capture clock on the clk_hif
+# tree came 11.4 ps later there. On a port path no part of the clock is common to launch and capture,
+# so the whole tree's difference counts. The derivative's ends are held to 20 ps.
+ROUTED_HOLD_MARGIN = 20
