@@ -116,8 +116,9 @@ test-spare-reach:
 	@echo "with groups allowed in the channels, the reach check rejects a channel register and a clk_hif register beyond reach"
 
 # both grades keep release 1.0's pins, give release 1.2's final DEF and hold the record latency on
-# every bench run; the 1.1 GHz grade runs its own bench case too
-GRADE_TARGET = check-pins check-release-def latency-bench $(if $(GRADE),grade-bench)
+# every bench run; the 1.1 GHz grade runs its own bench case too, and the derivative has no released
+# DEF to give
+GRADE_TARGET = check-pins $(if $(LEVEL),,check-release-def) latency-bench $(if $(GRADE),grade-bench)
 
 targets: clock-targets clock-corners cell-targets scan-sim xprop hold-cells offset-evidence check-views compare-views \
   leakage loop-report spare-reach $(GRADE_TARGET)
