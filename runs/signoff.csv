@@ -73,11 +73,11 @@ borkum_rtx_lr,core_area_um2,48706.2
 borkum_rtx_lr,die_area_um2,50672.6
 borkum_rtx_lr,excepted_endpoints,330
 borkum_rtx_lr,exceptions,17
-borkum_rtx_lr,hold_slack_ns,0.007279
+borkum_rtx_lr,hold_slack_ns,0.00657
 borkum_rtx_lr,max_delays_ns,0.8
 borkum_rtx_lr,period_ns,1
 borkum_rtx_lr,power_mw,114.772
-borkum_rtx_lr,setup_slack_ns,0.120612
+borkum_rtx_lr,setup_slack_ns,0.065201
 borkum_rtx_lr,synth_cells,75067
 borkum_rtx_lr,timed_endpoints,90961
 borkum_rtx_lr,wire_length_um,753957
