@@ -9,15 +9,18 @@ outline and pins differ, so it cannot be placed where the base was. What the bas
 say about the spare cells and metal-only ECOs, the crossings and the resets holds for the derivative,
 and this document gives everything that differs.
 
-The derivative is not released and has no hand-off views yet, so no abstract, merged GDS, shift-mode
-or TT model or hand-off SDC has been built or checked for it. Every layout figure below comes from its
-first-pass layout, run ``lr_first_pass``, and the figures will change with its final layout. ``make
-LEVEL=lr integration-figures`` measures them again on the routed database, SPEF and DEF in
-``build/lr``. It writes the functional timing models at SS and FF with the hand-off's own model script,
-and the ``clk_core`` insertion at SS, TT and FF, each in a session that reads only that corner's
-libraries, into ``build/lr/integration``. The static drop and the power come from the whole sign-off
-run of the same layout, which that target does not repeat. Every figure that involves a macro rests
-on the kit's typical-only SRAM views and is an estimate.
+The derivative is released as 1.3 on the final layout of run ``lr_closure``, whose final DEF has the
+sha256 kept in ``runs/release_1_3_lr_final_def.sha256``. ``make LEVEL=lr handoff`` builds its hand-off
+views as for the base: GDS, LEF, the scan-inserted netlist, the SDC and the timing models of both modes
+at SS, TT and FF, the nominal SPEF, the offset list, the scan chains and the spare list, which ``make
+LEVEL=lr check-views compare-views`` check (``runs/lr_handoff_views.rst``). Every layout figure below
+comes from that final layout. ``make LEVEL=lr integration-figures`` measures them on the routed
+database, SPEF and DEF in ``build/lr``. It writes the functional timing models at SS and FF with the
+hand-off's own model script, and the ``clk_core`` insertion at SS, TT and FF, each in a session that
+reads only that corner's libraries, into ``build/lr/integration``. The static drop and the power come
+from the whole sign-off run of release 1.3 (``runs/release_1_3.rst``), which that target does not
+repeat. Every figure that involves a macro rests on the kit's typical-only SRAM views and is an
+estimate.
 
 Outline and pins
 ----------------
@@ -86,9 +89,9 @@ other net over them.
      - Ingress FIFO
      - 2.0 mW each
 
-The macros cover 13,576 um2. In the sign-off run of ``lr_first_pass`` the block takes 114.8 mW at TT
-on its sustained workload, 93.6 mW of it in the macros. With ideal supplies on its M9 pins it drops at
-most 8.95 mV (1.28%) on ``VDD`` and 8.18 mV (1.17%) on ``VSS``, both at the register file
+The macros cover 13,576 um2. In the sign-off run of release 1.3 the block takes 114.5 mW at TT on its
+sustained workload, 93.6 mW of it in the macros. With ideal supplies on its M9 pins it drops at most
+8.95 mV (1.28%) on ``VDD`` and 8.17 mV (1.17%) on ``VSS``, both at the register file
 ``u_ingress.u_rf0.u_mem``. Of the 3% per rail that the specification allows, the block takes 1.28% and
 leaves 1.72% (12.0 mV) to the top's grid and bumps. These figures are estimates, because the macros
 have typical-only power views and their power is the specification's.
@@ -106,39 +109,39 @@ base. Clock-to-output figures hold the clock insertion delay, and the derated on
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Figure, ps, run ``lr_first_pass``
+   * - Figure, ps, run ``lr_closure``
      - ``ring_*``
      - ``flit_*``, ``ack_*``
      - ``rec_*``, ``cpl_*``
    * - Latest clock to output at SS
-     - 320.6
-     - 560.2
-     - 518.4
+     - 325.5
+     - 548.6
+     - 425.8
    * - The same with the 5% late derate
-     - 336.6
-     - 588.2
-     - 544.4
+     - 341.8
+     - 576.0
+     - 447.0
    * - Largest setup at SS
-     - 120.1
-     - -59.6
-     - 210.6
+     - 133.6
+     - -23.7
+     - 236.7
    * - Earliest change of an output at FF
-     - 141.5
-     - 251.2
+     - 138.3
+     - 248.5
      - 182.0
    * - The same with the 5% early derate
-     - 134.4
-     - 238.6
+     - 131.4
+     - 236.1
      - 172.9
    * - Largest hold at FF
-     - 17.5
-     - 161.2
-     - 62.4
+     - 14.7
+     - 150.8
+     - 61.3
 
 ``ack_data[63:25]`` drive nothing and have no arcs. Between two instances of the derivative the link
-budget of the ring, 4,000 ps less the derated clock to output, is 3,663.4 ps. The receiver's
-``clk_ring`` pin may lag the sender's by 116.0 ps (the earliest ring output less the largest ring hold
-and the 8 ps hold uncertainty), or by 108.9 ps where the top applies the early derate to the model.
+budget of the ring, 4,000 ps less the derated clock to output, is 3,658.2 ps. The receiver's
+``clk_ring`` pin may lag the sender's by 115.7 ps (the earliest ring output less the largest ring hold
+and the 8 ps hold uncertainty), or by 108.8 ps where the top applies the early derate to the model.
 Placed side by side in R0, neighbours' ring pins are about 171 um apart plus the gap between the
 blocks, and the delay of that route is the top's to time.
 
@@ -158,25 +161,28 @@ from the pin. No clock pin has a scheduled offset.
      - Latest register, ps
      - Mean of registers, ps
      - Skew, ps
-   * - ``lr_first_pass``
+   * - ``lr_closure``
      - SS
-     - 327.0
-     - 301.2
-     - 51.4
-   * - ``lr_first_pass``
+     - 318.0
+     - 297.4
+     - 43.7
+   * - ``lr_closure``
      - TT
-     - 258.3
-     - 236.9
-     - 39.7
-   * - ``lr_first_pass``
+     - 252.7
+     - 233.7
+     - 37.2
+   * - ``lr_closure``
      - FF
-     - 222.6
-     - 203.0
-     - 33.2
+     - 218.2
+     - 200.2
+     - 34.3
 
-The latest sink at every corner is the clock pin of the store macro ``u_store.u_bank0_lo.u_mem``.
-The insertion is about 33 ps later than that of ``borkum_rtx`` at SS, so a top that places both kinds
-of block balances each shim against the block that it serves.
+The latest sink at every corner is the register ``u_packer.u_fresh.g_entry[3].entry_data_q[117]`` and the
+earliest is the clock pin of the store macro ``u_store.u_bank1_hi.u_mem``. Each SRAM clock buffer hangs on
+the tree net from which its SRAM is clocked closest to the registers' mean arrival, so the macros are
+clocked within the registers' spread (``runs/lr_closure.rst``). The insertion is 24.2 ps later than that of ``borkum_rtx``
+at SS (318.0 against 293.8 ps, run ``spares_base_g1000``), so a top that places both kinds of block
+balances each shim against the block that it serves.
 
 Quiet time and drain bound
 --------------------------
