@@ -8,6 +8,15 @@ export CLK_CORE_PERIOD
 # period at or under 0.909 ns that the bench runs exactly.
 BENCH_PERIOD_NS = 0.908
 
+# further bench runs, each a comma-separated run with its own clk_core period (ns)
+# At 0.908 ns the packer has about a tenth of its cycles to spare at the host's full rate, which hides
+# a loss of packing efficiency: with the pairing level's sum one lower on odd values (sign-off's mutant
+# 0 of the parameterized RTL, tests/cases/mutants/packer_pair_sum.patch) the workload held the full rate
+# at 0.908 ns and lost it at 0.93 ns and at every slower period tried. At the 1.0 GHz grade's period the
+# packer has no cycle to spare, so the workload there shows such a loss as back-pressure on rec_ready.
+# The grade's RTL is the 1.0 GHz grade's, which must hold the full rate at 1.0 ns.
+BENCH_EXTRA_RUNS = +test=workload,+seed=1,+period_ns=1.0
+
 # clock tree
 # the grade's offsets are listed apart from the 1.0 GHz grade's
 OFFSETS_FILE = flow/grades/g1100/offsets.tsv
