@@ -129,3 +129,51 @@ The odd alignment is reached only through the allocator's own pick order, which 
 The bench fails if either alignment is missing, but it does not steer the picks. A slot granted while held
 is seen only when slot k + 2 is still held as a single, as it was for slots 15 and 47. Frees in the cycle
 of a grant and the ``hold`` input are not exercised.
+
+Packer pairing level, 1.1 GHz grade
+-----------------------------------
+
+The parameterized RTL moved sign-off's draw. At release 1.3's commit a4b97a1, the whole sign-off of the
+1.1 GHz grade with ``--release`` failed its mutant check with 25 of 30 caught (83.3%, against at least
+85%), because mutant 0 of the all draw survived beside 2, 8, 23 and 26::
+
+  0,all,survived,,"rtl/rtx_packer.sv:402: bit 0 of 'level + {3'd0, close} + {3'd0, zero}' stuck at 0 in 'sum - 4'd1', in the logic of u_packer.level_early (Yosys's $sub, pin A, bit 0 of 4)"
+
+The 1.0 GHz grade's sign-off at the same commit caught it with ``test=workload,seed=1``. The mutant
+takes one off an odd pairing sum twice, so the packer reckons its level one lower than it is after some
+empty slots and packs less well. ``tests/cases/mutants/packer_pair_sum.patch`` holds it by hand. The
+locked testbench was built with the patched RTL and run from the project's root (run
+``g1100_mutant_0_periods``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Runs of the patched RTL
+     - Outcome
+   * - ``+test=workload``, seeds 1 to 5, ``+period_ns=0.908``
+     - pass
+   * - the other eight tests, seeds 11 and 12, at 0.908 ns
+     - pass (16 runs)
+   * - ``+test=workload +seed=1`` at 0.93 and 0.95 ns
+     - fail, ``nack_full_rate``: ``rec_ready`` low in 6 and 44 of 1,600 cycles
+   * - ``+test=workload +seed=1`` at 0.97 ns
+     - fail, ``workload``: ``rec_ready`` low in 5 of 1,600 cycles
+   * - ``+test=workload``, seeds 1, 2, 3 and 11, at 1.0 ns
+     - fail, ``workload``: ``rec_ready`` low in 77 of 1,600 cycles
+   * - the other eight tests, seed 1, at 1.0 ns
+     - pass
+
+One further run of ``mixed`` was started outside the project's root, found no directed vectors and is
+not counted. The mutant costs packing efficiency only, and at 0.908 ns the packer has about a tenth of its
+cycles to spare at the host's full rate, which hides the loss. The grade's RTL is the 1.0 GHz grade's and
+must hold the full rate at 1.0 ns too, so the grade's design description gains the run
+``+test=workload +seed=1 +period_ns=1.0`` after its own ten (``BENCH_EXTRA_RUNS`` in
+``flow/grades/g1100.mk``, written by ``scripts/grade_design.py``, commit c89c878). Neither the design nor
+the draw changed.
+
+Sign-off's bench and mutant checks of the grade at c89c878 (run ``g1100_mutants``, ``--only
+bench,mutants``) passed 17 of 17 bench items and caught 26 of 30 (86.7%) and 20 of 20 of the control
+draw. Mutant 0 is caught by ``test=workload,seed=1,period_ns=1.0``; survivors 2, 8, 23 and 26 stay as
+described above. The bench figures of the grade (ingress rate 204.8 Gb/s, 13,420 cycles, latency at
+most 14.473 ns) did not change, since sign-off takes them from the runs at the grade's period.
