@@ -1,10 +1,12 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit a4b97a1. It adds the long-reach derivative ``borkum_rtx_lr`` on the layout of
-run ``lr_closure`` (``runs/lr_closure.rst``). The four levels of release 1.2 were not signed off again
-at this commit (section Not run). This record and the README's release table were added in the commits
-after it.
+Release 1.3 is commit a4b97a1 for the long-reach derivative ``borkum_rtx_lr``, on the layout of run
+``lr_closure`` (``runs/lr_closure.rst``), and for the 1.0 GHz grade ``borkum_rtx`` and its ECO revision
+``borkum_rtx-eco``, signed off again there. The 1.1 GHz grade failed its mutant check at a4b97a1; it and
+its ECO revision are signed off at commit c89c878, which adds one bench run to the grade (section Released
+levels). So the release does not stand on one commit, as its issue asks. This record and the README's
+release table were added in the commits after it.
 
 Release run
 -----------
@@ -60,15 +62,87 @@ power at TT; IR drop VDD                  3%                  114.5 mW; 1.28%
 spare reach                               20 um               18.6 um, 163 groups
 ========================================  ==================  ===========================
 
-Not run
--------
+Released levels
+---------------
 
-The issue of this release also asks for the four released levels to be signed off again at the same
-commit with ``--release``, for ``make check-release-def`` on both grades there and for the ECO revisions'
-DEF and GDS checksums. The derivative's release run ended after the session's time for whole runs, so
-none of these was run from the clone. In the working copy, with the flow files of the release commit,
-both grades were rebuilt from synthesis and ``make check-release-def`` passed on each (``9f6eff0a...``
-and ``b9ed90a0...``). The clone built both grades' layouts and views at the release commit, and
-their final DEFs equal release 1.2's by sha256 (``9f6eff0a...`` and ``b9ed90a0...``). Their sign-off, their
-targets and the ECO revisions remain open, so release 1.3 holds the derivative alone, and the released
-levels stay those of release 1.2.
+The same clone, with the locked files beside it and the same empty home folder, already held both grades'
+layouts and hand-off views built at the release commit (section Release run). At a4b97a1, one whole
+sign-off at a time on 14 cores::
+
+  make FLOW_THREADS=8 SIGNOFF_CORES=14 signoff SIGNOFF_FLAGS=--release              69 min 5 s, exit 0
+  make check-release-def                                                            exit 0
+  make GRADE=g1100 FLOW_THREADS=8 SIGNOFF_CORES=14 signoff SIGNOFF_FLAGS=--release  67 min 38 s, exit 2
+  make GRADE=g1100 check-release-def                                                exit 0
+  make FLOW_THREADS=8 SIGNOFF_CORES=14 signoff-eco SIGNOFF_FLAGS=--release          17:18 to 18:03 UTC
+
+While the first sign-off ran, ``make eco-function eco-handoff ECO=id_revision_metal`` built both ECO
+revisions on 4 threads (28 min 37 s and 29 min 35 s, exit 0). The last call's exit status was not kept,
+since the script that timed it was stopped to hold back the 1.1 GHz ECO run; its log ends with the
+rehearsal's equivalence and no error. Sign-off's last lines::
+
+  SIGNOFF PASS borkum_rtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL borkum_rtx-g1100 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS borkum_rtx-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The 1.1 GHz grade caught 25 of 30 mutants of the all draw (83.3%, against at least 85%): the parameterized
+RTL moved the draw, and its new mutant 0 in the packer survived at the grade's bench period of 0.908 ns
+while the 1.0 GHz grade caught it. Commit c89c878 gives the grade a workload run at 1.0 ns, the better
+test that catches it; neither the design nor the draw changed (``runs/mutant_survivors.rst``, section
+Packer pairing level, 1.1 GHz grade). Every other check and the project's targets of that call passed.
+The clone was then brought to c89c878::
+
+  make GRADE=g1100 FLOW_THREADS=8 SIGNOFF_CORES=14 signoff SIGNOFF_FLAGS=--release      54 min 54 s, exit 0
+  make GRADE=g1100 FLOW_THREADS=8 SIGNOFF_CORES=14 signoff-eco SIGNOFF_FLAGS=--release  45 min 1 s, exit 0
+
+with the last lines::
+
+  SIGNOFF PASS borkum_rtx-g1100: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS borkum_rtx-g1100-eco: 31 passed; not applicable: antenna, levels, faults
+
+Mutant 0 was caught by ``test=workload,seed=1,period_ns=1.0``, and the grade caught 26 of 30 (86.7%).
+The first call's targets, ``check-release-def`` among them, passed with their bad-input tests.
+The commits between a4b97a1 and c89c878 change the derivative's integration notes, the grade's bench runs
+(``flow/grades/g1100.mk``, ``signoff/grades/g1100.design.json``, ``signoff/grades/g1100.toml``), the
+writer of that file and its CI test; none of them is read by the derivative's or the 1.0 GHz grade's
+build or sign-off. Neither of those was run again at c89c878.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - Result
+     - Release 1.2
+     - Same
+   * - Final DEF, 1.0 GHz (``make check-release-def``)
+     - ``9f6eff0a...``
+     - ``9f6eff0a...``
+     - yes
+   * - Final DEF, 1.1 GHz (``make GRADE=g1100 check-release-def``)
+     - ``b9ed90a0...``
+     - ``b9ed90a0...``
+     - yes
+   * - Final GDS, 1.0 GHz; 1.1 GHz
+     - ``9d12be91...``; ``a2a630c1...``
+     - ``9d12be91...``; ``a2a630c1...``
+     - yes
+   * - ECO final DEF and GDS, 1.0 GHz
+     - ``4f0f0d41...``, ``a4275a48...``
+     - ``4f0f0d41...``, ``a4275a48...``
+     - yes
+   * - ECO final DEF and GDS, 1.1 GHz
+     - ``f62ee06d...``, ``cbd8d000...``
+     - ``f62ee06d...``, ``cbd8d000...`` (clean clone)
+     - yes
+
+Sign-off's figures of both grades and the 1.0 GHz ECO revision equal release 1.2's in the README: setup
++94.5 ps and +69.9 ps, hold +10.4 ps and +10.5 ps at FF (estimates), 83.9 mW and 87.2 mW, static drop
+1.28% and 1.33% on VDD, and the ``record`` check passed 18 of 18 figures against ``runs/signoff.csv`` in
+each run. The mutant checks of the parameterized RTL: 26 of 30 caught by each of the four levels
+(the 1.1 GHz levels at c89c878), survivors 2, 8, 23 and 26, and 20 of 20 of the control draw. The frozen
+check of each ECO revision held base layers, pins and outline against its base's final DEF, and each ECO
+call's spare-mapping tests, rehearsal with a spare flop and, on the 1.1 GHz grade, proof before mapping
+passed in the same call.
+
+CI ran ``.ci/run`` on a clean clone of commit c000f9a with an empty home folder, ``CI=true`` and
+``CI_CORES=4``, beside the 1.1 GHz grade's sign-off, and passed in 29 min 54 s.
