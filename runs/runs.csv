@@ -62,3 +62,6 @@ lr_first_pass,signoff,120.6,0.0,7.3,,0,13675,327.0,374b2ae
 release_1_3_lr,signoff (release),65.2,0.0,6.6,,0,13561,318.0,a4b97a1
 release_1_3_g1000,signoff (release),94.5,0.0,10.4,,0,10534,293.8,a4b97a1
 release_1_3_g1100,signoff (release),69.9,0.0,10.5,,0,10537,288.1,c89c878
+release_1_3_f1c0992_lr,signoff (release),65.2,0.0,6.6,,0,13561,318.0,f1c0992
+release_1_3_f1c0992_g1000,signoff (release),94.5,0.0,10.4,,0,10534,293.8,f1c0992
+release_1_3_f1c0992_g1100,signoff (release),69.9,0.0,10.5,,0,10537,288.1,f1c0992
