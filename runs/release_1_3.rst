@@ -21,7 +21,7 @@ c89c878, had been built there at that commit. Each level's hand-off manifest was
 ``check-views`` read it as ``19 files, commit f1c0992ec7b0, tree clean``.
 
 ``make check-release-lock`` passed (``pass files: 0 of 14 locked files are missing or changed``). Then,
-one whole sign-off at a time on 14 cores, from 20:17 to 01:04 UTC on 2026-12-24::
+one whole sign-off at a time on 14 cores, from 20:17 UTC on 2026-12-24 to 01:04 UTC on 2026-12-25::
 
   make LEVEL=lr FLOW_THREADS=8 SIGNOFF_CORES=14 signoff SIGNOFF_FLAGS=--release          89 min 49 s, exit 0
   make FLOW_THREADS=8 SIGNOFF_CORES=14 signoff SIGNOFF_FLAGS=--release                   60 min 4 s, exit 0
@@ -31,7 +31,7 @@ one whole sign-off at a time on 14 cores, from 20:17 to 01:04 UTC on 2026-12-24:
   make check-release-def                                                                 exit 0
   make GRADE=g1100 check-release-def                                                     exit 0
 
-The derivative's call ran beside CI for its first 24 minutes. Sign-off's last lines::
+The derivative's call ran beside CI for its first 24 minutes. The last lines of sign-off and of the two DEF checks::
 
   SIGNOFF PASS borkum_rtx_lr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF PASS borkum_rtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
