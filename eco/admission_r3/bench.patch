@@ -1,0 +1,274 @@
+--- a/tb/borkum_rtx_tb.sv
++++ b/tb/borkum_rtx_tb.sv
+@@ -196,6 +196,8 @@
+       "ring": u_resets.ring();
+       "store": u_loss.store();
+       "scan": u_resets.scan();
++      "three_beat_packets": u_traffic.short_packet_run("three_beat_packets", 3, '{32, 64});
++      "two_beat_packets": u_traffic.short_packet_run("two_beat_packets", 2, '{64});
+       default: u_score.error($sformatf("unknown test %s", test));
+     endcase
+     stop();
+--- a/tb/lr/rtx_tb_lr_runs.sv
++++ b/tb/lr/rtx_tb_lr_runs.sv
+@@ -55,68 +55,12 @@
+     u_control.check_counters(1);
+   endtask
+ 
+-  // Short packets against the window. With no idle wait a packet closes in the first cycle without a
+-  // record, which a backlogged FIFO leaves only after a two-beat record, so 64-byte records make packets
+-  // of two beats and 32-byte and 64-byte records in turn packets of three. Where the window binds, every
+-  // entry is live and the rate is the window's bound. Elsewhere the rate is only held below the bound.
+-  localparam real BLOCK_LATENCY_NS = 40.0;
+-
+-  task automatic window_bound(input string name, input int beats, input int lengths [$], input bit binds);
+-    real gbps;
+-    real bound_gbps;
+-    real beats_per_packet;
+-    longint low;
+-    longint first_packet;
+-    longint packet_beats;
+-    longint packets;
+-    logic [31:0] status;
+-    u_score.note({"case ", name});
+-    u_source.length_mode = LENGTH_LIST;
+-    u_source.length_list = lengths;
+-    u_source.gap_permille = 0;
+-    u_source.generate_left = -1;
+-    u_source.enable = 1;
+-    u_control.wait_hif(2400);
+-    first_packet = u_receiver.count_log.size();
+-    u_traffic.measure(1600, gbps, low);
+-    packets = 0;
+-    packet_beats = 0;
+-    for (longint k = first_packet; k < u_receiver.count_log.size(); k++) begin
+-      packets++;
+-      for (int i = 0; i < u_receiver.count_log[k]; i++) begin
+-        packet_beats += record_two_beats(u_score.rec_data[u_score.pkt_tag[u_score.key(u_receiver.seq_log[k], i)]][7:0]) ? 2 : 1;
+-      end
+-    end
+-    beats_per_packet = (packets == 0) ? 0.0 : real'(packet_beats) / real'(packets);
+-    u_ring.read(REG_STATUS, status);
+-    bound_gbps = ENTRIES * beats * 256.0 / (ROUND_TRIP_NS + BLOCK_LATENCY_NS);
+-    $display("FIGURE %s_gbps %0.3f", name, gbps);
+-    $display("%s: %0.2f beats a packet, window bound %0.3f Gb/s, rec_ready low in %0d of 1600 cycles, %0d live entries",
+-             name, beats_per_packet, bound_gbps, low, status[15:8]);
+-    if (beats_per_packet < beats - 0.05 || beats_per_packet > beats + 0.05) begin
+-      u_score.error($sformatf("%s: %0.2f beats a packet, expected %0d", name, beats_per_packet, beats));
+-    end
+-    if (gbps > bound_gbps * 1.02) begin
+-      u_score.error($sformatf("%s: %0.3f Gb/s, above the bound of a window of %0d entries, %0.3f Gb/s", name, gbps,
+-                              ENTRIES, bound_gbps));
+-    end
+-    if (binds && (gbps < bound_gbps * 0.95 || low == 0 || status[15:8] != 255)) begin
+-      u_score.error($sformatf("%s: %0.3f Gb/s with %0d live entries, the window of %0d entries binds at %0.3f Gb/s",
+-                              name, gbps, status[15:8], ENTRIES, bound_gbps));
+-    end
+-    u_control.drain(4000.0);
+-  endtask
+-
++  // two-beat packets where the window binds, then three-beat packets where it must not
+   task automatic short_packets();
+-    u_control.power_on();
+-    u_acker.rtt_ns = ROUND_TRIP_NS;
+-    u_receiver.credit_delay_min = 4;
+-    u_receiver.credit_delay_max = 4;
+-    u_ring.write(REG_IDLE_CLOSE, 0);
+-    window_bound("two_beat_packets", 2, '{64}, 1);
+-    window_bound("three_beat_packets", 3, '{32, 64}, 0);
+-    u_ring.write(REG_IDLE_CLOSE, 4);
+-    u_control.check_counters(1);
++    u_traffic.short_packets_begin();
++    u_traffic.window_bound("two_beat_packets", 2, '{64}, 1);
++    u_traffic.window_bound("three_beat_packets", 3, '{32, 64}, 0);
++    u_traffic.short_packets_end();
+   endtask
+ 
+   // An ack of a packet sent before a core reset arrives just inside the drain bound. The quiet time must
+--- a/tb/rtx_tb_pkg.sv
++++ b/tb/rtx_tb_pkg.sv
+@@ -3,6 +3,7 @@
+ package rtx_tb_pkg;
+ 
+   // block constants
++  localparam int ENTRIES = 160;
+   localparam int MIN_ENTRIES = 160;
+   localparam int MAX_ENTRIES = 256;
+   localparam int FLIT_CREDITS = 32;
+@@ -22,6 +23,9 @@
+   localparam real RING_PERIOD = 10.0;
+   localparam real SCAN_PERIOD = 10.0;
+ 
++  // fabric round trip
++  localparam real ROUND_TRIP_NS = 600.0;
++
+   // registers
+   localparam logic [7:0] REG_ID = 8'h00;
+   localparam logic [7:0] REG_CTRL = 8'h01;
+--- a/tb/rtx_tb_traffic.sv
++++ b/tb/rtx_tb_traffic.sv
+@@ -403,4 +403,164 @@
+     end
+   endtask
+ 
++  // read admission against the true flit queue
++  // The admission of clk_core cycle c gates the read of c+1, which would be taken in c+4, so each slot
++  // is judged four cycles late from values sampled mid-cycle. The new record is counted as a two-beat
++  // record, which pushes two flits and a third if it may close its packet, so the queue had room for it
++  // if waiting_q at that take plus the close is at most 1.
++  typedef struct packed {
++    bit         counting;
++    bit         advance;
++    bit         possible;
++    bit         read;
++    bit         flit_held;
++    bit         entries_held;
++    bit         close_new;
++    logic [1:0] waiting;
++  } slot_t;
++
++  slot_t   slots [5];
++  bit      admission_counting = 0;
++  longint  held_slots;
++  longint  held_flit;
++  longint  held_room;
++  longint  held_room_stalled;
++  longint  held_entries;
++  realtime first_held_room_ns;
++
++  task automatic admission_clear();
++    held_slots = 0;
++    held_flit = 0;
++    held_room = 0;
++    held_room_stalled = 0;
++    held_entries = 0;
++    first_held_room_ns = -1.0;
++  endtask
++
++  always @(negedge dut.clk_core) begin
++    slot_t now;
++    bit advanced;
++    now.counting = admission_counting;
++    now.advance = dut.u_packer.egress_advance;
++    now.possible = dut.u_ingress.core_run && dut.u_ingress.available_q && !dut.u_ingress.second_q
++                   && dut.u_ingress.alloc_ok && !dut.u_ingress.core_quiet && !dut.u_ingress.ingress_pause;
++    now.read = dut.u_ingress.fresh_rd;
++    now.flit_held = dut.u_packer.on_time && dut.u_packer.egress_advance
++                    && !(dut.u_packer.fresh_rd ? dut.u_packer.fits_read : dut.u_packer.fits_idle);
++    now.entries_held = dut.u_packer.on_time && dut.u_packer.egress_advance
++                       && !(dut.u_packer.fresh_rd ? dut.u_packer.room_read : dut.u_packer.room_idle);
++    now.close_new = dut.u_packer.fresh_rd ? dut.u_packer.ahead == 3'd6 : dut.u_packer.close_slot;
++    now.waiting = dut.u_packer.waiting_q;
++    for (int i = 4; i > 0; i--) begin
++      slots[i] = slots[i - 1];
++    end
++    slots[0] = now;
++
++    // slot c in 4, its read slot c+1 in 3, the take c+4 in 0
++    if (slots[4].counting && slots[3].possible && !slots[3].read) begin
++      held_slots++;
++      held_entries += slots[4].entries_held;
++      if (slots[4].flit_held) begin
++        held_flit++;
++        advanced = 1;
++        for (int i = 0; i < 5; i++) begin
++          advanced &= slots[i].advance;
++        end
++        if (int'(slots[0].waiting) + int'(slots[4].close_new) <= 1) begin
++          if (!advanced) begin
++            held_room_stalled++;
++          end else begin
++            held_room++;
++            if (first_held_room_ns < 0.0) begin
++              first_held_room_ns = $realtime;
++            end
++          end
++        end
++      end
++    end
++  end
++
++  // Short packets behind a backlog. With no idle wait a packet closes in the first cycle without a
++  // record, which a backlogged FIFO leaves only after a two-beat record, so 64-byte records make packets
++  // of two beats and 32-byte and 64-byte records in turn packets of three. Where the window binds, every
++  // entry is live and the rate is the window's bound. Elsewhere the rate is only held below the bound.
++  localparam real BLOCK_LATENCY_NS = 40.0;
++
++  task automatic window_bound(input string name, input int beats, input int lengths [$], input bit binds);
++    real gbps;
++    real bound_gbps;
++    real beats_per_packet;
++    longint low;
++    longint first_packet;
++    longint packet_beats;
++    longint packets;
++    logic [31:0] status;
++    u_score.note({"case ", name});
++    u_source.length_mode = LENGTH_LIST;
++    u_source.length_list = lengths;
++    u_source.gap_permille = 0;
++    u_source.generate_left = -1;
++    u_source.enable = 1;
++    u_control.wait_hif(2400);
++    first_packet = u_receiver.count_log.size();
++    admission_clear();
++    admission_counting = 1;
++    measure(1600, gbps, low);
++    admission_counting = 0;
++    packets = 0;
++    packet_beats = 0;
++    for (longint k = first_packet; k < u_receiver.count_log.size(); k++) begin
++      packets++;
++      for (int i = 0; i < u_receiver.count_log[k]; i++) begin
++        packet_beats += record_two_beats(u_score.rec_data[u_score.pkt_tag[u_score.key(u_receiver.seq_log[k], i)]][7:0]) ? 2 : 1;
++      end
++    end
++    beats_per_packet = (packets == 0) ? 0.0 : real'(packet_beats) / real'(packets);
++    u_ring.read(REG_STATUS, status);
++    bound_gbps = ENTRIES * beats * 256.0 / (ROUND_TRIP_NS + BLOCK_LATENCY_NS);
++    $display("FIGURE %s_gbps %0.3f", name, gbps);
++    $display("%s: %0.2f beats a packet, window bound %0.3f Gb/s, rec_ready low in %0d of 1600 cycles, %0d live entries",
++             name, beats_per_packet, bound_gbps, low, status[15:8]);
++    $display("admission %s: %0d held slots, %0d held by the flit room, %0d of them with room in the flit queue and %0d more with an egress stall, %0d held by the entries",
++             name, held_slots, held_flit, held_room, held_room_stalled, held_entries);
++    if (beats_per_packet < beats - 0.05 || beats_per_packet > beats + 0.05) begin
++      u_score.error($sformatf("%s: %0.2f beats a packet, expected %0d", name, beats_per_packet, beats));
++    end
++    if (gbps > bound_gbps * 1.02) begin
++      u_score.error($sformatf("%s: %0.3f Gb/s, above the bound of a window of %0d entries, %0.3f Gb/s", name, gbps,
++                              ENTRIES, bound_gbps));
++    end
++    if (held_room != 0) begin
++      u_score.error($sformatf("%s: %0d read slots held by the flit room while the flit queue had room, the first judged at %0.3f ns",
++                              name, held_room, first_held_room_ns));
++    end
++    if (binds && (gbps < bound_gbps * 0.95 || low == 0 || status[15:8] != 255)) begin
++      u_score.error($sformatf("%s: %0.3f Gb/s with %0d live entries, the window of %0d entries binds at %0.3f Gb/s",
++                              name, gbps, status[15:8], ENTRIES, bound_gbps));
++    end
++    if (binds && held_entries == 0) begin
++      u_score.error($sformatf("%s: no read slot held by the entries, so the window did not bind", name));
++    end
++    u_control.drain(4000.0);
++  endtask
++
++  task automatic short_packets_begin();
++    u_control.power_on();
++    u_acker.rtt_ns = ROUND_TRIP_NS;
++    u_receiver.credit_delay_min = 4;
++    u_receiver.credit_delay_max = 4;
++    u_ring.write(REG_IDLE_CLOSE, 0);
++  endtask
++
++  task automatic short_packets_end();
++    u_ring.write(REG_IDLE_CLOSE, 4);
++    u_control.check_counters(1);
++  endtask
++
++  task automatic short_packet_run(input string name, input int beats, input int lengths [$]);
++    short_packets_begin();
++    window_bound(name, beats, lengths, 0);
++    short_packets_end();
++  endtask
++
+ endmodule
