@@ -15,8 +15,10 @@ source flow/eco_names.tcl
 
 # spare kinds
 # A change written for the metal-only ECO names the kinds of the spare mix, so each kind stands for
-# its master here. A spare flop needs the mapping onto a placed spare, which this script doesn't do.
+# its master here. A spare flop becomes a new flop of the spare's master beside the register that its
+# D names, on that register's clock leaf, with SI and SE tied low as a spare's are.
 set spare_masters {}
+set spare_outputs {}
 set in [open $::env(SPARE_MIX)]
 set number 0
 while {[gets $in line] >= 0} {
@@ -29,6 +31,7 @@ while {[gets $in line] >= 0} {
     error "$::env(SPARE_MIX) line $number: no kind and master in '$line'"
   }
   dict set spare_masters [lindex $fields 0] [lindex $fields 1]
+  dict set spare_outputs [lindex $fields 0] [lindex $fields 4]
 }
 close $in
 if {![dict size $spare_masters]} {
@@ -39,9 +42,60 @@ if {![dict size $spare_masters]} {
 # Every INSTANCE/PIN is looked up before any edit, so a reference names the net that the pin has in
 # the released layout. Words without a slash are the ECO's own nets and must start with eco_.
 set cells {}
+set flops {}
 set connects {}
 set removes {}
 set old_nets {}
+
+# registers of a clock, in the functional mode
+proc clock_registers {clock} {
+  if {![llength [get_clocks -quiet $clock]]} {
+    error "no clock $clock"
+  }
+  set names {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    dict set names [string map {\\ ""} [get_full_name $cell]] 1
+  }
+  return $names
+}
+
+# cell NAME DFF clock=CLOCK D=INSTANCE/PIN [QN=NET]: D must name a pin of a register of CLOCK
+proc read_flop {number name pins} {
+  set clock ""
+  set given {}
+  foreach pin $pins {
+    if {![regexp {^([^=]+)=([^=]+)$} $pin -> terminal reference]} {
+      error "line $number: $pin is no PIN=NET"
+    }
+    if {$terminal eq "clock"} {
+      set clock $reference
+      continue
+    }
+    if {$terminal ni {D QN}} {
+      error "line $number: a spare flop takes D and QN only, not $terminal"
+    }
+    dict set given $terminal $reference
+    if {[string first / $reference] >= 0} {
+      dict set ::old_nets $reference [[find_pin $reference] getNet]
+    }
+  }
+  if {$clock eq ""} {
+    error "line $number: $name needs clock=CLOCK"
+  }
+  if {![dict exists $given D] || [string first / [dict get $given D]] < 0} {
+    error "line $number: D of $name must name a pin of the register beside which it is placed"
+  }
+  set register [[find_pin [dict get $given D]] getInst]
+  set clock_pin [$register findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    error "line $number: [$register getName] has no clock pin"
+  }
+  if {![dict exists [clock_registers $clock] [string map {\\ ""} [$register getName]]]} {
+    error "line $number: [$register getName] is no register of $clock"
+  }
+  return [list $name $given [$clock_pin getNet] $register]
+}
+
 set in [open $::env(ECO_CHANGES)]
 set number 0
 while {[gets $in line] >= 0} {
@@ -54,8 +108,12 @@ while {[gets $in line] >= 0} {
   switch -- $verb {
     cell {
       set pins [lassign $words name master]
-      if {$master in {DFF TIE}} {
-        error "line $number: spare kind $master can't be added as a new cell"
+      if {$master eq "TIE"} {
+        error "line $number: spare kind TIE can't be added as a new cell"
+      }
+      if {$master eq "DFF"} {
+        lappend flops [read_flop $number $name $pins]
+        continue
       }
       if {[dict exists $spare_masters $master]} {
         set master [dict get $spare_masters $master]
@@ -128,6 +186,7 @@ global_route -start_incremental
 
 set touched {}
 set added {}
+set flops_added {}
 foreach cell $cells {
   lassign $cell name master pins
   if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
@@ -141,6 +200,42 @@ foreach cell $cells {
     dict set touched [$net getName] 1
   }
   lappend added $inst
+}
+
+# new flops beside their registers, each with a tie cell of its own for SI and SE
+# The register's clock leaf is routed again with the new sink on it, which a mapped spare flop, already
+# on a leaf, does not need.
+set tie_master [dict get $spare_masters TIE]
+set tie_pin [dict get $spare_outputs TIE]
+foreach flop $flops {
+  lassign $flop name given clock_net register
+  foreach taken [list $name ${name}_tie ${name}_low] {
+    if {[$block findInst $taken] ne "NULL" || [$block findNet $taken] ne "NULL"} {
+      error "cell $name: $taken is the name of a cell or net"
+    }
+  }
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $spare_masters DFF]] $name]
+  set tie [odb::dbInst_create $block [$db findMaster $tie_master] ${name}_tie]
+  set low [odb::dbNet_create $block ${name}_low]
+  $low setSigType SIGNAL
+  [$tie findITerm $tie_pin] connect $low
+  [$inst findITerm SI] connect $low
+  [$inst findITerm SE] connect $low
+  [$inst findITerm CLK] connect $clock_net
+  dict for {terminal reference} $given {
+    set net [reference_net $reference]
+    [$inst findITerm $terminal] connect $net
+    dict set touched [$net getName] 1
+  }
+  dict set touched ${name}_low 1
+  dict set touched [$clock_net getName] 1
+  lassign [$register getLocation] x y
+  foreach cell [list $inst $tie] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  lappend added $inst $tie
+  lappend flops_added $inst $tie
 }
 foreach connect $connects {
   lassign $connect reference name
@@ -165,7 +260,12 @@ foreach name $removes {
 }
 
 # new cells start at the middle of the placed cells they connect to, and take a place beside them
-set unplaced $added
+set unplaced {}
+foreach inst $added {
+  if {[lsearch -exact $flops_added $inst] < 0} {
+    lappend unplaced $inst
+  }
+}
 while {[llength $unplaced]} {
   set left {}
   foreach inst $unplaced {

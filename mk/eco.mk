@@ -1,32 +1,95 @@
 # ECO on a copy of the routed layout: make eco-function ECO=NAME
 # An ECO whose folder holds spare_changes.txt is metal-only: it maps its change onto the base's spare
 # cells and reroutes the touched nets alone. One with changes.txt adds cells (functional ECO).
+# A level's own file, spare_changes_LEVEL.txt or changes_LEVEL.txt (LEVEL g1000, g1100 or lr), comes
+# before both and sets the style of that level alone.
 ECO ?= id_revision
 ECO_SPEC ?= eco/$(ECO)
-ECO_SPARE_CHANGES ?= $(ECO_SPEC)/spare_changes.txt
+ECO_LEVEL = $(or $(LEVEL),$(GRADE),g1000)
+ECO_LEVEL_CHANGES := $(wildcard $(ECO_SPEC)/spare_changes_$(ECO_LEVEL).txt $(ECO_SPEC)/changes_$(ECO_LEVEL).txt)
+ifneq ($(words $(ECO_LEVEL_CHANGES)),$(filter 0 1,$(words $(ECO_LEVEL_CHANGES))))
+$(error $(ECO_SPEC) holds both a metal-only and a functional change of $(ECO_LEVEL))
+endif
+ECO_SPARE_CHANGES ?= $(or $(filter %/spare_changes_$(ECO_LEVEL).txt,$(ECO_LEVEL_CHANGES)),$(if $(ECO_LEVEL_CHANGES),$(ECO_SPEC)/spare_changes_$(ECO_LEVEL).txt,$(ECO_SPEC)/spare_changes.txt))
 ECO_STYLE ?= $(if $(wildcard $(ECO_SPARE_CHANGES)),metal,function)
-ECO_FUNCTION_CHANGES ?= $(ECO_SPEC)/changes.txt
+ECO_FUNCTION_CHANGES ?= $(or $(filter %/changes_$(ECO_LEVEL).txt,$(ECO_LEVEL_CHANGES)),$(ECO_SPEC)/changes.txt)
 ECO_DIR = $(BUILD)/eco/$(ECO)
 ECO_SRC = $(ECO_DIR)/src
 ECO_FLOW = $(ECO_DIR)/flow
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-ECO_BENCH_TEST ?= +test=ring +seed=8 $(if $(BENCH_PERIOD_NS),+period_ns=$(BENCH_PERIOD_NS))
 
-# the grade's design description, with the patched sources
-ECO_DESIGN = $(if $(GRADE),signoff/grades/$(GRADE).design.json,design.json)
+# the level's design description: the derivative's, the grade's or the 1.0 GHz grade's
+ECO_DESIGN = $(if $(LEVEL),design_$(LEVEL).json,$(if $(GRADE),signoff/grades/$(GRADE).design.json,design.json))
+eco_bench_field = $(shell python3 -c 'import json; bench = json.load(open("$(ECO_DESIGN)"))["bench"]; print($(1))')
+ECO_BENCH_FILES := $(call eco_bench_field," ".join(bench["files"]))
+ECO_BENCH_TOP := $(call eco_bench_field,bench["top"])
+
+# bench runs that the revision adds to its design description, one a line, at the level's bench period
+# unless a run names its own; bench_runs_LEVEL.txt comes before bench_runs.txt
+ECO_BENCH_RUNS := $(firstword $(wildcard $(ECO_SPEC)/bench_runs_$(ECO_LEVEL).txt $(ECO_SPEC)/bench_runs.txt))
+ECO_RUN_OPTIONS = $(if $(ECO_BENCH_RUNS),--runs $(ECO_BENCH_RUNS)) $(if $(BENCH_PERIOD_NS),--period-ns $(BENCH_PERIOD_NS))
+
+# the runs of eco-bench, separated by semicolons: the ID read and the revision's own runs
+ECO_BENCH_TEST ?= +test=ring +seed=8 $(if $(BENCH_PERIOD_NS),+period_ns=$(BENCH_PERIOD_NS))$(if $(ECO_BENCH_RUNS),;$(shell python3 scripts/eco_design.py runs $(ECO_RUN_OPTIONS)))
 
 # sources: a copy of the RTL and the bench with the ECO's patches
-$(ECO_SRC)/patched: $(ECO_SPEC)/rtl.patch $(ECO_SPEC)/bench.patch $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_DESIGN)
+$(ECO_SRC)/patched: $(ECO_SPEC)/rtl.patch $(ECO_SPEC)/bench.patch $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_DESIGN) $(ECO_BENCH_RUNS) scripts/eco_design.py
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	patch -p1 -d $(ECO_SRC) < $(ECO_SPEC)/rtl.patch
 	patch -p1 -d $(ECO_SRC) < $(ECO_SPEC)/bench.patch
-	python3 -c 'import json, sys; design = json.load(open("$(ECO_DESIGN)")); \
-	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
-	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(abspath $(ECO_SRC)) $(ECO_DIR)/design.json
+	python3 scripts/eco_design.py design --design $(ECO_DESIGN) --sources $(abspath $(ECO_SRC)) $(ECO_RUN_OPTIONS) \
+	  -o $(ECO_DIR)/design.json
 	touch $@
+
+# the files that the level takes from the ECO's folder
+eco-files:
+	@echo "level $(ECO_LEVEL), style $(ECO_STYLE)"
+	@echo "changes $(if $(filter metal,$(ECO_STYLE)),$(ECO_SPARE_CHANGES),$(ECO_FUNCTION_CHANGES))"
+	@echo "design $(ECO_DESIGN), bench top $(ECO_BENCH_TOP)"
+	@echo "bench runs $(or $(ECO_BENCH_RUNS),none)"
+	@echo "bench cases $(ECO_BENCH_TEST)"
+
+# each level must find its own change file or the common one, and a level with two must stop
+ECO_FILE_CASES = tests/cases/eco_levels
+ECO_FILE_TESTS = $(BUILD)/tests/eco_levels
+
+test-eco-files:
+	@mkdir -p $(ECO_FILE_TESTS)
+	@status=0; \
+	for level in g1000 GRADE=g1100 LEVEL=lr; do \
+	  name=$${level#*=}; setting=$$(echo $$level | grep "=" || true); \
+	  for spec in split common; do \
+	    $(MAKE) --no-print-directory -s eco-files $$setting ECO_SPEC=$(ECO_FILE_CASES)/$$spec || status=1; \
+	  done > $(ECO_FILE_TESTS)/$$name.log 2>&1; \
+	  diff $(ECO_FILE_CASES)/expected_$$name.txt $(ECO_FILE_TESTS)/$$name.log || { echo "FAIL the files of $$name differ"; status=1; }; \
+	done; \
+	if $(MAKE) --no-print-directory -s eco-files ECO_SPEC=$(ECO_FILE_CASES)/both > $(ECO_FILE_TESTS)/both.log 2>&1; then \
+	  echo "FAIL make took two change files of g1000"; status=1; \
+	elif ! grep -q "holds both a metal-only and a functional change of g1000" $(ECO_FILE_TESTS)/both.log; then \
+	  cat $(ECO_FILE_TESTS)/both.log; status=1; \
+	fi; \
+	exit $$status
+	@echo "each level takes its own change file and bench runs, else the common ones, and two change files of a level stop make"
+
+# the design description must refuse a run that it already has and a line that is no run
+ECO_DESIGN_TESTS = $(BUILD)/tests/eco_design
+
+test-eco-design:
+	@mkdir -p $(ECO_DESIGN_TESTS)
+	@for case in repeated_run no_run twice; do \
+	  if python3 scripts/eco_design.py design --design signoff/grades/g1100.design.json --sources src \
+	      --runs tests/cases/eco_design/$$case.txt --period-ns 0.908 -o $(ECO_DESIGN_TESTS)/$$case.json > $(ECO_DESIGN_TESTS)/$$case.log 2>&1; then \
+	    echo "FAIL eco_design.py took tests/cases/eco_design/$$case.txt"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL tests/cases/eco_design/$$case.txt" $(ECO_DESIGN_TESTS)/$$case.log || { cat $(ECO_DESIGN_TESTS)/$$case.log; exit 1; }; \
+	done
+	@python3 scripts/eco_design.py design --design signoff/grades/g1100.design.json --sources src \
+	  --runs eco/admission_r3/bench_runs.txt --period-ns 0.908 -o $(ECO_DESIGN_TESTS)/good.json
+	@python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+	  sys.exit(0 if runs[-2:] == ["+test=three_beat_packets +seed=11 +period_ns=0.908", "+test=two_beat_packets +seed=12 +period_ns=0.908"] else 1)' \
+	  $(ECO_DESIGN_TESTS)/good.json || { echo "FAIL eco_design.py wrote the wrong runs"; exit 1; }
+	@echo "eco_design.py refuses a repeated run, a line that is no run and a run listed twice, and appends the revision's runs"
 
 # the changed RTL synthesized, for sign-off's comparison with the ECO's netlist
 $(ECO_DIR)/synth/$(DESIGN_TOP).v: RTL_FILES = $(ECO_RTL_FILES)
@@ -34,10 +97,16 @@ $(ECO_DIR)/synth/$(DESIGN_TOP).v: $(ECO_SRC)/patched tools/synth.tcl $(SDC_FUNC)
 	$(call run_synthesis,$(ECO_DIR)/synth)
 
 # the released layout is the start; it is copied, never edited
-$(ECO_DIR)/start.odb: $(ROUTED_DB) $(FLOW_DIR)/final.def
+# A copy of a released layout kept outside the build folder may stand in for it (ECO_START_ODB,
+# ECO_START_DEF and ECO_START_SPARES), so that no stage of the base is remade.
+ECO_START_ODB ?= $(ROUTED_DB)
+ECO_START_DEF ?= $(FLOW_DIR)/final.def
+ECO_START_SPARES ?= $(FLOW_DIR)/spares.tsv
+
+$(ECO_DIR)/start.odb: $(ECO_START_ODB) $(ECO_START_DEF)
 	mkdir -p $(ECO_DIR)
-	cp $(ROUTED_DB) $@
-	cp $(FLOW_DIR)/final.def $(ECO_DIR)/start.def
+	cp $(ECO_START_ODB) $@
+	cp $(ECO_START_DEF) $(ECO_DIR)/start.def
 
 ifeq ($(ECO_STYLE),function)
 $(ECO_FLOW)/final.def: export ECO_START_DB = $(ECO_DIR)/start.odb
@@ -47,13 +116,16 @@ $(ECO_FLOW)/final.def: $(ECO_DIR)/start.odb $(ECO_FUNCTION_CHANGES) flow/eco_fun
 	mkdir -p $(ECO_FLOW)/logs
 	$(call run_stage,flow/eco_function.tcl,$(ECO_FLOW)/logs/eco_function.log)
 
+$(ECO_FLOW)/eco.odb $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef $(ECO_FLOW)/equivalence.v: $(ECO_FLOW)/final.def
+
 ECO_REPORT = $(ECO_FLOW)/reports/eco_function.rpt
 ECO_NETLIST = $(ECO_FLOW)/final.def
+ECO_DB = $(ECO_FLOW)/eco.odb
 else
 # metal-only: map onto spares, hold every other net's wires, route the touched nets in a scratch
 # design, splice them back, and compare every net's wiring with the start
 $(ECO_DIR)/spares.tsv: $(ECO_DIR)/start.odb
-	cp $(FLOW_DIR)/spares.tsv $@
+	cp $(ECO_START_SPARES) $@
 
 $(ECO_FLOW)/mapped.def: export ECO_START_DB = $(ECO_DIR)/start.odb
 $(ECO_FLOW)/mapped.def: export ECO_CHANGES = $(ECO_SPARE_CHANGES)
@@ -92,6 +164,7 @@ $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/eq
 
 ECO_REPORT = $(ECO_FLOW)/reports/eco_nets.rpt
 ECO_NETLIST = $(ECO_FLOW)/equivalence.v
+ECO_DB = $(ECO_FLOW)/final.odb
 endif
 
 # the held-wiring route and the net comparison on their small cases, good and bad
@@ -101,7 +174,7 @@ test-compare-def-nets:
 
 # the ECO revision's views, built and checked as the base's are
 eco-handoff: eco-layout
-	$(MAKE) handoff check-views check-pins HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DB=$(ECO_FLOW)/final.odb HANDOFF_DIR=$(ECO_DIR)/handoff
+	$(MAKE) handoff check-views check-pins HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DB=$(ECO_DB) HANDOFF_DIR=$(ECO_DIR)/handoff
 
 # The LEF paths of the technology file count from the folder's real place. It is written again on
 # every call and kept only where it changed, so that a folder moved or reached by another link
@@ -142,30 +215,38 @@ test-gds-merge-log:
 	@grep -q "^FAIL cannot read tests/cases/gds_merge/none.txt" $(GDS_MERGE_TESTS)/none.log
 	@echo "gds_repeat.py merge-log passes tests/cases/gds_merge/clean.txt and names the three warnings of no_lef.txt"
 
-# the bench case must fail on the released RTL and pass on the changed one
-# It is built by Verilator as sign-off builds the bench: the four-state simulator fires the RTL's
-# assertions on unknown values before the resets.
+# every bench run of the ECO must fail on the released RTL and pass on the changed one
+# The bench is built by Verilator as sign-off builds it: the four-state simulator fires the RTL's
+# assertions on unknown values before the resets. Each side is built once and runs every case.
 ECO_BENCH_DIR = $(ECO_DIR)/bench
 ECO_PATCHED_BENCH := $(patsubst tb/%,$(ECO_SRC)/tb/%,$(ECO_BENCH_FILES))
 
-# $(1) list of RTL files, $(2) folder of the run
-eco_bench_run = mkdir -p $(2) && \
-  verilator --binary --timing --assert -Wno-fatal -j 4 --timescale 1ns/1ps --top-module borkum_rtx_tb --Mdir $(2) \
-    -f rtl/models.f -f $(1) $(ECO_PATCHED_BENCH) > $(2)/build.log 2>&1 && \
-  $(2)/Vborkum_rtx_tb $(ECO_BENCH_TEST) > $(2)/run.log 2>&1
+# $(1) list of RTL files, $(2) folder of the build
+eco_bench_build = mkdir -p $(2) && \
+  $(call bench_build,$(1) rtl/models.f,$(ECO_PATCHED_BENCH),$(ECO_BENCH_TOP),$(2)) > $(2)/build.log 2>&1 \
+  || { tail -20 $(2)/build.log; echo "FAIL the bench did not build with $(1)"; exit 1; }
 
 eco-bench: $(ECO_SRC)/patched
-	mkdir -p $(ECO_BENCH_DIR)
-	printf '%s\n' $(RTL_FILES) > $(ECO_BENCH_DIR)/released.f
-	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_BENCH_DIR)/changed.f
-	@if $(call eco_bench_run,$(ECO_BENCH_DIR)/released.f,$(ECO_BENCH_DIR)/released); then \
-	  echo "FAIL the ECO's bench case passed on the released RTL"; exit 1; \
-	fi
-	@grep -q "^BENCH FAIL" $(ECO_BENCH_DIR)/released/run.log || { tail -20 $(ECO_BENCH_DIR)/released/*.log; echo "FAIL no bench verdict on the released RTL"; exit 1; }
-	$(call eco_bench_run,$(ECO_BENCH_DIR)/changed.f,$(ECO_BENCH_DIR)/changed) || { tail -20 $(ECO_BENCH_DIR)/changed/*.log; exit 1; }
-	@grep -q "^BENCH PASS" $(ECO_BENCH_DIR)/changed/run.log && ! grep -q "ERROR" $(ECO_BENCH_DIR)/changed/run.log \
-	  || { tail -20 $(ECO_BENCH_DIR)/changed/run.log; echo "FAIL no pass on the changed RTL"; exit 1; }
-	@echo "bench $(ECO_BENCH_TEST): fails on the released RTL, passes on the changed RTL"
+	rm -rf $(ECO_BENCH_DIR) && mkdir -p $(ECO_BENCH_DIR)
+	printf '%s\n' +incdir+rtl $(RTL_FILES) > $(ECO_BENCH_DIR)/released.f
+	printf '%s\n' +incdir+$(ECO_SRC)/rtl $(ECO_RTL_FILES) > $(ECO_BENCH_DIR)/changed.f
+	$(call eco_bench_build,$(ECO_BENCH_DIR)/released.f,$(ECO_BENCH_DIR)/released)
+	$(call eco_bench_build,$(ECO_BENCH_DIR)/changed.f,$(ECO_BENCH_DIR)/changed)
+	@echo '$(ECO_BENCH_TEST)' | tr ';' '\n' | { status=0; number=0; \
+	while read -r run; do \
+	  test -n "$$run" || continue; \
+	  number=$$((number + 1)); released=$(ECO_BENCH_DIR)/released/run_$$number.log; changed=$(ECO_BENCH_DIR)/changed/run_$$number.log; \
+	  if $(ECO_BENCH_DIR)/released/V$(ECO_BENCH_TOP) $$run > $$released 2>&1; then \
+	    echo "FAIL bench $$run passed on the released RTL"; status=1; \
+	  elif ! grep -q "^BENCH FAIL" $$released; then \
+	    tail -20 $$released; echo "FAIL bench $$run: no verdict on the released RTL"; status=1; \
+	  elif ! $(ECO_BENCH_DIR)/changed/V$(ECO_BENCH_TOP) $$run > $$changed 2>&1 \
+	      || ! grep -q "^BENCH PASS" $$changed || grep -q "ERROR" $$changed; then \
+	    tail -20 $$changed; echo "FAIL bench $$run: no pass on the changed RTL"; status=1; \
+	  else \
+	    echo "bench $$run: fails on the released RTL, passes on the changed RTL"; \
+	  fi; \
+	done; test $$number -gt 0 || { echo "FAIL no bench run in ECO_BENCH_TEST"; status=1; }; exit $$status; }
 
 # the ECO's netlist against the changed RTL
 $(ECO_DIR)/equivalence/result: $(ECO_NETLIST) $(ECO_DIR)/synth/$(DESIGN_TOP).v tools/equivalence.mk scripts/remove_ports.py
@@ -199,6 +280,21 @@ test-eco: $(ECO_DIR)/start.odb $(ECO_FLOW)/final.def
 	fi
 	@grep -q "^equivalence: exit code [1-9]" $(ECO_TESTS)/equivalence_released.log
 	@echo "the ECO stops on an unknown register, and its netlist is not proved equal to the released RTL"
+
+# the premap of a spare flop must stop before any edit on each bad change, with its own message
+test-eco-function-stops: $(ECO_DIR)/start.odb tests/cases/eco_function/stops.tsv
+	@grep -v "^#" tests/cases/eco_function/stops.tsv | { status=0; cases=0; \
+	while IFS='	' read -r changes message; do \
+	  cases=$$((cases + 1)); folder=$(ECO_DIR)/tests/$$(basename $$changes .txt); rm -rf $$folder; mkdir -p $$folder; \
+	  if ECO_START_DB=$(ECO_DIR)/start.odb ECO_CHANGES=$$changes ECO_OUT_DIR=$$folder \
+	      $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $$folder/eco_function.log flow/eco_function.tcl > /dev/null 2>&1; then \
+	    echo "FAIL the functional ECO took $$changes"; status=1; \
+	  elif ! grep -q "$$message" $$folder/eco_function.log || [ -e $$folder/final.def ] || [ -e $$folder/reports/eco_function.rpt ]; then \
+	    echo "FAIL the functional ECO stopped on $$changes for another cause, or after an edit"; status=1; \
+	  else \
+	    echo "stops before any edit on $$changes: $$(grep -m 1 -o "$$message.*" $$folder/eco_function.log)"; \
+	  fi; \
+	done; test $$cases -gt 0 || { echo "FAIL no case in tests/cases/eco_function/stops.tsv"; status=1; }; exit $$status; }
 
 # the spare mapping must stop before any edit on each bad change, with its own message
 test-eco-spares: $(ECO_DIR)/start.odb $(ECO_DIR)/spares.tsv tests/cases/eco_spares/stops.tsv
@@ -240,6 +336,14 @@ eco-rehearsal:
 	$(MAKE) eco-rehearsal-equivalence || status=1; \
 	exit $$status
 
+# the rehearsal proved before mapping: its flop and gate added as new cells on a copy of the layout
+REHEARSAL_PREMAP_NETLIST = $(REHEARSAL_DIR)/premap/flow/equivalence.v
+
+eco-rehearsal-premap:
+	$(MAKE) eco-layout ECO=rehearsal_flop ECO_STYLE=function ECO_FUNCTION_CHANGES=$(REHEARSAL_CHANGES) ECO_DIR=$(REHEARSAL_DIR)/premap
+	$(MAKE) --no-print-directory equivalence-of EQUIV_OF_NETLIST=$(REHEARSAL_PREMAP_NETLIST) EQUIV_OF_ROOT=. \
+	  EQUIV_OF_DIR=$(REHEARSAL_REAL_DIR)/premap/equivalence EQUIV_OF_HINTS=$(BUILD)/synth/stages
+
 # the grade's own synthesis gives the hints, since no register of the RTL changes
 eco-rehearsal-equivalence:
 	@test -f $(REHEARSAL_NETLIST) && test -d $(BUILD)/synth/stages || { echo "FAIL no $(REHEARSAL_NETLIST) or synthesis stages: run make eco-rehearsal"; exit 1; }
@@ -274,4 +378,48 @@ equivalence-fault-of: $(EQUIV_FAULT)
 
 eco-function: eco-layout $(ECO_DIR)/synth/$(DESIGN_TOP).v eco-equivalence eco-bench
 
-.PHONY: eco-bench eco-equivalence eco-layout eco-function eco-premap eco-rehearsal eco-handoff test-eco test-eco-spares test-compare-def-nets test-gds-merge-log eco-rehearsal-equivalence test-eco-rehearsal-equivalence equivalence-of equivalence-fault-of
+# How the proof pairs a new flop with a register of the RTL, on the changes of
+# tests/cases/eco_function/pairing.tsv: each change is added as new cells on its own copy of the
+# layout and proved against the RTL with the case's patch, with the hints of that RTL's synthesis.
+# A case passes when the proof ends as the table expects (equal, or any other end).
+PAIRING_CASES = tests/cases/eco_function/pairing.tsv
+PAIRING_DIR = $(BUILD)/eco/pairing
+PAIRING_REAL_DIR = $(abspath $(shell readlink -f $(BUILD)))/eco/pairing
+PAIRING_CASE ?=
+
+eco-pairing-case:
+	@test -n "$(PAIRING_CASE)" || { echo "FAIL give PAIRING_CASE=NAME of $(PAIRING_CASES)"; exit 1; }
+	@grep -q "^$(PAIRING_CASE)	" $(PAIRING_CASES) || { echo "FAIL no case $(PAIRING_CASE) in $(PAIRING_CASES)"; exit 1; }
+	rm -rf $(PAIRING_DIR)/$(PAIRING_CASE)/src && mkdir -p $(PAIRING_DIR)/$(PAIRING_CASE)/src
+	cp -r rtl $(PAIRING_DIR)/$(PAIRING_CASE)/src/
+	patch=$$(awk -F '\t' '$$1 == "$(PAIRING_CASE)" {print $$3}' $(PAIRING_CASES)); \
+	if [ "$$patch" != "-" ]; then \
+	  patch -d $(PAIRING_DIR)/$(PAIRING_CASE)/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	  $(MAKE) --no-print-directory pairing-synthesis; \
+	fi
+	$(MAKE) --no-print-directory $(PAIRING_DIR)/$(PAIRING_CASE)/flow/final.def ECO_STYLE=function ECO_DIR=$(PAIRING_DIR)/$(PAIRING_CASE) \
+	  ECO_FUNCTION_CHANGES=$$(awk -F '\t' '$$1 == "$(PAIRING_CASE)" {print $$2}' $(PAIRING_CASES))
+	$(MAKE) --no-print-directory equivalence-of EQUIV_OF_NETLIST=$(PAIRING_DIR)/$(PAIRING_CASE)/flow/equivalence.v \
+	  EQUIV_OF_ROOT=$(PAIRING_DIR)/$(PAIRING_CASE)/src EQUIV_OF_DIR=$(PAIRING_REAL_DIR)/$(PAIRING_CASE)/equivalence \
+	  EQUIV_OF_HINTS=$(if $(filter -,$(shell awk -F '\t' '$$1 == "$(PAIRING_CASE)" {print $$3}' $(PAIRING_CASES) 2>/dev/null)),$(BUILD)/synth/stages,$(PAIRING_DIR)/$(PAIRING_CASE)/synth/stages)
+
+# the patched copy synthesized, for its hints
+pairing-synthesis: RTL_FILES = $(call source_rtl,$(PAIRING_DIR)/$(PAIRING_CASE)/src)
+pairing-synthesis:
+	$(call run_synthesis,$(PAIRING_DIR)/$(PAIRING_CASE)/synth)
+
+test-eco-pairing: $(PAIRING_CASES)
+	@mkdir -p $(PAIRING_DIR)
+	@grep -v "^#" $(PAIRING_CASES) | { status=0; cases=0; \
+	while IFS='	' read -r name changes patch expected; do \
+	  cases=$$((cases + 1)); \
+	  if $(MAKE) --no-print-directory eco-pairing-case PAIRING_CASE=$$name > $(PAIRING_DIR)/$$name.log 2>&1; then ended=equal; else ended=fails; fi; \
+	  proof="$$(grep -m 1 -o 'Verdict: [A-Z-]* (exit [0-9]*)' $(PAIRING_REAL_DIR)/$$name/equivalence/run.log 2>/dev/null)"; \
+	  if [ -n "$$proof" ] && [ "$$ended" = "$$expected" ]; then \
+	    echo "$$name: $$proof, as expected"; \
+	  else \
+	    echo "FAIL $$name: the proof $${proof:-did not run} ($$ended), expected $$expected"; status=1; \
+	  fi; \
+	done; test $$cases -gt 0 || { echo "FAIL no case in $(PAIRING_CASES)"; status=1; }; exit $$status; }
+
+.PHONY: eco-bench eco-equivalence eco-layout eco-function eco-premap eco-rehearsal eco-rehearsal-premap eco-pairing-case pairing-synthesis test-eco-pairing test-eco-function-stops eco-files test-eco-files test-eco-design eco-handoff test-eco test-eco-spares test-compare-def-nets test-gds-merge-log eco-rehearsal-equivalence test-eco-rehearsal-equivalence equivalence-of equivalence-fault-of

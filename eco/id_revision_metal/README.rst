@@ -85,9 +85,9 @@ A metal-only change cannot take a cell out, so there is no ``remove``.
 Proof before mapping
 --------------------
 
-``flow/eco_function.tcl`` also reads a change in spare kinds (all but DFF) and adds a new cell of each
-kind's master, so the change can be applied as a functional ECO to a copy of a routed layout before it
-is mapped onto spares. ``make eco-premap GRADE=g1100 ECO=id_revision_metal`` applies it to a copy of
+``flow/eco_function.tcl`` also reads a change in spare kinds and adds a new cell of each kind's
+master (a DFF beside the register that its D names, on that register's clock leaf), so the change can
+be applied as a functional ECO to a copy of a routed layout before it is mapped onto spares. ``make eco-premap GRADE=g1100 ECO=id_revision_metal`` applies it to a copy of
 the 1.1 GHz grade's routed layout and proves the ECO's netlist equal to the patched RTL. The bench case
 ``+test=ring +seed=8``, at the grade's bench period with the patched bench, must fail on the released
 RTL and pass on the changed one (``make eco-bench``).
