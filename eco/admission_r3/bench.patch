@@ -85,6 +85,17 @@
    endtask
  
    // An ack of a packet sent before a core reset arrives just inside the drain bound. The quiet time must
+--- a/tb/lr/rtx_tb_pkg.sv
++++ b/tb/lr/rtx_tb_pkg.sv
+@@ -43,7 +43,7 @@
+   localparam logic [7:0] REG_PACKETS = 8'h09;
+   localparam logic [7:0] REG_REPLAYS = 8'h0A;
+   localparam logic [7:0] REG_TIMEOUTS = 8'h0B;
+-  localparam logic [31:0] ID_VALUE = 32'h5254_5881;
++  localparam logic [31:0] ID_VALUE = 32'h5254_5883;
+ 
+   localparam int STATUS_PAUSED = 0;
+   localparam int STATUS_QUIET = 1;
 --- a/tb/rtx_tb_pkg.sv
 +++ b/tb/rtx_tb_pkg.sv
 @@ -3,6 +3,7 @@
@@ -105,6 +116,15 @@
    // registers
    localparam logic [7:0] REG_ID = 8'h00;
    localparam logic [7:0] REG_CTRL = 8'h01;
+@@ -35,7 +39,7 @@
+   localparam logic [7:0] REG_PACKETS = 8'h09;
+   localparam logic [7:0] REG_REPLAYS = 8'h0A;
+   localparam logic [7:0] REG_TIMEOUTS = 8'h0B;
+-  localparam logic [31:0] ID_VALUE = 32'h5254_5801;
++  localparam logic [31:0] ID_VALUE = 32'h5254_5803;
+ 
+   localparam int STATUS_PAUSED = 0;
+   localparam int STATUS_QUIET = 1;
 --- a/tb/rtx_tb_traffic.sv
 +++ b/tb/rtx_tb_traffic.sv
 @@ -403,4 +403,164 @@
