@@ -109,7 +109,9 @@ equivalence-mutant: $(MUTANT_BUILD)/result
 .PHONY: equivalence-mutant
 
 # equivalence job of a functional ECO (mk/eco.mk): $(1) netlist, $(2) RTL files, $(3) resolved folder,
-# $(4) the synthesis stages given as hints
+# $(4) the synthesis stages given as hints, $(5) options of scripts/rename_instances.py, if any
+# A new flop is paired with its RTL register through the hints, by the register's name, so a flop of
+# the change that bears another name (a spare's, or the change's own) is renamed in the job's copy.
 # The routed netlist holds the clock tree's SLVT cells as well. With the released synthesis's hints
 # the check ran out of time on exactly the two registers that the ECO changes, so the hints are taken
 # from a synthesis of the changed RTL.
@@ -119,6 +121,8 @@ define eco_equivalence
 	rm -rf $(3) && mkdir -p $(3)/in
 	cp -r $(4) $(3)/in/stages
 	python3 scripts/remove_ports.py --top $(DESIGN_TOP) --port scan_out $(1) $(3)/in/netlist.v
+	$(if $(strip $(5)),python3 scripts/rename_instances.py $(5) $(3)/in/netlist.v $(3)/in/netlist.v > $(3)/rename.log \
+	  || { cat $(3)/rename.log; exit 1; })
 	TMPDIR=/tmp $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(3)/in/reference.findings -o $(3)/in/reference.v $(2) > $(3)/reference.log 2>&1
 	@{ echo "input_paths:"; \
