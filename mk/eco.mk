@@ -222,16 +222,22 @@ ECO_BENCH_DIR = $(ECO_DIR)/bench
 ECO_PATCHED_BENCH := $(patsubst tb/%,$(ECO_SRC)/tb/%,$(ECO_BENCH_FILES))
 
 # $(1) list of RTL files, $(2) folder of the build
-eco_bench_build = mkdir -p $(2) && \
+eco_bench_build = rm -rf $(2) && mkdir -p $(2) && \
   $(call bench_build,$(1) rtl/models.f,$(ECO_PATCHED_BENCH),$(ECO_BENCH_TOP),$(2)) > $(2)/build.log 2>&1 \
   || { tail -20 $(2)/build.log; echo "FAIL the bench did not build with $(1)"; exit 1; }
 
-eco-bench: $(ECO_SRC)/patched
-	rm -rf $(ECO_BENCH_DIR) && mkdir -p $(ECO_BENCH_DIR)
+$(ECO_BENCH_DIR)/released/V$(ECO_BENCH_TOP): $(ECO_SRC)/patched rtl/models.f tools/sim.mk
+	mkdir -p $(ECO_BENCH_DIR)
 	printf '%s\n' +incdir+rtl $(RTL_FILES) > $(ECO_BENCH_DIR)/released.f
-	printf '%s\n' +incdir+$(ECO_SRC)/rtl $(ECO_RTL_FILES) > $(ECO_BENCH_DIR)/changed.f
 	$(call eco_bench_build,$(ECO_BENCH_DIR)/released.f,$(ECO_BENCH_DIR)/released)
+
+$(ECO_BENCH_DIR)/changed/V$(ECO_BENCH_TOP): $(ECO_SRC)/patched rtl/models.f tools/sim.mk
+	mkdir -p $(ECO_BENCH_DIR)
+	printf '%s\n' +incdir+$(ECO_SRC)/rtl $(ECO_RTL_FILES) > $(ECO_BENCH_DIR)/changed.f
 	$(call eco_bench_build,$(ECO_BENCH_DIR)/changed.f,$(ECO_BENCH_DIR)/changed)
+
+eco-bench: $(ECO_BENCH_DIR)/released/V$(ECO_BENCH_TOP) $(ECO_BENCH_DIR)/changed/V$(ECO_BENCH_TOP)
+	rm -f $(ECO_BENCH_DIR)/released/run_*.log $(ECO_BENCH_DIR)/changed/run_*.log
 	@echo '$(ECO_BENCH_TEST)' | tr ';' '\n' | { status=0; number=0; \
 	while read -r run; do \
 	  test -n "$$run" || continue; \
@@ -248,9 +254,33 @@ eco-bench: $(ECO_SRC)/patched
 	  fi; \
 	done; test $$number -gt 0 || { echo "FAIL no bench run in ECO_BENCH_TEST"; status=1; }; exit $$status; }
 
+# The proof pairs a new flop with its RTL register by the register's name, so each flop of the change
+# that stands for a register of the patched RTL is listed with that name in flop_names.tsv
+# (flop_names_LEVEL.tsv first); a metal-only change's flop is found under the spare that it took.
+ECO_FLOP_NAMES ?= $(firstword $(wildcard $(ECO_SPEC)/flop_names_$(ECO_LEVEL).tsv $(ECO_SPEC)/flop_names.tsv))
+ECO_RENAME = $(if $(ECO_FLOP_NAMES),--names $(ECO_FLOP_NAMES) $(if $(filter metal,$(ECO_STYLE)),--spares $(ECO_FLOW)/reports/eco_spares.rpt))
+
+# the renaming must take a flop under its spare and refuse a cell without one and a name that is taken
+RENAME_TESTS = $(BUILD)/tests/eco_rename
+
+test-rename-instances:
+	@mkdir -p $(RENAME_TESTS)
+	@python3 scripts/rename_instances.py --names tests/cases/eco_rename/good.tsv --spares tests/cases/eco_rename/eco_spares.rpt \
+	  tests/cases/eco_rename/block.v $(RENAME_TESTS)/good.v > $(RENAME_TESTS)/good.log 2>&1 \
+	  && grep -q '^  SDFHx1_ASAP7_75t_R \\u_core.late_q  (' $(RENAME_TESTS)/good.v \
+	  || { cat $(RENAME_TESTS)/good.log; echo "FAIL rename_instances.py did not rename spare_000_dff_1"; exit 1; }
+	@if python3 scripts/rename_instances.py --names tests/cases/eco_rename/bad.tsv --spares tests/cases/eco_rename/eco_spares.rpt \
+	    tests/cases/eco_rename/block.v $(RENAME_TESTS)/bad.v > $(RENAME_TESTS)/bad.log 2>&1; then \
+	  echo "FAIL rename_instances.py took tests/cases/eco_rename/bad.tsv"; exit 1; \
+	fi
+	@grep -q "^FAIL .*bad.tsv:2: eco_early_flop took no spare" $(RENAME_TESTS)/bad.log
+	@grep -q "^FAIL .*bad.tsv:3: the netlist already has an instance u_core.held_q" $(RENAME_TESTS)/bad.log
+	@test ! -e $(RENAME_TESTS)/bad.v
+	@echo "rename_instances.py renames a spare flop and refuses a cell without a spare and a name that is taken"
+
 # the ECO's netlist against the changed RTL
 $(ECO_DIR)/equivalence/result: $(ECO_NETLIST) $(ECO_DIR)/synth/$(DESIGN_TOP).v tools/equivalence.mk scripts/remove_ports.py
-	$(call eco_equivalence,$(ECO_FLOW)/equivalence.v,$(ECO_RTL_FILES),$(abspath $(shell readlink -f $(ECO_DIR)))/equivalence,$(ECO_DIR)/synth/stages)
+	$(call eco_equivalence,$(ECO_FLOW)/equivalence.v,$(ECO_RTL_FILES),$(abspath $(shell readlink -f $(ECO_DIR)))/equivalence,$(ECO_DIR)/synth/stages,$(ECO_RENAME))
 	cp $(ECO_DIR)/equivalence/run.log $@
 
 eco-equivalence: $(ECO_DIR)/equivalence/result
@@ -356,11 +386,12 @@ test-eco-rehearsal-equivalence:
 	  EQUIV_OF_DIR=$(REHEARSAL_REAL_DIR)/equivalence_fault EQUIV_OF_HINTS=$(BUILD)/synth/stages
 
 # equivalence of a netlist with the RTL listed in rtl/files.f of a source folder: EQUIV_OF_NETLIST,
-# EQUIV_OF_ROOT, EQUIV_OF_DIR (a resolved folder for the job) and EQUIV_OF_HINTS
+# EQUIV_OF_ROOT, EQUIV_OF_DIR (a resolved folder for the job), EQUIV_OF_HINTS and EQUIV_OF_NAMES (flop
+# names, if any)
 source_rtl = $(foreach file,$(filter-out -% +%,$(shell sed -e 's://.*::' -e 's:#.*::' $(1)/rtl/files.f)),$(if $(findstring /models/,$(file)),,$(1)/$(file)))
 
 equivalence-of:
-	$(call eco_equivalence,$(EQUIV_OF_NETLIST),$(call source_rtl,$(EQUIV_OF_ROOT)),$(EQUIV_OF_DIR),$(EQUIV_OF_HINTS))
+	$(call eco_equivalence,$(EQUIV_OF_NETLIST),$(call source_rtl,$(EQUIV_OF_ROOT)),$(EQUIV_OF_DIR),$(EQUIV_OF_HINTS),$(if $(EQUIV_OF_NAMES),--names $(EQUIV_OF_NAMES)))
 	@echo "$(EQUIV_OF_NETLIST) is equal to the RTL of $(EQUIV_OF_ROOT): $$(grep -m 1 -i "verdict" $(EQUIV_OF_DIR)/run.log)"
 
 # the same job against that RTL with a known fault must not pass
@@ -401,6 +432,7 @@ eco-pairing-case:
 	  ECO_FUNCTION_CHANGES=$$(awk -F '\t' '$$1 == "$(PAIRING_CASE)" {print $$2}' $(PAIRING_CASES))
 	$(MAKE) --no-print-directory equivalence-of EQUIV_OF_NETLIST=$(PAIRING_DIR)/$(PAIRING_CASE)/flow/equivalence.v \
 	  EQUIV_OF_ROOT=$(PAIRING_DIR)/$(PAIRING_CASE)/src EQUIV_OF_DIR=$(PAIRING_REAL_DIR)/$(PAIRING_CASE)/equivalence \
+	  EQUIV_OF_NAMES=$(filter-out -,$(shell awk -F '\t' '$$1 == "$(PAIRING_CASE)" {print $$5}' $(PAIRING_CASES) 2>/dev/null)) \
 	  EQUIV_OF_HINTS=$(if $(filter -,$(shell awk -F '\t' '$$1 == "$(PAIRING_CASE)" {print $$3}' $(PAIRING_CASES) 2>/dev/null)),$(BUILD)/synth/stages,$(PAIRING_DIR)/$(PAIRING_CASE)/synth/stages)
 
 # the patched copy synthesized, for its hints
@@ -411,7 +443,7 @@ pairing-synthesis:
 test-eco-pairing: $(PAIRING_CASES)
 	@mkdir -p $(PAIRING_DIR)
 	@grep -v "^#" $(PAIRING_CASES) | { status=0; cases=0; \
-	while IFS='	' read -r name changes patch expected; do \
+	while IFS='	' read -r name changes patch expected names; do \
 	  cases=$$((cases + 1)); \
 	  if $(MAKE) --no-print-directory eco-pairing-case PAIRING_CASE=$$name > $(PAIRING_DIR)/$$name.log 2>&1; then ended=equal; else ended=fails; fi; \
 	  proof="$$(grep -m 1 -o 'Verdict: [A-Z-]* (exit [0-9]*)' $(PAIRING_REAL_DIR)/$$name/equivalence/run.log 2>/dev/null)"; \
@@ -422,4 +454,4 @@ test-eco-pairing: $(PAIRING_CASES)
 	  fi; \
 	done; test $$cases -gt 0 || { echo "FAIL no case in $(PAIRING_CASES)"; status=1; }; exit $$status; }
 
-.PHONY: eco-bench eco-equivalence eco-layout eco-function eco-premap eco-rehearsal eco-rehearsal-premap eco-pairing-case pairing-synthesis test-eco-pairing test-eco-function-stops eco-files test-eco-files test-eco-design eco-handoff test-eco test-eco-spares test-compare-def-nets test-gds-merge-log eco-rehearsal-equivalence test-eco-rehearsal-equivalence equivalence-of equivalence-fault-of
+.PHONY: eco-bench eco-equivalence eco-layout eco-function eco-premap eco-rehearsal eco-rehearsal-premap eco-pairing-case pairing-synthesis test-eco-pairing test-eco-function-stops eco-files test-eco-files test-eco-design test-rename-instances eco-handoff test-eco test-eco-spares test-compare-def-nets test-gds-merge-log eco-rehearsal-equivalence test-eco-rehearsal-equivalence equivalence-of equivalence-fault-of
