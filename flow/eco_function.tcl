@@ -59,9 +59,11 @@ proc clock_registers {clock} {
   return $names
 }
 
-# cell NAME DFF clock=CLOCK D=INSTANCE/PIN [QN=NET]: D must name a pin of a register of CLOCK
+# cell NAME DFF clock=CLOCK D=NET [QN=NET] [near=INSTANCE/PIN]: the flop goes beside the register that
+# near names, else the one whose pin D names, and that register must be one of CLOCK
 proc read_flop {number name pins} {
   set clock ""
+  set near ""
   set given {}
   foreach pin $pins {
     if {![regexp {^([^=]+)=([^=]+)$} $pin -> terminal reference]} {
@@ -69,6 +71,10 @@ proc read_flop {number name pins} {
     }
     if {$terminal eq "clock"} {
       set clock $reference
+      continue
+    }
+    if {$terminal eq "near"} {
+      set near $reference
       continue
     }
     if {$terminal ni {D QN}} {
@@ -82,10 +88,13 @@ proc read_flop {number name pins} {
   if {$clock eq ""} {
     error "line $number: $name needs clock=CLOCK"
   }
-  if {![dict exists $given D] || [string first / [dict get $given D]] < 0} {
-    error "line $number: D of $name must name a pin of the register beside which it is placed"
+  if {$near eq "" && [dict exists $given D]} {
+    set near [dict get $given D]
   }
-  set register [[find_pin [dict get $given D]] getInst]
+  if {![dict exists $given D] || [string first / $near] < 0} {
+    error "line $number: D of $name must name a pin of the register beside which it is placed, or near= one"
+  }
+  set register [[find_pin $near] getInst]
   set clock_pin [$register findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     error "line $number: [$register getName] has no clock pin"

@@ -58,12 +58,18 @@ while {[gets $in line] >= 0} {
       }
       lassign [dict get $kinds $kind] master inputs output
       set clock -
+      set nears {}
       set given {}
       set connections {}
       foreach pin $pins {
         lassign [split $pin =] terminal reference
         if {$terminal eq "clock"} {
           set clock $reference
+          continue
+        }
+        if {$terminal eq "near" && $kind eq "DFF"} {
+          find_pin $reference
+          lappend nears $reference
           continue
         }
         if {[[$db findMaster $master] findMTerm $terminal] eq "NULL"} {
@@ -87,7 +93,7 @@ while {[gets $in line] >= 0} {
       if {$kind eq "DFF" && $clock eq "-"} {
         error "line $number: $name needs clock=CLOCK"
       }
-      lappend cells [list $name $kind $clock $connections]
+      lappend cells [list $name $kind $clock $connections $nears]
     }
     connect {
       lassign $words reference net
@@ -156,8 +162,11 @@ set pending $cells
 while {[llength $pending]} {
   set left {}
   foreach cell $pending {
-    lassign $cell name kind clock connections
+    lassign $cell name kind clock connections nears
     set points {}
+    foreach reference $nears {
+      lappend points [centre [[find_pin $reference] getInst]]
+    }
     foreach connection $connections {
       set reference [lindex $connection 1]
       if {[string first / $reference] >= 0} {
