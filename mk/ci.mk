@@ -38,7 +38,7 @@ ci-early: place
 
 CI_BASE = ci-model-tests unit test-unit-mutants test-checks test-cell-targets test-xprop test-hold-cells test-check-views test-compare-views \
   test-check-pins test-integration-figures test-check-release-def test-check-release-lock test-pictures test-gds-repeat \
-  test-gds-merge-log test-grade-design test-eco-files test-eco-design test-spare-reach test-compare-def-nets ci-flow check-floorplan ci-early ci-function
+  test-gds-merge-log test-grade-design test-eco-files test-eco-design test-admission test-spare-reach test-compare-def-nets ci-flow check-floorplan ci-early ci-function
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-base ci-lr
