@@ -16,7 +16,9 @@ ECO_FUNCTION_CHANGES ?= $(or $(filter %/changes_$(ECO_LEVEL).txt,$(ECO_LEVEL_CHA
 ECO_DIR = $(BUILD)/eco/$(ECO)
 ECO_SRC = $(ECO_DIR)/src
 ECO_FLOW = $(ECO_DIR)/flow
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+# files that the RTL patch adds
+ECO_ADDED_RTL := $(filter-out $(RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\)$$|\1|p' $(ECO_SPEC)/rtl.patch 2>/dev/null))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES) $(ECO_ADDED_RTL))
 
 # the level's design description: the derivative's, the grade's or the 1.0 GHz grade's
 ECO_DESIGN = $(if $(LEVEL),design_$(LEVEL).json,$(if $(GRADE),signoff/grades/$(GRADE).design.json,design.json))
@@ -39,6 +41,7 @@ $(ECO_SRC)/patched: $(ECO_SPEC)/rtl.patch $(ECO_SPEC)/bench.patch $(RTL_FILES) $
 	patch -p1 -d $(ECO_SRC) < $(ECO_SPEC)/rtl.patch
 	patch -p1 -d $(ECO_SRC) < $(ECO_SPEC)/bench.patch
 	python3 scripts/eco_design.py design --design $(ECO_DESIGN) --sources $(abspath $(ECO_SRC)) $(ECO_RUN_OPTIONS) \
+	  $(foreach file,$(ECO_ADDED_RTL),--add-file $(file)) \
 	  -o $(ECO_DIR)/design.json
 	touch $@
 

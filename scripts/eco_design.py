@@ -23,7 +23,8 @@ def read_runs(path, period_ns):
 def write_design(args):
     with open(args.design) as source:
         design = json.load(source)
-    design["files"] = [args.sources + "/" + name for name in design["files"]]
+    added = [name for name in args.add_file if name not in design["files"]]
+    design["files"] = [args.sources + "/" + name for name in design["files"] + added]
     design["bench"]["files"] = [args.sources + "/" + name for name in design["bench"]["files"]]
     if args.runs:
         for run in read_runs(args.runs, args.period_ns):
@@ -42,6 +43,7 @@ def main():
     design.add_argument("--design", required=True)
     design.add_argument("--sources", required=True, help="folder of the patched rtl/ and tb/")
     design.add_argument("--runs", help="file of bench runs to add, one a line")
+    design.add_argument("--add-file", action="append", default=[], help="a source file that the RTL patch adds")
     design.add_argument("--period-ns", help="clk_core period of the bench, added to a run that names none")
     design.add_argument("-o", "--output", required=True)
     runs = commands.add_parser("runs", help="print the runs of a file, separated by semicolons")

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Write a metal-only ECO's change file from a cone mapped onto the spare mix's masters.
+"""Write an ECO's change file from a cone mapped onto library cells.
 
-The cone's cells become 'cell' lines of their spare kind, in the order of their inputs, so that the
-spare mapping meets every cell after the cells that drive it. Its ports become the nets that the
+The cone's cells become 'cell' lines, in the order of their inputs, so that the spare mapping meets
+every cell after the cells that drive it. A master of the spare mix is written as its kind, and any
+other master only with --function, as a functional ECO adds new cells. Its ports become the nets that the
 pin table names. Lines of the template are copied, and @CONE and @LOADS NET OLD_NET are replaced by the
 cone and by a 'connect' of every load of OLD_NET in the released netlist, scan inputs left out.
 """
@@ -10,7 +11,7 @@ import argparse
 import re
 import sys
 
-OUTPUTS = {"Y", "QN"}
+OUTPUTS = {"Y", "QN", "CON", "SN", "H", "L"}
 
 
 def read_mix(path):
@@ -53,12 +54,12 @@ def net_name(net):
     return net
 
 
-def cone_lines(path, kinds, pins):
+def cone_lines(path, kinds, pins, function):
     cells = []
     for master, name, connections in instances(open(path).read()):
-        if master not in kinds:
+        if master not in kinds and not function:
             sys.exit(f"FAIL {path}: {name} is a {master}, no master of the spare mix")
-        cells.append((name, kinds[master], {pin: net_name(net) for pin, net in connections.items()}))
+        cells.append((name, kinds.get(master, master), {pin: net_name(net) for pin, net in connections.items()}))
     if not cells:
         sys.exit(f"FAIL {path}: no cell")
     assigns = dict(re.findall(r"assign\s+(\S+)\s*=\s*(\S+)\s*;", open(path).read()))
@@ -133,6 +134,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="the released routed netlist")
     parser.add_argument("--template", required=True)
     parser.add_argument("--header", default="")
+    parser.add_argument("--function", action="store_true", help="allow masters outside the spare mix")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -144,7 +146,7 @@ def main():
     for line in open(args.template):
         words = line.split()
         if words[:1] == ["@CONE"]:
-            out += cone_lines(args.cone, kinds, pins)
+            out += cone_lines(args.cone, kinds, pins, args.function)
         elif words[:1] == ["@LOADS"]:
             if len(words) != 3:
                 sys.exit(f"FAIL {args.template}: '@LOADS NET OLD_NET' expected, got '{line.strip()}'")

@@ -4,12 +4,16 @@ module admission_more_cone #(
 ) (
   input  logic [1:0] waiting_qn,
   input  logic [2:0] read_qn,
-  input  logic       close_early_qn,
+  input  logic [2:0] close_qn,
   input  logic [1:0] two_qn,
   input  logic       idle_zero_qn,
-  input  logic       idle_zero_late_qn,
-  input  logic       idle_zero_later_qn,
+  input  logic [2:1] idle_zero_stage_qn,
+  input  logic       packet_open_qn,
+  input  logic [2:0] packet_count_qn,
+  input  logic [3:0] idle_qn,
+  input  logic [3:0] idle_close_late_qn,
   input  logic       close_slot,
+  input  logic       two_now,
   input  logic [2:0] reserved_qn,
   input  logic       read_next,
   input  logic       core_reset_qn,
@@ -19,37 +23,44 @@ module admission_more_cone #(
   output logic       more_next
 );
 
-  logic [1:0] waiting;
   logic [2:0] read;
+  logic [2:0] close;
   logic [1:0] two;
-  logic [1:0] read_count;
-  logic [2:0] level;
-  logic [2:0] limit;
+  logic [2:0] reserved;
+  logic [2:0] ahead;
+  logic [2:0] read_count;
+  logic       fresh_rd;
+  logic       fits;
   logic       on_time;
   logic       egress_advance;
   logic       room;
 
-  assign waiting = ~waiting_qn;
   assign read = ~read_qn;
+  assign close = ~close_qn;
   assign two = ~two_qn;
-  assign read_count = {1'b0, read[1]} + {1'b0, read[2]};
+  assign reserved = ~reserved_qn;
+  assign fresh_rd = read_next;
+  assign ahead = (packet_open_qn ? 3'd0 : ~packet_count_qn) + reserved;
+  assign read_count = {2'd0, read[0]} + {2'd0, read[1]} + {2'd0, read[2]};
 
-  always_comb begin
-    if (read[1]) begin
-      level = {1'b0, waiting} + {2'd0, read[2] && !close_early_qn} + {2'd0, two[0]} + {2'd0, close_slot};
-      limit = 3'd1 + {2'd0, !idle_zero_late_qn};
-    end else begin
-      level = {1'b0, waiting} + {2'd0, two[1]} + {2'd0, close_slot};
-      limit = {1'b0, !idle_zero_later_qn, 1'b1};
-    end
-  end
+  rtx_read_recount u_recount (
+    .waiting     (~waiting_qn),
+    .slot_read   ({fresh_rd, read[0], read[1], read[2]}),
+    .slot_close  ({close_slot, close[0], close[1], close[2]}),
+    .slot_two    ({two_now, two[0], two[1]}),
+    .pair_zero   (~{idle_zero_stage_qn[1], idle_zero_stage_qn[2]}),
+    .idle_zero   (!idle_zero_qn),
+    .packet_open (!packet_open_qn),
+    .close_now   (idle_qn == idle_close_late_qn),
+    .close_new   (fresh_rd ? ahead == 3'd6 : close_slot),
+    .fits        (fits)
+  );
 
-  // reserved_q equals the reads of the last three slots when on time
-  assign on_time = ~reserved_qn == {1'b0, read_count};
+  // the read next cycle is read_q[0]'s D, which the core reset clears
+  assign on_time = reserved == read_count;
   assign egress_advance = ~credits_qn != 6'd0 || flit_valid_qn;
-  assign room = {1'b0, ~live_count_qn} + {8'd0, read_count} < 10'(ENTRIES);
-
-  assign more_next = core_reset_qn && !idle_zero_qn && !read_next && !read[0] && (read[1] || read[2])
-                     && on_time && egress_advance && room && level <= limit;
+  assign room = {1'b0, ~live_count_qn} + {7'd0, reserved} + {9'd0, fresh_rd} < 10'(ENTRIES);
+  assign more_next = core_reset_qn && on_time && egress_advance && room
+                     && reserved + {2'd0, fresh_rd} != 3'd4 && fits;
 
 endmodule

@@ -4,13 +4,28 @@ waiting_qn[1]	u_packer.waiting_q[1]/QN
 read_qn[0]	u_packer.read_q[0]/QN
 read_qn[1]	u_packer.read_q[1]/QN
 read_qn[2]	u_packer.read_q[2]/QN
-close_early_qn	u_packer.close_q[2]/QN
+close_qn[0]	u_packer.close_q[0]/QN
+close_qn[1]	u_packer.close_q[1]/QN
+close_qn[2]	u_packer.close_q[2]/QN
 two_qn[0]	u_packer.two_q[0]/QN
 two_qn[1]	u_packer.two_q[1]/QN
 idle_zero_qn	u_packer.idle_zero_q/QN
-idle_zero_late_qn	u_packer.idle_zero_stage_q[1]/QN
-idle_zero_later_qn	u_packer.idle_zero_stage_q[2]/QN
+idle_zero_stage_qn[1]	u_packer.idle_zero_stage_q[1]/QN
+idle_zero_stage_qn[2]	u_packer.idle_zero_stage_q[2]/QN
+packet_open_qn	u_packer.packet_open_q/QN
+packet_count_qn[0]	u_packer.packet_count_q[0]/QN
+packet_count_qn[1]	u_packer.packet_count_q[1]/QN
+packet_count_qn[2]	u_packer.packet_count_q[2]/QN
+idle_qn[0]	u_packer.idle_q[0]/QN
+idle_qn[1]	u_packer.idle_q[1]/QN
+idle_qn[2]	u_packer.idle_q[2]/QN
+idle_qn[3]	u_packer.idle_q[3]/QN
+idle_close_late_qn[0]	u_packer.idle_close_q[3][0]/QN
+idle_close_late_qn[1]	u_packer.idle_close_q[3][1]/QN
+idle_close_late_qn[2]	u_packer.idle_close_q[3][2]/QN
+idle_close_late_qn[3]	u_packer.idle_close_q[3][3]/QN
 close_slot	u_packer.close_q[0]/D
+two_now	u_packer.two_q[0]/D
 reserved_qn[0]	u_packer.reserved_q[0]/QN
 reserved_qn[1]	u_packer.reserved_q[1]/QN
 reserved_qn[2]	u_packer.reserved_q[2]/QN

@@ -24,6 +24,26 @@
      .beat_valid     (beat_valid),
      .beat_first     (beat_first),
      .beat_data      (beat_data),
+--- a/rtl/files.f
++++ b/rtl/files.f
+@@ -12,6 +12,7 @@
+ rtl/rtx_slot_alloc.sv
+ rtl/rtx_store.sv
+ rtl/rtx_fresh_queue.sv
++rtl/rtx_read_recount.sv
+ rtl/rtx_rotator.sv
+ rtl/rtx_flit_accum.sv
+ rtl/rtx_packer.sv
+--- a/rtl/files_lr.f
++++ b/rtl/files_lr.f
+@@ -12,6 +12,7 @@
+ rtl/rtx_slot_alloc.sv
+ rtl/rtx_store.sv
+ rtl/rtx_fresh_queue.sv
++rtl/rtx_read_recount.sv
+ rtl/rtx_rotator.sv
+ rtl/rtx_flit_accum.sv
+ rtl/rtx_packer.sv
 --- a/rtl/rtx_csr.sv
 +++ b/rtl/rtx_csr.sv
 @@ -32,7 +32,7 @@
@@ -64,31 +84,34 @@
    input  logic         beat_valid,
    input  logic         beat_first,
    input  logic [255:0] beat_data,
-@@ -442,6 +443,36 @@
+@@ -442,6 +443,39 @@
    assign admit = on_time && egress_advance
                   && (fresh_rd ? room_read && fits_read : room_idle && fits_idle);
  
-+  // A read after two empty slots is admitted on a recount as well. With an idle close of 0 a pair
-+  // pushes its close once, and each empty slot after a pair that an idle close of 0 ends drains a
-+  // flit, since its packet is closed. The recount has its own register, so that it stays off the
-+  // path from waiting_q into fresh_ready.
-+  logic [2:0] more_level;
-+  logic [2:0] more_limit;
-+  logic       fits_more;
-+  logic       admit_more;
++  // A second count admits reads that the bound above holds for nothing. It knows when the packet is
++  // closed: before the first record if no packet is open or an idle close ends it now, and after a
++  // pair whose empty slot meets an idle close of 0. An empty slot of a closed packet drains a flit, and
++  // a pair's close is counted once. The count has its own register, so that it stays off the path
++  // from waiting_q into fresh_ready.
++  logic fits_more;
++  logic admit_more;
 +
-+  always_comb begin
-+    if (read_q[1]) begin
-+      more_level = {1'b0, waiting_q} + {2'd0, read_q[2] && close_q[2]} + {2'd0, two_q[0]} + {2'd0, close_slot};
-+      more_limit = 3'd1 + {2'd0, idle_zero_stage_q[1]};
-+    end else begin
-+      more_level = {1'b0, waiting_q} + {2'd0, two_q[1]} + {2'd0, close_slot};
-+      more_limit = {1'b0, idle_zero_stage_q[2], 1'b1};
-+    end
-+  end
++  rtx_read_recount u_recount (
++    .waiting     (waiting_q),
++    .slot_read   ({fresh_rd, read_q[0], read_q[1], read_q[2]}),
++    .slot_close  ({close_slot, close_q[0], close_q[1], close_q[2]}),
++    .slot_two    ({two_now, two_q[0], two_q[1]}),
++    .pair_zero   ({idle_zero_stage_q[1], idle_zero_stage_q[2]}),
++    .idle_zero   (idle_zero_q),
++    .packet_open (packet_open_q),
++    .close_now   (idle_q == idle_close_q[3]),
++    .close_new   (fresh_rd ? ahead == 3'd6 : close_slot),
++    .fits        (fits_more)
++  );
 +
-+  assign fits_more = idle_zero_q && !read_q[0] && (read_q[1] || read_q[2]) && more_level <= more_limit;
-+  assign admit_more = on_time && egress_advance && !fresh_rd && room_idle && fits_more;
++  // a read after three reads has no place left
++  assign admit_more = on_time && egress_advance && (fresh_rd ? room_read : room_idle)
++                      && reserved_q + {2'd0, fresh_rd} != 3'd4 && fits_more;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -101,3 +124,63 @@
    // rotator and merge
    logic [511:0] record_data;
    logic [255:0] low_rotated;
+--- a/rtl/rtx_read_recount.sv
++++ b/rtl/rtx_read_recount.sv
+@@ -0,0 +1,57 @@
++module rtx_read_recount (
++  input  logic [1:0] waiting,
++  input  logic [3:0] slot_read,
++  input  logic [3:0] slot_close,
++  input  logic [2:0] slot_two,
++  input  logic [2:1] pair_zero,
++  input  logic       idle_zero,
++  input  logic       packet_open,
++  input  logic       close_now,
++  input  logic       close_new,
++  output logic       fits
++);
++
++  function automatic logic [3:0] drain(input logic [3:0] level);
++    return (level == 4'd0) ? 4'd0 : level - 4'd1;
++  endfunction
++
++  logic [3:0] level;
++  logic       closed;
++  logic       skip;
++
++  // oldest slot in bit 0, the take of cycle c
++  always_comb begin
++    level = {2'd0, waiting};
++    closed = 1'b0;
++    skip = 1'b0;
++    if (!slot_read[0]) begin
++      if (!packet_open) begin
++        closed = 1'b1;
++        level = drain(level);
++      end else if (close_now) begin
++        closed = 1'b1;
++      end
++      skip = 1'b1;
++    end
++    for (int slot = 0; slot < 4; slot++) begin
++      if (skip) begin
++        skip = 1'b0;
++      end else if (slot_read[slot] && (slot == 3 || slot_read[slot + 1])) begin
++        level = level + {3'd0, slot_close[slot]};
++        closed = 1'b0;
++      end else if (slot_read[slot]) begin
++        level = level + {3'd0, slot_close[slot] || idle_zero};
++        if (!slot_two[slot]) begin
++          level = drain(level);
++        end
++        closed = slot < 2 && pair_zero[slot + 1];
++        skip = 1'b1;
++      end else if (closed) begin
++        level = drain(level);
++      end
++    end
++  end
++
++  assign fits = {1'b0, level} + {4'd0, close_new} <= 5'd1;
++
++endmodule

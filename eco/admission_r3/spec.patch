@@ -1,51 +1,66 @@
 --- a/doc/spec/forward.rst
 +++ b/doc/spec/forward.rst
-@@ -162,6 +162,119 @@
+@@ -162,6 +162,134 @@
  With 32-byte records read back to back behind a backlog, the admission leaves one empty read slot
  per packet, so eight records are read in nine cycles while the host delivers eight in ten.
  
-+Recount after empty slots
-+^^^^^^^^^^^^^^^^^^^^^^^^^
++Second count
++^^^^^^^^^^^^
 +
-+The bound above over-counts after a pair (a record and the empty slot after it) in two cases. A record
-+that may close its packet, followed by an idle close of 0, is charged both the close and the idle close,
-+but the packet closes once. And an empty slot after a pair that an idle close of 0 ends is charged a
-+flush, but the packet is then closed and has nothing left to push. With ``IDLE_CLOSE`` at 0 behind a
-+backlog, packets are short and these charges hold reads that the flit queue has room for.
++The bound above over-counts where a packet is closed. An empty slot is charged a possible flush or
++close even when no packet is open, and a record that may close its packet, followed by an idle close of
++0, is charged both the close and the idle close, although the packet closes once. With ``IDLE_CLOSE`` at
++0 behind a backlog packets are short, and these charges hold reads that the flit queue has room for.
 +
-+The packer therefore admits a read on a second count as well, which it registers in ``fresh_more``. The
-+ingress FIFO reads on ``fresh_ready`` or ``fresh_more``. The recount applies when cycles c-1 and c hold no
-+read, one of the four delayed idle-close settings is 0 (``idle_zero_q``), and slot c-2 or c-3 holds a
-+record. It starts from
-+``waiting_q`` and adds the steps below, plus 1 if the new record may close. The read is admitted if the
-+sum is at most the limit, and the other conditions of the table above hold as well.
++The packer therefore admits a read on a second count as well (``rtx_read_recount``), which it registers
++in ``fresh_more``. The ingress FIFO reads on ``fresh_ready`` or ``fresh_more``. The second count starts
++from ``waiting_q`` and steps through the slots of cycles c-3 to c as the table above does, and it also
++tracks whether the packet is known to be closed at each slot.
 +
 +.. list-table::
 +   :header-rows: 1
-+   :widths: 30 40 30
++   :widths: 40 20 40
 +
-+   * - Slots c-3 to c
-+     - Steps
-+     - Limit
-+   * - Record in c-2, its pair ends in c-1
-+     - 1 for a two-beat record in c-2, 1 if a record in c-3 may close
-+     - 2 if the idle close of the take of c-1 is 0, else 1
-+   * - Record in c-3, its pair ends in c-2, c-1 empty
-+     - 1 for a two-beat record in c-3
-+     - 3 if the idle close of the take of c-2 is 0, else 1
++   * - Slot
++     - Step
++     - Packet afterwards
++   * - Empty slot c-3, no packet open in cycle c
++     - -1
++     - Closed
++   * - Empty slot c-3, an idle close in cycle c (``idle_q`` equals the setting of cycle c)
++     - 0
++     - Closed
++   * - Record followed by a read
++     - 0, or 1 if it may close
++     - Not known
++   * - One-beat record followed by an empty slot
++     - -1, plus 1 if it may close or an idle close of 0 is possible
++     - Closed if the setting of the empty slot's take is 0
++   * - Two-beat record with its second-beat slot
++     - 0, plus 1 if it may close or an idle close of 0 is possible
++     - Closed if the setting of the second beat's take is 0
++   * - Other empty slot, packet closed
++     - -1
++     - Closed
++   * - Other empty slot
++     - 0
++     - Not known
 +
-+The pair's own close is not counted, because either the record closes its packet or the idle close of 0
-+does, and each empty slot after a pair ended by an idle close of 0 raises the limit by one drained flit.
-+The settings of these takes are ``idle_zero_stage_q[1]`` and ``idle_zero_stage_q[2]``, which the packer
-+already registers. The recount uses only registered state and the close flag of the read in cycle c, so
-+its register is off the path from ``waiting_q`` into ``fresh_ready``, and it adds no stage or cycle to
-+either loop. A record read on ``fresh_more`` is taken three cycles later like any other, so the fresh
-+latency of 8 cycles and the port-to-port latency are unchanged.
++Steps never take the count below 0. The setting of the take of slot c-2 is ``idle_zero_stage_q[2]``
++and that of slot c-1 ``idle_zero_stage_q[1]``, which the packer already registers. A read is admitted
++if the count plus 1 for a new record that may close is at most 1, and the entries, on-time and moving
++conditions hold, with the reserved places and the read in cycle c below four. The second count never
++exceeds the first, so ``fresh_more`` admits every read that ``fresh_ready`` does and more. It reads only
++registers and the close flag of cycle c, so its register is off the path from ``waiting_q`` into
++``fresh_ready``, and it adds no stage or cycle to either loop. A record read on ``fresh_more`` is taken
++three cycles later like any other, so the fresh latency of 8 cycles and the port-to-port latency are
++unchanged.
 +
-+The bound of either count is never below the true ``waiting_q`` at the new record's take. This is checked
-+for every state that decides the true count by ``make test-admission`` (unit test of the read admission),
-+which fails on a recount with one flit less and on one that drains an empty slot after a pair without an
-+idle close of 0, where the record can leave a partial flit to flush.
++The count is never below the true ``waiting_q`` at the new record's take. ``make test-admission`` (unit
++test of the read admission) checks this for every state that decides the true count, against a cycle
++model of the flit queue, and fails on a count with one flit less and on one that takes the packet as
++closed after a pair without an idle close of 0, where the record can leave a partial flit to flush.
++``make test-admission-recount`` compares ``rtx_read_recount`` with the test's rule on every input.
 +
 +Rates of short packets
 +^^^^^^^^^^^^^^^^^^^^^^
@@ -112,8 +127,8 @@
 +     - 105.7
 +
 +The rates of the last two columns are derived from the rule: the released rule holds two packets of three
-+beats to every 11 cycles (6 x 256 bit / 11 ns) and a packet of two beats to every 4.5 cycles, and the recount
-+admits every read that the egress can carry, so the lesser of the egress and window bounds is reached. At
++beats to every 11 cycles (6 x 256 bit / 11 ns) and a packet of two beats to every 4.5 cycles, and the second count
++admits every read that the flit queue has room for, so the lesser of the egress and window bounds is reached. At
 +0.908 ns the released rule gives 6 x 256 bit over 11 x 0.908 ns and 2 x 256 bit over 4.5 x 0.908 ns.
 +The bench measures each mix (section Testbench); its figures are in the run record of revision 3.
 +

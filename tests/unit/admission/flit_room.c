@@ -103,6 +103,8 @@ struct view {
   int close_slot;
   int ahead_six;
   int fresh_rd;
+  int open;
+  int idle_match;
 };
 
 static int pair(int level, int close, int two, int zero) {
@@ -144,25 +146,51 @@ static int released_bound(const struct view *v) {
 }
 
 /*
- * Revision 3's bound after an empty slot c-1 and no read in c: with an idle close of 0 a pair's
- * close counts once, and each empty slot after a pair that an idle close of 0 ends drains a flit.
- * A large value where it does not apply.
+ * Revision 3's recount walks the slots of cycles c-3 to c and knows when the packet is closed: before
+ * the first record if no packet is open or an idle close ends it in cycle c, and after a pair whose
+ * empty slot meets an idle close of 0. An empty slot then drains a flit, and a pair's close counts once.
  */
-static int revision3_bound(const struct view *v, int zero_required, int credit_any) {
-  int level;
-  int drains;
-  if ((zero_required && !v->zero) || v->fresh_rd || v->read[0] || !(v->read[1] || v->read[2])) {
-    return 99;
+static int drain(int level) {
+  return level > 0 ? level - 1 : 0;
+}
+
+static int revision3_bound(const struct view *v, int credit_any) {
+  int read[4] = {v->read[2], v->read[1], v->read[0], v->fresh_rd};
+  int close[4] = {v->close[2], v->close[1], v->close[0], v->close_slot};
+  int two[4] = {v->two[1], v->two[0], v->two_now, 0};
+  int pair_zero[4] = {0, v->stage[2], v->stage[1], v->stage[0]};
+  int level = v->waiting;
+  int closed = 0;
+  int slot = 0;
+  if (!read[0]) {
+    if (!v->open) {
+      closed = 1;
+      level = drain(level);
+    } else if (v->idle_match) {
+      closed = 1;
+    }
+    slot = 1;
   }
-  if (v->read[1]) {
-    level = v->waiting + (v->read[2] && v->close[2]) + v->two[0];
-    drains = credit_any ? 1 : v->stage[1];
-  } else {
-    level = v->waiting + v->two[1];
-    drains = 2 * (credit_any ? 1 : v->stage[2]);
+  while (slot < 4) {
+    if (read[slot] && (slot == 3 || read[slot + 1])) {
+      level += close[slot];
+      closed = 0;
+      slot++;
+    } else if (read[slot]) {
+      level += close[slot] || v->zero;
+      if (!two[slot]) {
+        level = drain(level);
+      }
+      closed = credit_any || pair_zero[slot + 1];
+      slot += 2;
+    } else {
+      if (closed) {
+        level = drain(level);
+      }
+      slot++;
+    }
   }
-  level -= drains;
-  return level > 0 ? level : 0;
+  return level;
 }
 
 static int bound_of(int rule, const struct view *v) {
@@ -173,10 +201,10 @@ static int bound_of(int rule, const struct view *v) {
     return released;
   case REVISION3:
   case ONE_LESS:
-    more = revision3_bound(v, 1, 0);
+    more = revision3_bound(v, 0);
     break;
   default:
-    more = revision3_bound(v, 0, 1);
+    more = revision3_bound(v, 1);
     break;
   }
   return more < released ? more : released;
@@ -291,6 +319,8 @@ static void check_slots(int rule, struct slot *slots, long long at, struct resul
         v.stage[k] = setting[k] == 0;
       }
       v.close_slot = ahead == 7;
+      v.open = open;
+      v.idle_match = start.idle == setting[3];
       v.ahead_six = ahead == 6;
 
       int bound = bound_of(rule, &v);
@@ -382,7 +412,48 @@ static int parse_list(const char *text, int *values) {
   return n;
 }
 
+/* the recount's verdict for every input of rtx_read_recount, one line each, for its unit test */
+static void write_table(void) {
+  for (int bits = 0; bits < (1 << 19); bits++) {
+    struct view v;
+    memset(&v, 0, sizeof v);
+    int b = bits;
+    v.waiting = b & 3;
+    b >>= 2;
+    int slot_read = b & 15;
+    b >>= 4;
+    int slot_close = b & 15;
+    b >>= 4;
+    int slot_two = b & 7;
+    b >>= 3;
+    int pair_zero = b & 3;
+    b >>= 2;
+    v.zero = b & 1;
+    v.open = (b >> 1) & 1;
+    v.idle_match = (b >> 2) & 1;
+    int close_new = (b >> 3) & 1;
+    v.read[2] = slot_read & 1;
+    v.read[1] = (slot_read >> 1) & 1;
+    v.read[0] = (slot_read >> 2) & 1;
+    v.fresh_rd = (slot_read >> 3) & 1;
+    v.close[2] = slot_close & 1;
+    v.close[1] = (slot_close >> 1) & 1;
+    v.close[0] = (slot_close >> 2) & 1;
+    v.close_slot = (slot_close >> 3) & 1;
+    v.two[1] = slot_two & 1;
+    v.two[0] = (slot_two >> 1) & 1;
+    v.two_now = (slot_two >> 2) & 1;
+    v.stage[2] = pair_zero & 1;
+    v.stage[1] = (pair_zero >> 1) & 1;
+    printf("%05x %d\n", bits, revision3_bound(&v, 0) + close_new <= 1);
+  }
+}
+
 int main(int argc, char **argv) {
+  if (argc == 2 && strcmp(argv[1], "table") == 0) {
+    write_table();
+    return 0;
+  }
   if (argc != 4) {
     fprintf(stderr, "usage: %s RULE SETTINGS IDLE_AGES   (RULE one of released revision3 one_less partial_credit;\n"
                     "       SETTINGS and IDLE_AGES comma lists such as 0,1,2,3,4,5)\n", argv[0]);

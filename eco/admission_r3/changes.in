@@ -1,8 +1,6 @@
-# Read admission revision 3 and ID revision 3 of the 1.1 GHz grade, as new cells (functional ECO)
-# The gates of the spare mix are too slow for the join into the read at 0.909 ns, so the join is one
-# AND2x2 and the base layers change; the cone keeps the kinds of the spare mix, each its master.
+# Read admission revision 3 and ID revision 3 as new cells (functional ECO)
 
-# fresh_more: the recount of the read admission, registered in a spare flop on clk_core
+# fresh_more: the second count of the read admission, in a new flop of the spare flop's master on clk_core
 cell eco_more_flop DFF clock=clk_core D=eco_more_next QN=eco_more_qn near=u_packer.fresh_ready/QN
 @CONE
 
