@@ -127,7 +127,7 @@
    localparam int STATUS_QUIET = 1;
 --- a/tb/rtx_tb_traffic.sv
 +++ b/tb/rtx_tb_traffic.sv
-@@ -403,4 +403,164 @@
+@@ -403,4 +403,167 @@
      end
    endtask
  
@@ -152,6 +152,7 @@
 +  longint  held_slots;
 +  longint  held_flit;
 +  longint  held_room;
++  longint  held_room_entries;
 +  longint  held_room_stalled;
 +  longint  held_entries;
 +  realtime first_held_room_ns;
@@ -160,6 +161,7 @@
 +    held_slots = 0;
 +    held_flit = 0;
 +    held_room = 0;
++    held_room_entries = 0;
 +    held_room_stalled = 0;
 +    held_entries = 0;
 +    first_held_room_ns = -1.0;
@@ -199,6 +201,7 @@
 +            held_room_stalled++;
 +          end else begin
 +            held_room++;
++            held_room_entries += slots[4].entries_held;
 +            if (first_held_room_ns < 0.0) begin
 +              first_held_room_ns = $realtime;
 +            end
@@ -249,8 +252,8 @@
 +    $display("FIGURE %s_gbps %0.3f", name, gbps);
 +    $display("%s: %0.2f beats a packet, window bound %0.3f Gb/s, rec_ready low in %0d of 1600 cycles, %0d live entries",
 +             name, beats_per_packet, bound_gbps, low, status[15:8]);
-+    $display("admission %s: %0d held slots, %0d held by the flit room, %0d of them with room in the flit queue and %0d more with an egress stall, %0d held by the entries",
-+             name, held_slots, held_flit, held_room, held_room_stalled, held_entries);
++    $display("admission %s: %0d held slots, %0d held by the flit room, %0d of them with room in the flit queue (%0d also held by the entries) and %0d more with an egress stall, %0d held by the entries",
++             name, held_slots, held_flit, held_room, held_room_entries, held_room_stalled, held_entries);
 +    if (beats_per_packet < beats - 0.05 || beats_per_packet > beats + 0.05) begin
 +      u_score.error($sformatf("%s: %0.2f beats a packet, expected %0d", name, beats_per_packet, beats));
 +    end
