@@ -386,8 +386,8 @@ the budgets.
      - The specification states the limit, the mixes at which it binds and the ``IDLE_CLOSE`` setting
        (3 or more) that keeps fresh packets above it
      - derivative bench ``+test=short_packets`` (two-beat packets reach 105.98 Gb/s against the bound of
-       105.7 Gb/s; three-beat packets stop at 139.52 Gb/s, below the window's bound, for a cause not yet
-       found)
+       105.7 Gb/s; three-beat packets stop at 139.52 Gb/s, below the window's bound, held by the read
+       admission as run ``lr_short_packet_rate`` found, which revision 3 mends)
    * - With the registers unchanged the derivative reads the base's ID 0x52545801, so driver software
        cannot tell that it needs the longer quiet time, drain bound and timeout settings
      - medium
@@ -444,3 +444,70 @@ was fixed at its cause in run ``lr_closure`` (``runs/lr_closure.rst``).
      - Every layout run of the derivative that changes the layout gets its whole sign-off once it
        looks closed
      - whole sign-off of run ``lr_closure``, and the release run of 1.3
+
+Release 1.4 review: read admission revision 3
+---------------------------------------------
+
+Revision 3 of the read admission was worked through the released design (the packer's admission and
+its specification, the short-packet run, the metal-only ECO of revision 2 and the spare records) in
+operation, at limits and mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The new rule must admit a read with ``waiting_q`` at 2, three empty slots and the packet closed,
+       where the released bound compares ``waiting_q`` directly, so the change enters the cone from
+       ``waiting_q`` into ``fresh_ready``. In the 1.1 GHz grade that endpoint is the worst (+58.7 ps in
+       the flow, +51.0 ps in the loop report), a mapped spare gate cost 43 to 45 ps at SS in revision 2,
+       and mapping lost a further 19.4 ps against the proof before mapping
+     - medium
+     - The budget is the path from the loop registers into ``fresh_ready`` at each level's period, with
+       the mapping allowance. The second count is kept off that path in a register of its own
+       (``fresh_more``), and a level that no metal-only form fits takes a functional ECO of new cells
+     - each revision's timing before mapping and its ECO record in run ``admission_r3``
+   * - With ``waiting_q`` at 3, an open packet at fill 2, an idle close of 2, a one-beat record in slot
+       c-3 and three empty slots, a 32-byte record leaves 2 granules, flushed at c+2 with a tail flit at
+       c+3, and the new take meets ``waiting_q`` 2. A 24-byte record ends on the flit boundary, and the
+       take meets 1. A test of only what the released bound reads cannot tell the two apart, and a rule
+       that credits the empty slots as in the second case admits a two-beat read in the first that is
+       then taken late
+     - high
+     - The enumeration covers every state that decides the true count, against a cycle model of the
+       flit queue, and is seen to fail on two bad rules
+     - ``make test-admission`` (``tests/unit/admission/flit_room.c``: the four slots' kinds and granule
+       counts 2 to 16, may-close flags, open packet, fill, age, idle age, the four delayed idle-close
+       settings and ``waiting_q``), its bad rules with one flit less and with the packet taken as
+       closed after a pair without an idle close of 0, and ``make test-admission-recount``
+   * - The proof before mapping stopped on every flop of the spare mix, and the rehearsal, the only
+       change with a spare flop, had been judged by the frozen check alone, so a form that registers a
+       term in a spare flop could not be proved before mapping
+     - medium
+     - The proof before mapping adds the spare flop's cell (QN output only) beside the register that its
+       D names, on that register's clock leaf. The rehearsal is proved equal first, and each flop of a
+       change bears the name of its RTL register in the proof
+     - ``make eco-rehearsal-premap``, ``make test-eco-pairing`` and ``flop_names.tsv`` (run
+       ``eco_spare_flop``)
+   * - At the 1.1 GHz grade's bench period of 0.908 ns the released rule sends a 64-byte packet every
+       4.5 core cycles, about 125 Gb/s, above a goal of 121 Gb/s derived at 1.0 ns, so the two-beat case
+       passes without the fix. For three-beat packets the egress is faster than the ingress at that
+       period
+     - medium
+     - Goals are derived per level at its bench period from its egress, window and ingress bounds, and
+       each mix's case counts the read slots held by the flit room while the flit queue had room, which
+       must be zero
+     - bench runs ``three_beat_packets`` and ``two_beat_packets`` and the derivative's
+       ``short_packets``, which fail on the released RTL, with the goals of
+       ``signoff/grades/g1000.r3.toml``, ``g1100.r3.toml`` and ``signoff/borkum_rtx_lr_r3.toml``
+   * - The derivative's window gives 256 x 2 x 256 bit / 1,240 ns = 105.7 Gb/s for two-beat packets, and
+       the released RTL reached 105.98 Gb/s with every held slot held by the entries, so a goal of
+       106 Gb/s fails on either rule
+     - low
+     - The goal is 95% of the window bound, 100.4 Gb/s, and the case checks that the entries term holds
+       the read slots
+     - the derivative's two-beat case in ``short_packets``, goal 100.4 Gb/s, with its check on the
+       entries term

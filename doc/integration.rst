@@ -45,7 +45,9 @@ specification, section Sizes). A fabric that takes 1,000 ns to drain is still co
 packet of the same sequence number and completes records that were never delivered.
 
 Each grade has its own layout and hand-off views. From release 1.2 each also has an ECO revision, a
-metal-only change of its base, with views of its own (section Spare cells and metal-only ECOs).
+metal-only change of its base, with views of its own (section Spare cells and metal-only ECOs). Release
+1.4 adds revision 3 of each grade, a functional ECO of its released layout that mends the read admission
+(section Read admission revision 3).
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +73,14 @@ metal-only change of its base, with views of its own (section Spare cells and me
      - 1.1 GHz
      - ``eco_metal_g1100``
      - ``build/g1100/eco/id_revision_metal/handoff`` (``make GRADE=g1100 eco-handoff ECO=id_revision_metal``)
+   * - ``borkum_rtx-r3``
+     - 1.0 GHz
+     - ``admission_r3``
+     - ``build/eco/admission_r3/handoff`` (``make eco-handoff ECO=admission_r3``)
+   * - ``borkum_rtx-g1100-r3``
+     - 1.1 GHz
+     - ``admission_r3``
+     - ``build/g1100/eco/admission_r3/handoff`` (``make GRADE=g1100 eco-handoff ECO=admission_r3``)
 
 From release 1.2 both grades are laid out on the outline, macro places, pins and supply grid of release
 1.0. Every abstract measures 151.740 x 227.610 um and carries the same 794 LEF pins on the same layers
@@ -162,6 +172,105 @@ change with the function. The procedure is:
    other net or any cell moved. The ECO's netlist is proved equal to the patched RTL.
 #. Sign-off judges the revision with the frozen check holding base layers, pins and outline.
 
+Read admission revision 3
+-------------------------
+
+Revision 3 changes one rule of the packer. With ``IDLE_CLOSE`` at 0 behind a backlog, the released read
+admission holds reads that the flit queue has room for once a packet has closed, so short packets leave
+below the egress and window bounds. Revision 3 also admits a read on a second count (module
+``rtx_read_recount``, register ``fresh_more``), which the ingress FIFO ORs with ``fresh_ready``
+(Borkum-RTX specification, section Read admission, Second count). No port, outline, pin, clock, mode,
+timing budget or interface time changes. The fresh latency of 8 ``clk_core`` cycles and the port-to-port
+latency are those of the released levels.
+
+Each grade's revision 3 is a functional ECO on a copy of its released routed layout (run
+``admission_r3``). About 150 new cells are placed beside the packer, so the base layers change, while the
+outline, the pins and the LEF pins stay those of the released base, which sign-off's frozen check holds.
+The new ``fresh_more`` flop has its scan input and scan enable tied low and joins no scan chain. For the
+grade that it places, the NIC top takes the GDS, the routed netlist, the SPEF, the timing models (SS, TT
+and FF in ``func`` and ``shift``) and the manifest of revision 3 together. The LEF and the pins are those
+of the released base, so the top's floorplan does not change.
+
+With ``IDLE_CLOSE`` at 0 behind a backlog, 64-byte records make packets of two beats, and 32-byte and
+64-byte records in turn make packets of three beats. The table gives the derived bounds of these mixes
+at each grade's bench period (0.908 ns for the 1.1 GHz grade), as the Borkum-RTX specification derives
+them (section Read admission, Rates of short packets). The goal of each revision's sign-off is 95% of
+the least of the egress, window and ingress bounds. The measured figures of revision 3 are in its run
+record (run ``admission_r3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Grade, mix (derived bounds, Gb/s)
+     - Egress
+     - Window
+     - Ingress
+     - Goal
+     - Released rule
+     - Revision 3
+   * - ``borkum_rtx``, three beats
+     - 192.0
+     - 192.0
+     - 204.8
+     - 182
+     - 139.6
+     - 192.0
+   * - ``borkum_rtx``, two beats
+     - 170.7
+     - 128.0
+     - 204.8
+     - 121
+     - 113.8
+     - 128.0
+   * - ``borkum_rtx-g1100``, three beats
+     - 211.5
+     - 192.0
+     - 204.8
+     - 182.4
+     - 153.7
+     - 192.0
+   * - ``borkum_rtx-g1100``, two beats
+     - 188.0
+     - 128.0
+     - 204.8
+     - 121.6
+     - 125.3
+     - 128.0
+
+In revision 3 an ``IDLE_CLOSE`` of 0 no longer costs rate through the read admission for packets of two
+and three beats. Two limits remain. The egress limits short packets because the header and the CRC take
+a larger share of their flits, and the window binds where packets average fewer than 3.2 beats
+(Borkum-RTX specification, section Long-reach derivative, Window limit). The released grades and their
+ECO revisions keep the released rule and its rates. A larger ``IDLE_CLOSE`` still helps where records
+arrive behind a backlog, since they then fill packets of eight records, at which neither limit binds.
+
+Identifier
+----------
+
+``ID`` (ring address 0x00) names the level and its revision in bits 7:0, by which driver software tells
+them apart. Bit 7 marks the long-reach derivative and bits 6:0 give the revision. Both grades of one
+revision read the same value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Level
+     - ``ID``
+   * - ``borkum_rtx``, ``borkum_rtx-g1100``
+     - 0x52545801
+   * - ``borkum_rtx-eco``, ``borkum_rtx-g1100-eco`` (revision 2)
+     - 0x52545802
+   * - ``borkum_rtx-r3``, ``borkum_rtx-g1100-r3``
+     - 0x52545803
+   * - ``borkum_rtx_lr``
+     - 0x52545881
+   * - ``borkum_rtx_lr-r3``
+     - 0x52545883
+
+The derivative has no revision 2.
+
 Placement and orientation
 -------------------------
 
@@ -206,13 +315,37 @@ The block adds no straps above M9, and the top must not place M9 wires of the ot
 Static drop
 -----------
 
-With ideal supplies on its M9 pins ``borkum_rtx`` drops at most 8.96 mV (1.28%) on ``VDD``
-and 8.19 mV (1.17%) on ``VSS`` at its sustained workload of 83.4 mW at TT, of which
-66.2 mW is in the macros (sign-off of run ``routed_hold_12``). These are estimates, since the
-macros have typical-only power views and the requirement's figures of 4.0, 2.5 and 2.0 mW a macro. Of
-the requirement's 3% per rail the block takes 1.28% and leaves 1.72% (12.0 mV)
-to the top's grid and bumps. The worst drop lies at the register files ``u_ingress.u_rf0.u_mem`` and
-``u_rf1``, which draw four to six times the current per area of the SRAMs (``runs/ir_drop.rst``).
+With ideal supplies on its M9 pins, each grade drops as below at its sustained workload at TT. The
+figures come from the release 1.2 sign-off of each grade (runs ``release_1_2_g1000`` and
+``release_1_2_g1100``), repeated in the release 1.3 run on the same layouts (runs
+``release_1_3_f1c0992_g1000`` and ``release_1_3_f1c0992_g1100``), whose final DEF equals release 1.2's
+and whose report gives the drop in mV. They are estimates, since the macros have typical-only power
+views and the requirement's figures of 4.0, 2.5 and 2.0 mW a macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``borkum_rtx``
+     - ``borkum_rtx-g1100``
+   * - Power at TT, of it in the macros
+     - 83.9 mW, 66.2 mW
+     - 87.2 mW, 68.9 mW
+   * - Worst drop on ``VDD``
+     - 8.97 mV (1.28%)
+     - 9.32 mV (1.33%)
+   * - Worst drop on ``VSS``
+     - 8.21 mV (1.17%)
+     - 8.52 mV (1.22%)
+   * - Left of the 3% per rail to the top's grid and bumps
+     - 1.72% (12.0 mV)
+     - 1.67% (11.7 mV)
+
+On both rails of both grades the worst drop lies at the register file ``u_ingress.u_rf0.u_mem``. The
+ingress register files draw four to six times the power per area of the SRAMs (run ``ir_base``). The
+figures are those of the released layouts. Revision 3 adds its cells to them and is judged by its own
+sign-off (run ``admission_r3``).
 
 Timing at the ports
 -------------------

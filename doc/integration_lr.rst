@@ -18,9 +18,10 @@ comes from that final layout. ``make LEVEL=lr integration-figures`` measures the
 database, SPEF and DEF in ``build/lr``. It writes the functional timing models at SS and FF with the
 hand-off's own model script, and the ``clk_core`` insertion at SS, TT and FF, each in a session that
 reads only that corner's libraries, into ``build/lr/integration``. The static drop and the power come
-from the whole sign-off run of release 1.3 (``runs/release_1_3.rst``), which that target does not
+from the whole sign-off run of release 1.3 (run ``release_1_3_f1c0992_lr``), which that target does not
 repeat. Every figure that involves a macro rests on the kit's typical-only SRAM views and is an
-estimate.
+estimate. Release 1.4 adds revision 3 of the derivative, ``borkum_rtx_lr-r3`` (section Read admission
+revision 3), whose own figures are in its run record.
 
 Outline and pins
 ----------------
@@ -261,11 +262,11 @@ from fresh traffic. The reset value 4 keeps at most 207 entries live from fresh 
 most 248, at any host rate and record mix. Lower settings can bind. With ``IDLE_CLOSE`` at 0 each
 two-beat record at full rate closes a packet of one record, and the rate falls to 105.7 Gb/s.
 
-Where packets are short, the lower of two limits binds: the window's bound of 52.85 Gb/s per beat of
-the average packet, and the packer's read admission, which holds a read while the flits already read
-could make the new record late at the east port (Borkum-RTX specification, section Long-reach
-derivative, Window limit). The derivative's testbench measured two mixes with ``IDLE_CLOSE`` at 0
-(``+test=short_packets``, seed 1).
+Where packets are short in release 1.3, the lower of two limits binds: the window's bound of 52.85 Gb/s
+per beat of the average packet, and the packer's read admission, which holds a read while the flits
+already read could make the new record late at the east port (Borkum-RTX specification, section
+Long-reach derivative, Window limit). The derivative's testbench measured two mixes on the released RTL
+with ``IDLE_CLOSE`` at 0 (``+test=short_packets``, seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +276,7 @@ derivative, Window limit). The derivative's testbench measured two mixes with ``
      - Beats
      - Window bound, Gb/s
      - Measured, Gb/s
-     - Binding limit
+     - Binding limit, release 1.3
    * - Four or more one-beat records, or two two-beat records
      - 4 or more
      - 204.8 (port rate)
@@ -302,20 +303,69 @@ derivative, Window limit). The derivative's testbench measured two mixes with ``
      - not measured
      - window
 
-The read admission holds two packets of three beats to every 11 cycles, 6 x 256 bit / 11 ns, at any
-window size, and the base is held to the same 139.52 Gb/s (run ``lr_short_packet_rate``). Three
-one-beat records a packet cannot be formed at the full offered rate, because with ``IDLE_CLOSE`` at 0
-a backlogged FIFO leaves an empty cycle only after a 64-byte record, and with a larger setting one-beat
-records fill packets of eight. Under loss the window binds at larger packets, because a lost packet
-keeps its entry until a NACK or its timeout.
+In release 1.3 the read admission holds two packets of three beats to every 11 cycles, 6 x 256 bit /
+11 ns, at any window size, and the base is held to the same 139.52 Gb/s (run ``lr_short_packet_rate``).
+Revision 3 lifts this limit. Three one-beat records a packet cannot be formed at the full offered rate,
+because with ``IDLE_CLOSE`` at 0 a backlogged FIFO leaves an empty cycle only after a 64-byte record,
+and with a larger setting one-beat records fill packets of eight. Under loss the window binds at larger
+packets, because a lost packet keeps its entry until a NACK or its timeout.
+
+Read admission revision 3
+-------------------------
+
+``borkum_rtx_lr-r3`` changes the packer's read admission as revision 3 of the base grades does
+(Integration, section Read admission revision 3). It is a functional ECO on a copy of the layout of
+release 1.3 (run ``admission_r3``), with about 150 new cells beside the packer. Its base layers change,
+and its outline, pins and LEF pins are those of ``borkum_rtx_lr``, which sign-off's frozen check holds.
+Ports, clocks, modes, budgets and interface times do not change, nor do the fresh latency of 8
+``clk_core`` cycles and the port-to-port latency. The top keeps its floorplan and takes the GDS, the
+routed netlist, the SPEF, the timing models (SS, TT and FF in ``func`` and ``shift``) and the manifest
+of revision 3 together, from ``build/lr/eco/admission_r3/handoff`` (``make LEVEL=lr eco-handoff
+ECO=admission_r3``).
+
+The table gives the derived bounds of the two short-packet mixes with ``IDLE_CLOSE`` at 0 at 1.0 ns, as
+the Borkum-RTX specification derives them (section Read admission, Rates of short packets). The goal of
+the revision's sign-off is 95% of the window bound. The measured figures of revision 3 are in its run
+record (run ``admission_r3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Mix (derived bounds, Gb/s)
+     - Egress
+     - Window
+     - Ingress
+     - Goal
+     - Released rule
+     - Revision 3
+   * - Three beats
+     - 192.0
+     - 158.6
+     - 204.8
+     - 150
+     - 139.6
+     - 158.6
+   * - Two beats
+     - 170.7
+     - 105.7
+     - 204.8
+     - 100.4
+     - 105.7
+     - 105.7
+
+In revision 3 an ``IDLE_CLOSE`` of 0 no longer costs rate through the read admission for packets of two
+and three beats. What remains is the egress, which short packets load with a larger share of header and
+CRC, and the window, which binds for packets under 3.875 beats, so the window sets both rates of the
+table. The guidance of section Window and idle close on ``IDLE_CLOSE`` stands.
 
 Identifier
 ----------
 
-``ID`` (ring address 0x00) reads 0x52545881 in the derivative, against 0x52545801 in the base. Bit 7 of
-the revision byte marks the long-reach derivative and bits 6:0 keep the base's revision. Driver
-software must read ``ID`` before it applies the derivative's drain bound, quiet time and timeout
-settings.
+``ID`` (ring address 0x00) reads 0x52545881 in the derivative and 0x52545883 in its revision 3, against
+0x52545801 and 0x52545803 in the base grades. Bit 7 of the revision byte marks the long-reach derivative
+and bits 6:0 keep the base's revision numbering (Integration, section Identifier). Driver software must
+read ``ID`` before it applies the derivative's drain bound, quiet time and timeout settings.
 
 Test
 ----
