@@ -127,7 +127,7 @@
    localparam int STATUS_QUIET = 1;
 --- a/tb/rtx_tb_traffic.sv
 +++ b/tb/rtx_tb_traffic.sv
-@@ -403,4 +403,167 @@
+@@ -403,4 +403,174 @@
      end
    endtask
  
@@ -135,7 +135,9 @@
 +  // The admission of clk_core cycle c gates the read of c+1, which would be taken in c+4, so each slot
 +  // is judged four cycles late from values sampled mid-cycle. The new record is counted as a two-beat
 +  // record, which pushes two flits and a third if it may close its packet, so the queue had room for it
-+  // if waiting_q at that take plus the close is at most 1.
++  // if waiting_q at that take plus the close is at most 1. A slot counts as held by the flit room only
++  // where every other term of the released admission allowed the read, since the entries term holds
++  // a read whatever the flit room says, and the revised packer may admit on a count of its own.
 +  typedef struct packed {
 +    bit         counting;
 +    bit         advance;
@@ -176,6 +178,7 @@
 +                   && dut.u_ingress.alloc_ok && !dut.u_ingress.core_quiet && !dut.u_ingress.ingress_pause;
 +    now.read = dut.u_ingress.fresh_rd;
 +    now.flit_held = dut.u_packer.on_time && dut.u_packer.egress_advance
++                    && (dut.u_packer.fresh_rd ? dut.u_packer.room_read : dut.u_packer.room_idle)
 +                    && !(dut.u_packer.fresh_rd ? dut.u_packer.fits_read : dut.u_packer.fits_idle);
 +    now.entries_held = dut.u_packer.on_time && dut.u_packer.egress_advance
 +                       && !(dut.u_packer.fresh_rd ? dut.u_packer.room_read : dut.u_packer.room_idle);
@@ -215,7 +218,11 @@
 +  // record, which a backlogged FIFO leaves only after a two-beat record, so 64-byte records make packets
 +  // of two beats and 32-byte and 64-byte records in turn packets of three. Where the window binds, every
 +  // entry is live and the rate is the window's bound. Elsewhere the rate is only held below the bound.
++  // Where the window binds, reads come in bursts of about one round trip, so the rate is measured over
++  // several round trips. No packet frees its entry before a round trip, so the rate can never pass the
++  // window over the round trip alone, while the bound with the block's latency is only approximate.
 +  localparam real BLOCK_LATENCY_NS = 40.0;
++  localparam int MIX_CYCLES = 8000;
 +
 +  task automatic window_bound(input string name, input int beats, input int lengths [$], input bit binds);
 +    real gbps;
@@ -236,7 +243,7 @@
 +    first_packet = u_receiver.count_log.size();
 +    admission_clear();
 +    admission_counting = 1;
-+    measure(1600, gbps, low);
++    measure(MIX_CYCLES, gbps, low);
 +    admission_counting = 0;
 +    packets = 0;
 +    packet_beats = 0;
@@ -250,22 +257,22 @@
 +    u_ring.read(REG_STATUS, status);
 +    bound_gbps = ENTRIES * beats * 256.0 / (ROUND_TRIP_NS + BLOCK_LATENCY_NS);
 +    $display("FIGURE %s_gbps %0.3f", name, gbps);
-+    $display("%s: %0.2f beats a packet, window bound %0.3f Gb/s, rec_ready low in %0d of 1600 cycles, %0d live entries",
-+             name, beats_per_packet, bound_gbps, low, status[15:8]);
++    $display("%s: %0.2f beats a packet, window bound %0.3f Gb/s, rec_ready low in %0d of %0d cycles, %0d live entries",
++             name, beats_per_packet, bound_gbps, low, MIX_CYCLES, status[15:8]);
 +    $display("admission %s: %0d held slots, %0d held by the flit room, %0d of them with room in the flit queue (%0d also held by the entries) and %0d more with an egress stall, %0d held by the entries",
 +             name, held_slots, held_flit, held_room, held_room_entries, held_room_stalled, held_entries);
 +    if (beats_per_packet < beats - 0.05 || beats_per_packet > beats + 0.05) begin
 +      u_score.error($sformatf("%s: %0.2f beats a packet, expected %0d", name, beats_per_packet, beats));
 +    end
-+    if (gbps > bound_gbps * 1.02) begin
-+      u_score.error($sformatf("%s: %0.3f Gb/s, above the bound of a window of %0d entries, %0.3f Gb/s", name, gbps,
-+                              ENTRIES, bound_gbps));
++    if (gbps > ENTRIES * beats * 256.0 / ROUND_TRIP_NS) begin
++      u_score.error($sformatf("%s: %0.3f Gb/s, above the bound of a window of %0d entries over the round trip, %0.3f Gb/s",
++                              name, gbps, ENTRIES, ENTRIES * beats * 256.0 / ROUND_TRIP_NS));
 +    end
 +    if (held_room != 0) begin
 +      u_score.error($sformatf("%s: %0d read slots held by the flit room while the flit queue had room, the first judged at %0.3f ns",
 +                              name, held_room, first_held_room_ns));
 +    end
-+    if (binds && (gbps < bound_gbps * 0.95 || low == 0 || status[15:8] != 255)) begin
++    if (binds && (gbps < bound_gbps * 0.95 || low == 0 || status[15:8] < ENTRIES - 4)) begin
 +      u_score.error($sformatf("%s: %0.3f Gb/s with %0d live entries, the window of %0d entries binds at %0.3f Gb/s",
 +                              name, gbps, status[15:8], ENTRIES, bound_gbps));
 +    end

@@ -2,6 +2,11 @@
 
 # fresh_more: the second count of the read admission, in a new flop of the spare flop's master on clk_core
 cell eco_more_flop DFF clock=clk_core D=eco_more_next QN=eco_more_qn near=u_packer.fresh_ready/QN
+
+# the reads of the last three slots that may open a packet, for the second count's entries
+cell eco_open_flop_0 DFF clock=clk_core D=eco_open_next_0 QN=eco_open_qn_0 near=u_packer.read_q[0]/QN
+cell eco_open_flop_1 DFF clock=clk_core D=eco_open_next_1 QN=eco_open_qn_1 near=u_packer.read_q[1]/QN
+cell eco_open_flop_2 DFF clock=clk_core D=eco_open_next_2 QN=eco_open_qn_2 near=u_packer.read_q[2]/QN
 @CONE
 
 # the ingress reads on fresh_ready or fresh_more; the loads of fresh_ready's QN take their AND

@@ -20,7 +20,9 @@ module admission_more_cone #(
   input  logic [8:0] live_count_qn,
   input  logic [5:0] credits_qn,
   input  logic       flit_valid_qn,
-  output logic       more_next
+  input  logic [2:0] open_qn,
+  output logic       more_next,
+  output logic [2:0] open_next
 );
 
   logic [2:0] read;
@@ -30,10 +32,14 @@ module admission_more_cone #(
   logic [2:0] ahead;
   logic [2:0] read_count;
   logic       fresh_rd;
-  logic       fits;
+  logic       fits_idle;
+  logic       fits_read;
   logic       on_time;
   logic       egress_advance;
-  logic       room;
+  logic [2:0] opened;
+  logic       open_now;
+  logic [9:0] opens_needed;
+  logic       room_more;
 
   assign read = ~read_qn;
   assign close = ~close_qn;
@@ -43,24 +49,42 @@ module admission_more_cone #(
   assign ahead = (packet_open_qn ? 3'd0 : ~packet_count_qn) + reserved;
   assign read_count = {2'd0, read[0]} + {2'd0, read[1]} + {2'd0, read[2]};
 
-  rtx_read_recount u_recount (
+  rtx_read_recount u_recount_idle (
     .waiting     (~waiting_qn),
-    .slot_read   ({fresh_rd, read[0], read[1], read[2]}),
+    .slot_read   ({1'b0, read[0], read[1], read[2]}),
     .slot_close  ({close_slot, close[0], close[1], close[2]}),
     .slot_two    ({two_now, two[0], two[1]}),
     .pair_zero   (~{idle_zero_stage_qn[1], idle_zero_stage_qn[2]}),
     .idle_zero   (!idle_zero_qn),
     .packet_open (!packet_open_qn),
     .close_now   (idle_qn == idle_close_late_qn),
-    .close_new   (fresh_rd ? ahead == 3'd6 : close_slot),
-    .fits        (fits)
+    .close_new   (close_slot),
+    .fits        (fits_idle)
+  );
+
+  rtx_read_recount u_recount_read (
+    .waiting     (~waiting_qn),
+    .slot_read   ({1'b1, read[0], read[1], read[2]}),
+    .slot_close  ({close_slot, close[0], close[1], close[2]}),
+    .slot_two    ({two_now, two[0], two[1]}),
+    .pair_zero   (~{idle_zero_stage_qn[1], idle_zero_stage_qn[2]}),
+    .idle_zero   (!idle_zero_qn),
+    .packet_open (!packet_open_qn),
+    .close_now   (idle_qn == idle_close_late_qn),
+    .close_new   (ahead == 3'd6),
+    .fits        (fits_read)
   );
 
   // the read next cycle is read_q[0]'s D, which the core reset clears
   assign on_time = reserved == read_count;
   assign egress_advance = ~credits_qn != 6'd0 || flit_valid_qn;
-  assign room = {1'b0, ~live_count_qn} + {7'd0, reserved} + {9'd0, fresh_rd} < 10'(ENTRIES);
-  assign more_next = core_reset_qn && on_time && egress_advance && room
-                     && reserved + {2'd0, fresh_rd} != 3'd4 && fits;
+  assign opened = ~open_qn;
+  assign open_now = !(read[0] && !close[0]);
+  assign open_next = core_reset_qn ? {opened[1:0], fresh_rd && open_now} : 3'd0;
+  assign opens_needed = {1'b0, ~live_count_qn} + {9'd0, opened[0]} + {9'd0, opened[1]} + {9'd0, opened[2]}
+                        + {9'd0, fresh_rd && open_now} + {9'd0, !(fresh_rd && !close_slot)};
+  assign room_more = opens_needed <= 10'(ENTRIES);
+  assign more_next = core_reset_qn && on_time && egress_advance && room_more
+                     && (fresh_rd ? reserved != 3'd3 && fits_read : fits_idle);
 
 endmodule

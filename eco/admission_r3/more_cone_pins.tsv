@@ -48,3 +48,9 @@ credits_qn[4]	u_egress.credits_q[4]/QN
 credits_qn[5]	u_egress.credits_q[5]/QN
 flit_valid_qn	u_crc.out_valid/QN
 more_next	eco_more_next
+open_qn[0]	eco_open_qn_0
+open_qn[1]	eco_open_qn_1
+open_qn[2]	eco_open_qn_2
+open_next[0]	eco_open_next_0
+open_next[1]	eco_open_next_1
+open_next[2]	eco_open_next_2

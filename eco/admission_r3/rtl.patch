@@ -84,7 +84,7 @@
    input  logic         beat_valid,
    input  logic         beat_first,
    input  logic [255:0] beat_data,
-@@ -442,6 +443,39 @@
+@@ -442,6 +443,74 @@
    assign admit = on_time && egress_advance
                   && (fresh_rd ? room_read && fits_read : room_idle && fits_idle);
  
@@ -92,26 +92,61 @@
 +  // closed: before the first record if no packet is open or an idle close ends it now, and after a
 +  // pair whose empty slot meets an idle close of 0. An empty slot of a closed packet drains a flit, and
 +  // a pair's close is counted once. The count has its own register, so that it stays off the path
-+  // from waiting_q into fresh_ready.
-+  logic fits_more;
++  // from waiting_q into fresh_ready, and is made for both values of fresh_rd, which settles late.
++  logic fits_more_idle;
++  logic fits_more_read;
 +  logic admit_more;
 +
-+  rtx_read_recount u_recount (
++  rtx_read_recount u_recount_idle (
 +    .waiting     (waiting_q),
-+    .slot_read   ({fresh_rd, read_q[0], read_q[1], read_q[2]}),
++    .slot_read   ({1'b0, read_q[0], read_q[1], read_q[2]}),
 +    .slot_close  ({close_slot, close_q[0], close_q[1], close_q[2]}),
 +    .slot_two    ({two_now, two_q[0], two_q[1]}),
 +    .pair_zero   ({idle_zero_stage_q[1], idle_zero_stage_q[2]}),
 +    .idle_zero   (idle_zero_q),
 +    .packet_open (packet_open_q),
 +    .close_now   (idle_q == idle_close_q[3]),
-+    .close_new   (fresh_rd ? ahead == 3'd6 : close_slot),
-+    .fits        (fits_more)
++    .close_new   (close_slot),
++    .fits        (fits_more_idle)
 +  );
 +
++  rtx_read_recount u_recount_read (
++    .waiting     (waiting_q),
++    .slot_read   ({1'b1, read_q[0], read_q[1], read_q[2]}),
++    .slot_close  ({close_slot, close_q[0], close_q[1], close_q[2]}),
++    .slot_two    ({two_now, two_q[0], two_q[1]}),
++    .pair_zero   ({idle_zero_stage_q[1], idle_zero_stage_q[2]}),
++    .idle_zero   (idle_zero_q),
++    .packet_open (packet_open_q),
++    .close_now   (idle_q == idle_close_q[3]),
++    .close_new   (ahead == 3'd6),
++    .fits        (fits_more_read)
++  );
++
++  // Entries of the second count: a read right after a one-beat record that cannot close joins its packet,
++  // since no empty take lies between them, so only the reads that may open a packet need an entry.
++  logic       open_now;
++  logic [2:0] open_q;
++  logic [9:0] opens_needed;
++  logic       room_more;
++
++  assign open_now = !(read_q[0] && !close_q[0]);
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      open_q <= 3'd0;
++    end else begin
++      open_q <= {open_q[1:0], fresh_rd && open_now};
++    end
++  end
++
++  assign opens_needed = {1'b0, live_count} + {9'd0, open_q[0]} + {9'd0, open_q[1]} + {9'd0, open_q[2]}
++                        + {9'd0, fresh_rd && open_now} + {9'd0, !(fresh_rd && !close_slot)};
++  assign room_more = opens_needed <= 10'(ENTRIES);
++
 +  // a read after three reads has no place left
-+  assign admit_more = on_time && egress_advance && (fresh_rd ? room_read : room_idle)
-+                      && reserved_q + {2'd0, fresh_rd} != 3'd4 && fits_more;
++  assign admit_more = on_time && egress_advance && room_more
++                      && (fresh_rd ? reserved_q != 3'd3 && fits_more_read : fits_more_idle);
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin

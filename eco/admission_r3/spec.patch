@@ -1,6 +1,6 @@
 --- a/doc/spec/forward.rst
 +++ b/doc/spec/forward.rst
-@@ -162,6 +162,134 @@
+@@ -162,6 +162,142 @@
  With 32-byte records read back to back behind a backlog, the admission leaves one empty read slot
  per packet, so eight records are read in nine cycles while the host delivers eight in ten.
  
@@ -46,10 +46,18 @@
 +     - 0
 +     - Not known
 +
++Its entries term counts only the reads that may open a packet. A read right after a one-beat record that
++cannot close joins that record's packet, since no empty take lies between the two takes, so it needs no
++entry of its own. The packer registers for each of the last three read slots whether its read may open a
++packet (``open_q``), and the count admits a read only if ``live_count``, the reads in flight that may
++open, the read of cycle c if it may, and the new record unless it joins are at most ENTRIES together.
++Without this, a window full to the last entry holds the second record of a pair, the idle close of 0
++ends the packet at the empty slot, and the pair takes two entries.
++
 +Steps never take the count below 0. The setting of the take of slot c-2 is ``idle_zero_stage_q[2]``
 +and that of slot c-1 ``idle_zero_stage_q[1]``, which the packer already registers. A read is admitted
-+if the count plus 1 for a new record that may close is at most 1, and the entries, on-time and moving
-+conditions hold, with the reserved places and the read in cycle c below four. The second count never
++if the count plus 1 for a new record that may close is at most 1, its entries term holds, and the
++on-time and moving conditions hold, with the reserved places and the read in cycle c below four. The second count never
 +exceeds the first, so ``fresh_more`` admits every read that ``fresh_ready`` does and more. It reads only
 +registers and the close flag of cycle c, so its register is off the path from ``waiting_q`` into
 +``fresh_ready``, and it adds no stage or cycle to either loop. A record read on ``fresh_more`` is taken
