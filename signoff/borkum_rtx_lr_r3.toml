@@ -9,7 +9,7 @@ design = "$eco/design.json"
 [vars]
 bench_period = ""
 eco = "build/lr/eco/admission_r3"
-style = "metal"
+style = "function"
 
 [files]
 synth = "$eco/synth/borkum_rtx_lr.v"
@@ -33,31 +33,39 @@ sdc = ["constraints/borkum_rtx_lr_func.sdc"]
 name = "shift"
 sdc = ["constraints/borkum_rtx_shift.sdc"]
 
-# mutants of the logic that the derivative changes, each of which the bench must catch
+# mutants of the logic that the derivative changes, each of which the bench must catch; the revision's
+# bench reads a patched copy of the RTL, which the build of each mutant makes again
 [[fault]]
 patch = "tests/cases/lr_mutants/slot_free_nine_bits.patch"
+build = "make LEVEL=lr ECO=admission_r3 build/lr/eco/admission_r3/src/patched"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/lr_mutants/depth_select_bit_eight.patch"
+build = "make LEVEL=lr ECO=admission_r3 build/lr/eco/admission_r3/src/patched"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/lr_mutants/upper_depth_always_enabled.patch"
+build = "make LEVEL=lr ECO=admission_r3 build/lr/eco/admission_r3/src/patched"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/lr_mutants/manifest_word_127_bits.patch"
+build = "make LEVEL=lr ECO=admission_r3 build/lr/eco/admission_r3/src/patched"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/lr_mutants/replay_flag_entry_seven_bits.patch"
+build = "make LEVEL=lr ECO=admission_r3 build/lr/eco/admission_r3/src/patched"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/lr_mutants/quiet_cycles_base.patch"
+build = "make LEVEL=lr ECO=admission_r3 build/lr/eco/admission_r3/src/patched"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/lr_mutants/id_base_value.patch"
+build = "make LEVEL=lr ECO=admission_r3 build/lr/eco/admission_r3/src/patched"
 fails = "bench"
