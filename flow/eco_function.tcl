@@ -317,6 +317,25 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# A change of many cells is sized on the placed layout, since its cells lie far apart beside the
+# registers they read. Only the new cells may change, and only their masters, so no net moves.
+if {[info exists ::env(ECO_RESIZE)] && $::env(ECO_RESIZE) ne ""} {
+  source flow/wire_rc.tcl
+  set_dont_touch [get_cells *]
+  set_dont_touch [get_nets *]
+  foreach inst $added {
+    if {[lsearch -exact $flops_added $inst] < 0} {
+      unset_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  estimate_parasitics -placement
+  repair_timing -setup -sequence "size vt_swap" -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -setup_margin $::env(SETUP_MARGIN)
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+  detailed_placement
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

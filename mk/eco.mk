@@ -115,6 +115,8 @@ ifeq ($(ECO_STYLE),function)
 $(ECO_FLOW)/final.def: export ECO_START_DB = $(ECO_DIR)/start.odb
 $(ECO_FLOW)/final.def: export ECO_CHANGES = $(ECO_FUNCTION_CHANGES)
 $(ECO_FLOW)/final.def: export ECO_OUT_DIR = $(ECO_FLOW)
+# a change written from a cone of many cells is sized on the placed layout
+$(ECO_FLOW)/final.def: export ECO_RESIZE = $(if $(wildcard $(ECO_SPEC)/more_cone.sv),1)
 $(ECO_FLOW)/final.def: $(ECO_DIR)/start.odb $(ECO_FUNCTION_CHANGES) flow/eco_function.tcl flow/eco_names.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	mkdir -p $(ECO_FLOW)/logs
 	$(call run_stage,flow/eco_function.tcl,$(ECO_FLOW)/logs/eco_function.log)
