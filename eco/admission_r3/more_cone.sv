@@ -38,8 +38,9 @@ module admission_more_cone #(
   logic       egress_advance;
   logic [2:0] opened;
   logic       open_now;
-  logic [9:0] opens_needed;
-  logic       room_more;
+  logic [9:0] opens_live;
+  logic       room_idle;
+  logic       room_read;
 
   assign read = ~read_qn;
   assign close = ~close_qn;
@@ -81,10 +82,10 @@ module admission_more_cone #(
   assign opened = ~open_qn;
   assign open_now = !(read[0] && !close[0]);
   assign open_next = core_reset_qn ? {opened[1:0], fresh_rd && open_now} : 3'd0;
-  assign opens_needed = {1'b0, ~live_count_qn} + {9'd0, opened[0]} + {9'd0, opened[1]} + {9'd0, opened[2]}
-                        + {9'd0, fresh_rd && open_now} + {9'd0, !(fresh_rd && !close_slot)};
-  assign room_more = opens_needed <= 10'(ENTRIES);
-  assign more_next = core_reset_qn && on_time && egress_advance && room_more
-                     && (fresh_rd ? reserved != 3'd3 && fits_read : fits_idle);
+  assign opens_live = {1'b0, ~live_count_qn} + {9'd0, opened[0]} + {9'd0, opened[1]} + {9'd0, opened[2]};
+  assign room_idle = opens_live < 10'(ENTRIES);
+  assign room_read = opens_live + {9'd0, open_now} + {9'd0, close_slot} <= 10'(ENTRIES);
+  assign more_next = core_reset_qn && on_time && egress_advance
+                     && (fresh_rd ? room_read && reserved != 3'd3 && fits_read : room_idle && fits_idle);
 
 endmodule

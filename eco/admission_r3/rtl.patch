@@ -84,7 +84,7 @@
    input  logic         beat_valid,
    input  logic         beat_first,
    input  logic [255:0] beat_data,
-@@ -442,6 +443,74 @@
+@@ -442,6 +443,75 @@
    assign admit = on_time && egress_advance
                   && (fresh_rd ? room_read && fits_read : room_idle && fits_idle);
  
@@ -127,8 +127,9 @@
 +  // since no empty take lies between them, so only the reads that may open a packet need an entry.
 +  logic       open_now;
 +  logic [2:0] open_q;
-+  logic [9:0] opens_needed;
-+  logic       room_more;
++  logic [9:0] opens_live;
++  logic       room_more_idle;
++  logic       room_more_read;
 +
 +  assign open_now = !(read_q[0] && !close_q[0]);
 +
@@ -140,13 +141,13 @@
 +    end
 +  end
 +
-+  assign opens_needed = {1'b0, live_count} + {9'd0, open_q[0]} + {9'd0, open_q[1]} + {9'd0, open_q[2]}
-+                        + {9'd0, fresh_rd && open_now} + {9'd0, !(fresh_rd && !close_slot)};
-+  assign room_more = opens_needed <= 10'(ENTRIES);
++  assign opens_live = {1'b0, live_count} + {9'd0, open_q[0]} + {9'd0, open_q[1]} + {9'd0, open_q[2]};
++  assign room_more_idle = opens_live < 10'(ENTRIES);
++  assign room_more_read = opens_live + {9'd0, open_now} + {9'd0, close_slot} <= 10'(ENTRIES);
 +
 +  // a read after three reads has no place left
-+  assign admit_more = on_time && egress_advance && room_more
-+                      && (fresh_rd ? reserved_q != 3'd3 && fits_more_read : fits_more_idle);
++  assign admit_more = on_time && egress_advance
++                      && (fresh_rd ? room_more_read && reserved_q != 3'd3 && fits_more_read : room_more_idle && fits_more_idle);
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
