@@ -29,10 +29,12 @@ ECO_BENCH_TOP := $(call eco_bench_field,bench["top"])
 # bench runs that the revision adds to its design description, one a line, at the level's bench period
 # unless a run names its own; bench_runs_LEVEL.txt comes before bench_runs.txt
 ECO_BENCH_RUNS := $(firstword $(wildcard $(ECO_SPEC)/bench_runs_$(ECO_LEVEL).txt $(ECO_SPEC)/bench_runs.txt))
+# runs that the level's design already has, which the ECO's bench cases take too
+ECO_BENCH_CHECKS := $(firstword $(wildcard $(ECO_SPEC)/bench_checks_$(ECO_LEVEL).txt))
 ECO_RUN_OPTIONS = $(if $(ECO_BENCH_RUNS),--runs $(ECO_BENCH_RUNS)) $(if $(BENCH_PERIOD_NS),--period-ns $(BENCH_PERIOD_NS))
 
 # the runs of eco-bench, separated by semicolons: the ID read and the revision's own runs
-ECO_BENCH_TEST ?= +test=ring +seed=8 $(if $(BENCH_PERIOD_NS),+period_ns=$(BENCH_PERIOD_NS))$(if $(ECO_BENCH_RUNS),;$(shell python3 scripts/eco_design.py runs $(ECO_RUN_OPTIONS)))
+ECO_BENCH_TEST ?= +test=ring +seed=8 $(if $(BENCH_PERIOD_NS),+period_ns=$(BENCH_PERIOD_NS))$(if $(ECO_BENCH_RUNS),;$(shell python3 scripts/eco_design.py runs $(ECO_RUN_OPTIONS)))$(if $(ECO_BENCH_CHECKS),;$(shell grep -v '^#' $(ECO_BENCH_CHECKS) | sed 's/$$/$(if $(BENCH_PERIOD_NS), +period_ns=$(BENCH_PERIOD_NS))/' | paste -sd ';'))
 
 # sources: a copy of the RTL and the bench with the ECO's patches
 $(ECO_SRC)/patched: $(ECO_SPEC)/rtl.patch $(ECO_SPEC)/bench.patch $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_DESIGN) $(ECO_BENCH_RUNS) scripts/eco_design.py
@@ -225,10 +227,12 @@ test-gds-merge-log:
 # assertions on unknown values before the resets. Each side is built once and runs every case.
 ECO_BENCH_DIR = $(ECO_DIR)/bench
 ECO_PATCHED_BENCH := $(patsubst tb/%,$(ECO_SRC)/tb/%,$(ECO_BENCH_FILES))
+# a monitor of the ECO's own that looks inside the design joins these runs only, never sign-off's bench
+ECO_BENCH_MONITOR := $(wildcard $(ECO_SPEC)/*_monitor.sv)
 
 # $(1) list of RTL files, $(2) folder of the build
 eco_bench_build = rm -rf $(2) && mkdir -p $(2) && \
-  $(call bench_build,$(1) rtl/models.f,$(ECO_PATCHED_BENCH),$(ECO_BENCH_TOP),$(2)) > $(2)/build.log 2>&1 \
+  $(call bench_build,$(1) rtl/models.f,$(ECO_PATCHED_BENCH) $(ECO_BENCH_MONITOR),$(ECO_BENCH_TOP),$(2)) > $(2)/build.log 2>&1 \
   || { tail -20 $(2)/build.log; echo "FAIL the bench did not build with $(1)"; exit 1; }
 
 $(ECO_BENCH_DIR)/released/V$(ECO_BENCH_TOP): $(ECO_SRC)/patched rtl/models.f tools/sim.mk

@@ -1,11 +1,10 @@
 --- a/tb/borkum_rtx_tb.sv
 +++ b/tb/borkum_rtx_tb.sv
-@@ -196,6 +196,8 @@
+@@ -196,6 +196,7 @@
        "ring": u_resets.ring();
        "store": u_loss.store();
        "scan": u_resets.scan();
-+      "three_beat_packets": u_traffic.short_packet_run("three_beat_packets", 3, '{32, 64});
-+      "two_beat_packets": u_traffic.short_packet_run("two_beat_packets", 2, '{64});
++      "short_packets": u_traffic.short_packets();
        default: u_score.error($sformatf("unknown test %s", test));
      endcase
      stop();
@@ -127,92 +126,15 @@
    localparam int STATUS_QUIET = 1;
 --- a/tb/rtx_tb_traffic.sv
 +++ b/tb/rtx_tb_traffic.sv
-@@ -403,4 +403,174 @@
+@@ -403,4 +403,90 @@
      end
    endtask
  
-+  // read admission against the true flit queue
-+  // The admission of clk_core cycle c gates the read of c+1, which would be taken in c+4, so each slot
-+  // is judged four cycles late from values sampled mid-cycle. The new record is counted as a two-beat
-+  // record, which pushes two flits and a third if it may close its packet, so the queue had room for it
-+  // if waiting_q at that take plus the close is at most 1. A slot counts as held by the flit room only
-+  // where every other term of the released admission allowed the read, since the entries term holds
-+  // a read whatever the flit room says, and the revised packer may admit on a count of its own.
-+  typedef struct packed {
-+    bit         counting;
-+    bit         advance;
-+    bit         possible;
-+    bit         read;
-+    bit         flit_held;
-+    bit         entries_held;
-+    bit         close_new;
-+    logic [1:0] waiting;
-+  } slot_t;
-+
-+  slot_t   slots [5];
-+  bit      admission_counting = 0;
-+  longint  held_slots;
-+  longint  held_flit;
-+  longint  held_room;
-+  longint  held_room_entries;
-+  longint  held_room_stalled;
-+  longint  held_entries;
-+  realtime first_held_room_ns;
-+
-+  task automatic admission_clear();
-+    held_slots = 0;
-+    held_flit = 0;
-+    held_room = 0;
-+    held_room_entries = 0;
-+    held_room_stalled = 0;
-+    held_entries = 0;
-+    first_held_room_ns = -1.0;
-+  endtask
-+
-+  always @(negedge dut.clk_core) begin
-+    slot_t now;
-+    bit advanced;
-+    now.counting = admission_counting;
-+    now.advance = dut.u_packer.egress_advance;
-+    now.possible = dut.u_ingress.core_run && dut.u_ingress.available_q && !dut.u_ingress.second_q
-+                   && dut.u_ingress.alloc_ok && !dut.u_ingress.core_quiet && !dut.u_ingress.ingress_pause;
-+    now.read = dut.u_ingress.fresh_rd;
-+    now.flit_held = dut.u_packer.on_time && dut.u_packer.egress_advance
-+                    && (dut.u_packer.fresh_rd ? dut.u_packer.room_read : dut.u_packer.room_idle)
-+                    && !(dut.u_packer.fresh_rd ? dut.u_packer.fits_read : dut.u_packer.fits_idle);
-+    now.entries_held = dut.u_packer.on_time && dut.u_packer.egress_advance
-+                       && !(dut.u_packer.fresh_rd ? dut.u_packer.room_read : dut.u_packer.room_idle);
-+    now.close_new = dut.u_packer.fresh_rd ? dut.u_packer.ahead == 3'd6 : dut.u_packer.close_slot;
-+    now.waiting = dut.u_packer.waiting_q;
-+    for (int i = 4; i > 0; i--) begin
-+      slots[i] = slots[i - 1];
-+    end
-+    slots[0] = now;
-+
-+    // slot c in 4, its read slot c+1 in 3, the take c+4 in 0
-+    if (slots[4].counting && slots[3].possible && !slots[3].read) begin
-+      held_slots++;
-+      held_entries += slots[4].entries_held;
-+      if (slots[4].flit_held) begin
-+        held_flit++;
-+        advanced = 1;
-+        for (int i = 0; i < 5; i++) begin
-+          advanced &= slots[i].advance;
-+        end
-+        if (int'(slots[0].waiting) + int'(slots[4].close_new) <= 1) begin
-+          if (!advanced) begin
-+            held_room_stalled++;
-+          end else begin
-+            held_room++;
-+            held_room_entries += slots[4].entries_held;
-+            if (first_held_room_ns < 0.0) begin
-+              first_held_room_ns = $realtime;
-+            end
-+          end
-+        end
-+      end
-+    end
-+  end
++  // The mix cases mark their measured window, and a project's own monitor of the read admission, which
++  // looks inside the design, may be bound to this component (never in sign-off's bench).
++  bit admission_counting = 0;
++  bit admission_binds = 0;
++  string admission_case = "";
 +
 +  // Short packets behind a backlog. With no idle wait a packet closes in the first cycle without a
 +  // record, which a backlogged FIFO leaves only after a two-beat record, so 64-byte records make packets
@@ -241,7 +163,8 @@
 +    u_source.enable = 1;
 +    u_control.wait_hif(2400);
 +    first_packet = u_receiver.count_log.size();
-+    admission_clear();
++    admission_case = name;
++    admission_binds = binds;
 +    admission_counting = 1;
 +    measure(MIX_CYCLES, gbps, low);
 +    admission_counting = 0;
@@ -259,8 +182,6 @@
 +    $display("FIGURE %s_gbps %0.3f", name, gbps);
 +    $display("%s: %0.2f beats a packet, window bound %0.3f Gb/s, rec_ready low in %0d of %0d cycles, %0d live entries",
 +             name, beats_per_packet, bound_gbps, low, MIX_CYCLES, status[15:8]);
-+    $display("admission %s: %0d held slots, %0d held by the flit room, %0d of them with room in the flit queue (%0d also held by the entries) and %0d more with an egress stall, %0d held by the entries",
-+             name, held_slots, held_flit, held_room, held_room_entries, held_room_stalled, held_entries);
 +    if (beats_per_packet < beats - 0.05 || beats_per_packet > beats + 0.05) begin
 +      u_score.error($sformatf("%s: %0.2f beats a packet, expected %0d", name, beats_per_packet, beats));
 +    end
@@ -268,16 +189,9 @@
 +      u_score.error($sformatf("%s: %0.3f Gb/s, above the bound of a window of %0d entries over the round trip, %0.3f Gb/s",
 +                              name, gbps, ENTRIES, ENTRIES * beats * 256.0 / ROUND_TRIP_NS));
 +    end
-+    if (held_room != 0) begin
-+      u_score.error($sformatf("%s: %0d read slots held by the flit room while the flit queue had room, the first judged at %0.3f ns",
-+                              name, held_room, first_held_room_ns));
-+    end
 +    if (binds && (gbps < bound_gbps * 0.95 || low == 0 || status[15:8] < ENTRIES - 4)) begin
 +      u_score.error($sformatf("%s: %0.3f Gb/s with %0d live entries, the window of %0d entries binds at %0.3f Gb/s",
 +                              name, gbps, status[15:8], ENTRIES, bound_gbps));
-+    end
-+    if (binds && held_entries == 0) begin
-+      u_score.error($sformatf("%s: no read slot held by the entries, so the window did not bind", name));
 +    end
 +    u_control.drain(4000.0);
 +  endtask
@@ -295,9 +209,10 @@
 +    u_control.check_counters(1);
 +  endtask
 +
-+  task automatic short_packet_run(input string name, input int beats, input int lengths [$]);
++  task automatic short_packets();
 +    short_packets_begin();
-+    window_bound(name, beats, lengths, 0);
++    window_bound("two_beat_packets", 2, '{64}, 0);
++    window_bound("three_beat_packets", 3, '{32, 64}, 0);
 +    short_packets_end();
 +  endtask
 +

@@ -1,3 +1,2 @@
-# the two mixes whose rate the read admission sets, each printing its figure in Gb/s
-+test=three_beat_packets +seed=11
-+test=two_beat_packets +seed=12
+# the two mixes whose rate the read admission sets, in one run that prints both figures in Gb/s
++test=short_packets +seed=11
