@@ -85,15 +85,17 @@ signoff-eco:
 .PHONY: signoff signoff-eco
 
 # revision 3 of a level (release 1.4) on the base that its release built: the change applied as new
-# cells, proved, its views built and checked, and the sign-off command; then the bench runs of the
-# change on the released and the changed RTL, and the read admission's unit tests
+# cells, its views built and checked, and the sign-off command; then the proof of its netlist against
+# the changed RTL, the bench runs of the change on the released and the changed RTL, and the read
+# admission's unit tests
 R3_ECO = admission_r3
 R3_CONFIG = signoff/borkum_rtx$(if $(LEVEL),_$(LEVEL))_r3.toml
 
 signoff-r3:
-	$(MAKE) eco-equivalence eco-handoff ECO=$(R3_ECO)
+	$(MAKE) eco-synth eco-handoff ECO=$(R3_ECO)
 	status=0; \
 	signoff run $(R3_CONFIG) $(SIGNOFF_GRADE) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-equivalence ECO=$(R3_ECO) || status=1; \
 	$(MAKE) eco-bench ECO=$(R3_ECO) || status=1; \
 	$(MAKE) test-admission test-admission-recount || status=1; \
 	exit $$status

@@ -418,6 +418,9 @@ equivalence-fault-of: $(EQUIV_FAULT)
 
 eco-function: eco-layout $(ECO_DIR)/synth/$(DESIGN_TOP).v eco-equivalence eco-bench
 
+# what sign-off reads of a revision: its layout, the changed RTL synthesized and its design description
+eco-synth: $(ECO_DIR)/synth/$(DESIGN_TOP).v $(ECO_SRC)/patched
+
 # How the proof pairs a new flop with a register of the RTL, on the changes of
 # tests/cases/eco_function/pairing.tsv: each change is added as new cells on its own copy of the
 # layout and proved against the RTL with the case's patch, with the hints of that RTL's synthesis.
@@ -463,4 +466,4 @@ test-eco-pairing: $(PAIRING_CASES)
 	  fi; \
 	done; test $$cases -gt 0 || { echo "FAIL no case in $(PAIRING_CASES)"; status=1; }; exit $$status; }
 
-.PHONY: eco-bench eco-equivalence eco-layout eco-function eco-premap eco-rehearsal eco-rehearsal-premap eco-pairing-case pairing-synthesis test-eco-pairing test-eco-function-stops eco-files test-eco-files test-eco-design test-rename-instances eco-handoff test-eco test-eco-spares test-compare-def-nets test-gds-merge-log eco-rehearsal-equivalence test-eco-rehearsal-equivalence equivalence-of equivalence-fault-of
+.PHONY: eco-synth eco-bench eco-equivalence eco-layout eco-function eco-premap eco-rehearsal eco-rehearsal-premap eco-pairing-case pairing-synthesis test-eco-pairing test-eco-function-stops eco-files test-eco-files test-eco-design test-rename-instances eco-handoff test-eco test-eco-spares test-compare-def-nets test-gds-merge-log eco-rehearsal-equivalence test-eco-rehearsal-equivalence equivalence-of equivalence-fault-of
