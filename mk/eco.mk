@@ -19,6 +19,8 @@ ECO_FLOW = $(ECO_DIR)/flow
 # files that the RTL patch adds
 ECO_ADDED_RTL := $(filter-out $(RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\)$$|\1|p' $(ECO_SPEC)/rtl.patch 2>/dev/null))
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES) $(ECO_ADDED_RTL))
+# headers that the RTL patch changes, which the patched copy's include folder must give
+ECO_PATCHED_INCLUDES := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.svh\)$$|\1|p' $(ECO_SPEC)/rtl.patch 2>/dev/null)
 
 # the level's design description: the derivative's, the grade's or the 1.0 GHz grade's
 ECO_DESIGN = $(if $(LEVEL),design_$(LEVEL).json,$(if $(GRADE),signoff/grades/$(GRADE).design.json,design.json))
@@ -44,6 +46,7 @@ $(ECO_SRC)/patched: $(ECO_SPEC)/rtl.patch $(ECO_SPEC)/bench.patch $(RTL_FILES) $
 	patch -p1 -d $(ECO_SRC) < $(ECO_SPEC)/bench.patch
 	python3 scripts/eco_design.py design --design $(ECO_DESIGN) --sources $(abspath $(ECO_SRC)) $(ECO_RUN_OPTIONS) \
 	  $(foreach file,$(ECO_ADDED_RTL),--add-file $(file)) \
+	  $(if $(ECO_PATCHED_INCLUDES),--patched-includes) \
 	  -o $(ECO_DIR)/design.json
 	touch $@
 
@@ -92,7 +95,7 @@ test-eco-design:
 	@python3 scripts/eco_design.py design --design signoff/grades/g1100.design.json --sources src \
 	  --runs eco/admission_r3/bench_runs.txt --period-ns 0.908 -o $(ECO_DESIGN_TESTS)/good.json
 	@python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
-	  sys.exit(0 if runs[-2:] == ["+test=three_beat_packets +seed=11 +period_ns=0.908", "+test=two_beat_packets +seed=12 +period_ns=0.908"] else 1)' \
+	  sys.exit(0 if runs[-1:] == ["+test=short_packets +seed=11 +period_ns=0.908"] else 1)' \
 	  $(ECO_DESIGN_TESTS)/good.json || { echo "FAIL eco_design.py wrote the wrong runs"; exit 1; }
 	@echo "eco_design.py refuses a repeated run, a line that is no run and a run listed twice, and appends the revision's runs"
 

@@ -24,6 +24,9 @@ def write_design(args):
     with open(args.design) as source:
         design = json.load(source)
     added = [name for name in args.add_file if name not in design["files"]]
+    # a patched header must be found in the patched copy before the released one
+    if args.patched_includes:
+        design["inc"] = [args.sources + "/" + name for name in design.get("inc", [])]
     design["files"] = [args.sources + "/" + name for name in design["files"] + added]
     design["bench"]["files"] = [args.sources + "/" + name for name in design["bench"]["files"]]
     if args.runs:
@@ -44,6 +47,7 @@ def main():
     design.add_argument("--sources", required=True, help="folder of the patched rtl/ and tb/")
     design.add_argument("--runs", help="file of bench runs to add, one a line")
     design.add_argument("--add-file", action="append", default=[], help="a source file that the RTL patch adds")
+    design.add_argument("--patched-includes", action="store_true", help="the RTL patch changes an included header")
     design.add_argument("--period-ns", help="clk_core period of the bench, added to a run that names none")
     design.add_argument("-o", "--output", required=True)
     runs = commands.add_parser("runs", help="print the runs of a file, separated by semicolons")
