@@ -500,14 +500,14 @@ operation, at limits and mode changes, and against the budgets.
      - Goals are derived per level at its bench period from its egress, window and ingress bounds, and
        each mix's case counts the read slots held by the flit room while the flit queue had room, which
        must be zero
-     - bench runs ``three_beat_packets`` and ``two_beat_packets`` and the derivative's
-       ``short_packets``, which fail on the released RTL, with the goals of
-       ``signoff/grades/g1000.r3.toml``, ``g1100.r3.toml`` and ``signoff/borkum_rtx_lr_r3.toml``
+     - the ``short_packets`` runs of both benches in ``make eco-bench``, whose monitor of held slots fails
+       each on the released RTL, and the goals of ``signoff/grades/g1000.r3.toml``, ``g1100.r3.toml`` and
+       ``signoff/borkum_rtx_lr_r3.toml`` on their figures
    * - The derivative's window gives 256 x 2 x 256 bit / 1,240 ns = 105.7 Gb/s for two-beat packets, and
        the released RTL reached 105.98 Gb/s with every held slot held by the entries, so a goal of
        106 Gb/s fails on either rule
      - low
      - The goal is 95% of the window bound, 100.4 Gb/s, and the case checks that the entries term holds
        the read slots
-     - the derivative's two-beat case in ``short_packets``, goal 100.4 Gb/s, with its check on the
-       entries term
+     - the derivative's two-beat case in ``short_packets``, goal 100.4 Gb/s, with the check of
+       ``make eco-bench``'s monitor that the entries term held read slots

@@ -305,7 +305,8 @@ with ``IDLE_CLOSE`` at 0 (``+test=short_packets``, seed 1).
 
 In release 1.3 the read admission holds two packets of three beats to every 11 cycles, 6 x 256 bit /
 11 ns, at any window size, and the base is held to the same 139.52 Gb/s (run ``lr_short_packet_rate``).
-Revision 3 lifts this limit. Three one-beat records a packet cannot be formed at the full offered rate,
+Revision 3 admits these reads, so the window binds instead (161.7 Gb/s measured in run ``admission_r3``,
+against the bound of 158.6 Gb/s with its estimate of the block's latency). Three one-beat records a packet cannot be formed at the full offered rate,
 because with ``IDLE_CLOSE`` at 0 a backlogged FIFO leaves an empty cycle only after a 64-byte record,
 and with a larger setting one-beat records fill packets of eight. Under loss the window binds at larger
 packets, because a lost packet keeps its entry until a NACK or its timeout.
