@@ -183,8 +183,12 @@ test-compare-def-nets:
 	PNR_TOOL=$(PNR_TOOL) bash tests/eco/run_cases.sh $(BUILD)/tests/eco_cases
 
 # the ECO revision's views, built and checked as the base's are
+# the flops that a functional ECO adds stay outside the scan chains, and the views check counts them apart
+ECO_UNCHAINED = $(if $(and $(filter function,$(ECO_STYLE)),$(ECO_FLOP_NAMES)),$(shell grep -v '^\#' $(ECO_FLOP_NAMES) | cut -f1))
+
 eco-handoff: eco-layout
-	$(MAKE) handoff check-views check-pins HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DB=$(ECO_DB) HANDOFF_DIR=$(ECO_DIR)/handoff
+	$(MAKE) handoff check-views check-pins HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DB=$(ECO_DB) HANDOFF_DIR=$(ECO_DIR)/handoff \
+	  HANDOFF_UNCHAINED="$(ECO_UNCHAINED)"
 
 # The LEF paths of the technology file count from the folder's real place. It is written again on
 # every call and kept only where it changed, so that a folder moved or reached by another link

@@ -129,7 +129,7 @@ HANDOFF_CHECK_ARGS = --top $(DESIGN_TOP) --gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds 
   --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --liberty $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LIBS)) \
   --sdc $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)) --scan-chains $(HANDOFF_DIR)/$(DESIGN_TOP)_scan_chains.tsv \
   --offsets $(HANDOFF_DIR)/$(DESIGN_TOP)_offsets.tsv --spares $(HANDOFF_DIR)/$(DESIGN_TOP)_spares.tsv \
-  --manifest $(HANDOFF_DIR)/MANIFEST.tsv
+  --manifest $(HANDOFF_DIR)/MANIFEST.tsv $(if $(HANDOFF_UNCHAINED),--unchained $(HANDOFF_UNCHAINED))
 HANDOFF_CHAINS = $(shell echo '$(SCAN_CHAINS)' | tr ' ' '\n' | awk -F: '{count += $$2} END {print count + 0}')
 
 check-views: $(HANDOFF_DIR)/MANIFEST.tsv

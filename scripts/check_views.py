@@ -23,6 +23,10 @@ SDC_COMMANDS = {
 failures = []
 
 
+
+# flops that an ECO added outside the chains, from --unchained
+UNCHAINED = []
+
 def fail(message):
     failures.append(message)
     print(f"FAIL {message}")
@@ -362,8 +366,15 @@ def check_scan_chains(path, netlist_path, top, ports):
                 break
         if len(traced) != len(order):
             fail(f"{view}: chain {chain['chain']} lists {len(order)} flops, the netlist stitches {len(traced)}")
-    # spare flops stay out of the chains and are counted apart, by name
-    flops = sum(1 for name, cell in cells.items() if cell.startswith("SDFH") and not name.startswith("spare_"))
+    # spare flops, and the flops that an ECO adds outside the chains, are counted apart, by name
+    unchained = set(UNCHAINED)
+    missing = sorted(name for name in unchained if name not in cells)
+    if missing:
+        fail(f"{view}: flops named outside the chains are not in the netlist: {', '.join(missing)}")
+    flops = sum(1 for name, cell in cells.items()
+                if cell.startswith("SDFH") and not name.startswith("spare_") and name not in unchained)
+    if unchained:
+        print(f"{view}: {len(unchained)} flops that the ECO added stay outside the chains: {', '.join(sorted(unchained))}")
     if listed != flops:
         fail(f"{view}: {listed} flops listed, {flops} scan flops in the netlist")
     return len(chains), listed
@@ -405,8 +416,10 @@ def main():
     parser.add_argument("--chain-count", type=int, help="chains that the level's settings give")
     parser.add_argument("--offsets", required=True)
     parser.add_argument("--spares", help="spare-cell list of the hand-off")
+    parser.add_argument("--unchained", nargs="*", default=[], help="flops that an ECO added outside the chains")
     parser.add_argument("--manifest", required=True)
     args = parser.parse_args()
+    UNCHAINED.extend(args.unchained)
 
     try:
         netlist = read_netlist(args.netlist, args.top)
