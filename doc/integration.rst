@@ -184,12 +184,13 @@ timing budget or interface time changes. The fresh latency of 8 ``clk_core`` cyc
 latency are those of the released levels.
 
 Each grade's revision 3 is a functional ECO on a copy of its released routed layout (run
-``admission_r3``). About 150 new cells are placed beside the packer, so the base layers change, while the
-outline, the pins and the LEF pins stay those of the released base, which sign-off's frozen check holds.
-The new ``fresh_more`` flop has its scan input and scan enable tied low and joins no scan chain. For the
-grade that it places, the NIC top takes the GDS, the routed netlist, the SPEF, the timing models (SS, TT
-and FF in ``func`` and ``shift``) and the manifest of revision 3 together. The LEF and the pins are those
-of the released base, so the top's floorplan does not change.
+``admission_r3``). About 190 new cells (206 in the derivative) are placed beside the registers they read,
+so the base layers change, while the outline, the pins and the LEF pins stay those of the released base,
+which sign-off's frozen check holds. The four new flops (``fresh_more`` and ``open_q``) have their scan
+input and scan enable tied low and join no scan chain, and the hand-off's views check counts them apart.
+For the grade that it places, the NIC top takes the GDS, the routed netlist, the SPEF, the timing models
+(SS, TT and FF in ``func`` and ``shift``) and the manifest of revision 3 together. The LEF and the pins
+are those of the released base, so the top's floorplan does not change.
 
 With ``IDLE_CLOSE`` at 0 behind a backlog, 64-byte records make packets of two beats, and 32-byte and
 64-byte records in turn make packets of three beats. The table gives the derived bounds of these mixes

@@ -316,7 +316,7 @@ Read admission revision 3
 
 ``borkum_rtx_lr-r3`` changes the packer's read admission as revision 3 of the base grades does
 (Integration, section Read admission revision 3). It is a functional ECO on a copy of the layout of
-release 1.3 (run ``admission_r3``), with about 150 new cells beside the packer. Its base layers change,
+release 1.3 (run ``admission_r3``), with 206 new cells beside the registers they read. Its base layers change,
 and its outline, pins and LEF pins are those of ``borkum_rtx_lr``, which sign-off's frozen check holds.
 Ports, clocks, modes, budgets and interface times do not change, nor do the fresh latency of 8
 ``clk_core`` cycles and the port-to-port latency. The top keeps its floorplan and takes the GDS, the
