@@ -65,3 +65,9 @@ release_1_3_g1100,signoff (release),69.9,0.0,10.5,,0,10537,288.1,c89c878
 release_1_3_f1c0992_lr,signoff (release),65.2,0.0,6.6,,0,13561,318.0,f1c0992
 release_1_3_f1c0992_g1000,signoff (release),94.5,0.0,10.4,,0,10534,293.8,f1c0992
 release_1_3_f1c0992_g1100,signoff (release),69.9,0.0,10.5,,0,10537,288.1,f1c0992
+admission_r3_g1000,functional ECO,31.5,0.0,14.9,,0,,,ba608ed
+admission_r3_g1100,functional ECO,35.6,0.0,12.5,,0,,,ba608ed
+admission_r3_lr,functional ECO,13.7,0.0,20.1,,0,,,ba608ed
+release_1_4_7109e4c_g1000_r3,signoff (release),39.5,0.0,10.4,,0,10554,,7109e4c
+release_1_4_7109e4c_lr_r3,signoff (release),17.8,0.0,5.9,,0,13582,,7109e4c
+release_1_4_7109e4c_g1100_r3,signoff (release),47.2,0.0,10.1,,0,10556,,7109e4c
