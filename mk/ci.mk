@@ -86,8 +86,8 @@ signoff-eco:
 
 # revision 3 of a level (release 1.4) on the base that its release built: the change applied as new
 # cells, its views built and checked, and the sign-off command; then the proof of its netlist against
-# the changed RTL, the bench runs of the change on the released and the changed RTL, and the read
-# admission's unit tests
+# the changed RTL, the bench runs of the change on the released and the changed RTL, the mutants that
+# its bench patch must catch, and the read admission's unit tests
 R3_ECO = admission_r3
 R3_CONFIG = signoff/borkum_rtx$(if $(LEVEL),_$(LEVEL))_r3.toml
 
@@ -97,6 +97,7 @@ signoff-r3:
 	signoff run $(R3_CONFIG) $(SIGNOFF_GRADE) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-equivalence ECO=$(R3_ECO) || status=1; \
 	$(MAKE) eco-bench ECO=$(R3_ECO) || status=1; \
+	$(MAKE) eco-mutants ECO=$(R3_ECO) || status=1; \
 	$(MAKE) test-admission test-admission-recount || status=1; \
 	exit $$status
 

@@ -270,6 +270,39 @@ eco-bench: $(ECO_BENCH_DIR)/released/V$(ECO_BENCH_TOP) $(ECO_BENCH_DIR)/changed/
 	  fi; \
 	done; test $$number -gt 0 || { echo "FAIL no bench run in ECO_BENCH_TEST"; status=1; }; exit $$status; }
 
+# Each survivor of sign-off's mutant draw that the bench patch answers with a better test must fail its
+# run: mutants_LEVEL.txt (else mutants.txt) in the ECO's folder gives a patch of rtl/ and the run, one a
+# line. The mutant is applied to a copy of the changed RTL, and the bench is sign-off's, without the
+# monitor. A run that passes, or fails with no error of the bench's own, fails the target.
+ECO_MUTANTS := $(firstword $(wildcard $(ECO_SPEC)/mutants_$(ECO_LEVEL).txt $(ECO_SPEC)/mutants.txt))
+ECO_MUTANT_DIR = $(ECO_DIR)/mutants
+
+eco-mutants: $(ECO_SRC)/patched rtl/models.f tools/sim.mk
+	@test -n "$(ECO_MUTANTS)" || { echo "FAIL no mutant list in $(ECO_SPEC)"; exit 1; }
+	@grep -v '^#' $(ECO_MUTANTS) | { status=0; number=0; \
+	while read -r patch run; do \
+	  test -n "$$patch" || continue; \
+	  number=$$((number + 1)); run="$$run $(if $(BENCH_PERIOD_NS),+period_ns=$(BENCH_PERIOD_NS))"; \
+	  dir=$(ECO_MUTANT_DIR)/$$(basename $$patch .patch); \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO_SRC)/rtl $$dir/; \
+	  if ! patch -p1 -d $$dir < $$patch > $$dir/patch.log 2>&1; then \
+	    cat $$dir/patch.log; echo "FAIL $$patch does not apply to the changed RTL"; status=1; continue; \
+	  fi; \
+	  printf '%s\n' +incdir+$$dir/rtl $(patsubst $(ECO_SRC)/%,$$dir/%,$(ECO_RTL_FILES)) > $$dir/mutant.f; \
+	  if ! $(call bench_build,$$dir/mutant.f rtl/models.f,$(ECO_PATCHED_BENCH),$(ECO_BENCH_TOP),$$dir/bench) > $$dir/build.log 2>&1; then \
+	    tail -20 $$dir/build.log; echo "FAIL the bench did not build with $$patch"; status=1; continue; \
+	  fi; \
+	  if $$dir/bench/V$(ECO_BENCH_TOP) $$run > $$dir/run.log 2>&1; then \
+	    echo "FAIL bench $$run passed with $$patch"; status=1; \
+	  elif ! grep -q -e "^BENCH FAIL" -e "\] ERROR " $$dir/run.log; then \
+	    tail -20 $$dir/run.log; echo "FAIL bench $$run: no error of the bench with $$patch"; status=1; \
+	  else \
+	    echo "bench $$run fails with $$patch: $$(grep -m1 "\] ERROR " $$dir/run.log)"; \
+	  fi; \
+	done; test $$number -gt 0 || { echo "FAIL no mutant in $(ECO_MUTANTS)"; status=1; }; exit $$status; }
+
+.PHONY: eco-mutants
+
 # The proof pairs a new flop with its RTL register by the register's name, so each flop of the change
 # that stands for a register of the patched RTL is listed with that name in flop_names.tsv
 # (flop_names_LEVEL.tsv first); a metal-only change's flop is found under the spare that it took.

@@ -177,3 +177,89 @@ bench,mutants``) passed 17 of 17 bench items and caught 26 of 30 (86.7%) and 20 
 draw. Mutant 0 is caught by ``test=workload,seed=1,period_ns=1.0``; survivors 2, 8, 23 and 26 stay as
 described above. The bench figures of the grade (ingress rate 204.8 Gb/s, 13,420 cycles, latency at
 most 14.473 ns) did not change, since sign-off takes them from the runs at the grade's period.
+
+Read admission revision 3
+-------------------------
+
+The release run of 1.4 at 7109e4c (``runs/release_1_4.rst``) caught 25 of the 30 mutants of the all
+draw in each revision (83.3%, bar 85%), and all of the control draw. The draw comes from the patched RTL,
+so its numbers differ from the released levels' draw above. Sign-off proved mutant 25 (in
+``rtx_read_recount``) equivalent and set aside three mutants of the macro wrappers' scan gating.
+
+===========  =============================================================  ==============================
+Survivor     Change                                                         Revisions
+===========  =============================================================  ==============================
+0            the released pairing level's odd sum one lower (``rtx_packer``)  all three
+2            a freed pair's second slot cleared at the wrong index          ``-r3``, ``-g1100-r3``
+8            ``st_rd_req`` without its core reset                           all three
+23           ``hif_reset_seen`` of the ingress link never set               all three
+27           the enable of clock gate 8 of the ack table held at 1          all three
+29           ``ack_sel`` of ack-table entry 195 held at 1 in ``ack_left``   ``_lr-r3``
+===========  =============================================================  ==============================
+
+Survivors 8, 23 and 27 are the released levels' 8, 23 and 26 above, and the reasons given there stand.
+The derivative's bench catches survivor 2 with its store case, as above.
+
+Better tests in the bench patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Survivor 2 (grades). The base's ``+test=store`` gains the derivative's store checks, brought to the
+  base's 512 slots: ``store_capacity`` counts the beats taken with every ack held before the other store
+  cases, ``store_pair_sweep`` sweeps two-beat pairs of both alignments through the store at the full
+  round trip after them, and ``store_free_count`` counts again and must find the same number.
+* Survivor 29 (derivative). ``+test=window`` gains ``renack_full_window``. In a full window two packets are
+  acknowledged in full and then NACKed with an empty mask while the tail holds the window. Neither NACK
+  clears or marks anything, so ``ACK_DROPPED`` must rise by exactly 2 while every other entry holds
+  records. With the mutant, the NACKs are taken as marking entry 195's packet and are not counted.
+
+``make eco-mutants`` (``mk/eco.mk``) applies each mutant listed in ``eco/admission_r3/mutants.txt`` (the
+grades) or ``mutants_lr.txt`` (the derivative) to a copy of the changed RTL. It builds sign-off's bench
+from the patched sources, without the monitor of ``make eco-bench``, and the listed run must fail with an
+error of the bench's own. ``tests/cases/mutants/slot_alloc_pair_free.patch`` holds survivor 2, and
+``tests/cases/mutants/ack_left_entry_195.patch`` holds survivor 29. Run ``r3_mutant_tests``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Outcome
+   * - ``make eco-mutants ECO=admission_r3`` (``+test=store +seed=9`` with survivor 2)
+     - fails as it must, at 6,551.5 ns: packet 118 carries a record that differs from the one sent, since
+       the pair's second slot was reused while held. The allocator's assertion of a free of a slot not
+       in use follows
+   * - ``make GRADE=g1100 eco-mutants ECO=admission_r3`` (the same at 0.908 ns)
+     - fails as it must, at 6,450.9 ns, with the same error as at 1.0 ns
+   * - ``make LEVEL=lr eco-mutants ECO=admission_r3`` (``+test=window +seed=9`` with survivor 29)
+     - fails as it must: ``renack_full_window: ACK_DROPPED rose by 0, expected 2 of the 2 NACKs``, then
+       the counter check at the end of the run
+   * - ``make eco-mutants ECO=admission_r3 ECO_MUTANTS=tests/cases/eco_mutants/comment_only.txt``, a
+       mutant that only adds a comment (bad input)
+     - the target fails, as it must: ``FAIL bench +test=window +seed=6 passed with
+       tests/cases/eco_mutants/comment_only.patch``
+   * - The bench built from the patched sources, every run of each revision's list (11 of
+       ``borkum_rtx-r3``, 12 of ``borkum_rtx-g1100-r3``, 12 of ``borkum_rtx_lr-r3``) on the changed RTL
+     - all 35 pass, with 572 beats taken before and after the base's store cases and 1,084 in the
+       derivative's
+
+With survivor 2 the run fails in ``store_fragment``, after the first capacity count and before the
+sweep. The capacity count moves the allocator's position, so that the fragmented store then reuses a
+pair's leaked slot. The released store case, which has no capacity count, passes with the mutant
+(sign-off's draw at 7109e4c). The sweep and the second count were not run against the mutant on their
+own.
+
+Survivors without a better test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Survivor 0. The released flit-room count stays in the revision beside the second count, and the
+  ingress reads on ``fresh_ready`` or ``fresh_more``. The mutant makes the released count's pairing sum
+  one lower, which only makes ``fresh_ready`` stricter. By reasoning, the second count admits every read
+  that the released count admits, so the OR hides the mutant at every port. This was not proved. A test
+  would have to observe ``fresh_ready`` alone, which sign-off's bench cannot do from the ports. The design
+  is not changed to remove the mutant, so it stays a listed weakness.
+* Survivor 27 changes when the ack table's group 8 registers are clocked, not what they hold. It reloads
+  the values that they already have, so it costs power and no function (as the released levels' 26).
+* Survivors 8 and 23 remain as described for the released levels.
+
+With 2 caught in the grades and 29 in the derivative, each revision's bench catches 26 of 30 (86.7%) by
+this count. Sign-off's own count is in the release run of 1.4.

@@ -84,6 +84,48 @@
    endtask
  
    // An ack of a packet sent before a core reset arrives just inside the drain bound. The quiet time must
+@@ -355,6 +299,9 @@
+     longint first;
+     logic [31:0] status;
+     logic [31:0] timeouts_before;
++    logic [31:0] drops_before;
++    logic [31:0] drops_after;
++    int dropped;
+     int entries;
+     u_control.power_on();
+     u_ring.write(REG_IDLE_CLOSE, 0);
+@@ -384,6 +331,31 @@
+     u_loss.wait_done(8000.0, "full_window_deadlock");
+     u_control.expect_timeouts("full_window_deadlock", timeouts_before, 1);
+ 
++    // An ack that clears nothing and leaves nothing to mark is counted in ACK_DROPPED, also while every
++    // other entry of the window holds records: two packets in a full window are acknowledged in full
++    // and then NACKed with an empty mask, while the tail holds the window.
++    u_loss.fill_window("renack_full_window", 1, first);
++    u_ring.read(REG_ACK_DROPPED, drops_before);
++    dropped = u_score.acks_dropped_low();
++    u_acker.push($realtime, u_loss.full_ack(first + 1));
++    u_acker.push($realtime, u_loss.full_ack(first + entries / 2));
++    u_acker.push($realtime + 40.0, ack_word(u_receiver.seq_log[first + 1], 0, 1));
++    u_acker.push($realtime + 40.0, ack_word(u_receiver.seq_log[first + entries / 2], 0, 1));
++    u_control.wait_core(200);
++    u_ring.read(REG_ACK_DROPPED, drops_after);
++    dropped = u_score.acks_dropped_low() - dropped;
++    if (dropped != 2 || drops_after - drops_before != dropped) begin
++      u_score.error($sformatf("renack_full_window: ACK_DROPPED rose by %0d, expected %0d of the 2 NACKs",
++                              drops_after - drops_before, dropped));
++    end
++    for (int i = 0; i < entries; i++) begin
++      if (i != 1 && i != entries / 2) begin
++        u_acker.push($realtime, u_loss.full_ack(first + i));
++      end
++    end
++    u_acker.automatic_acks = 1;
++    u_loss.wait_done(6000.0, "renack_full_window");
++
+     // the tail NACKed while its completion reads wait behind held completions
+     u_loss.fill_window("replay_window_full_tail_lost", 4, first);
+     u_sink.hold_low = 1;
 --- a/tb/lr/rtx_tb_pkg.sv
 +++ b/tb/lr/rtx_tb_pkg.sv
 @@ -43,7 +43,7 @@
@@ -95,17 +137,99 @@
  
    localparam int STATUS_PAUSED = 0;
    localparam int STATUS_QUIET = 1;
+--- a/tb/rtx_tb_loss.sv
++++ b/tb/rtx_tb_loss.sv
+@@ -510,15 +510,49 @@
+   // with either half freed.
+   localparam int HELD_RECORDS = 336;
+ 
++  // The beats that the store and the ingress FIFO take with every ack held: one-beat records at the full
++  // rate until rec_ready has stayed low for 400 clk_hif cycles, then every packet acknowledged.
++  task automatic capacity(input string name, output longint beats);
++    longint packets;
++    longint start;
++    int still;
++    u_score.note({"case ", name});
++    u_acker.automatic_acks = 0;
++    packets = u_receiver.packets_received;
++    start = u_source.beats_accepted;
++    u_traffic.stream(32, 0);
++    still = 0;
++    while (still < 400) begin
++      u_control.wait_hif(1);
++      still = u_source.rec_ready ? 0 : still + 1;
++    end
++    beats = u_source.beats_accepted - start;
++    u_source.enable = 0;
++    u_source.generate_left = 0;
++    u_control.wait_core(200);
++    $display("%s: %0d beats taken with every ack held", name, beats);
++    for (longint k = packets; k < u_receiver.packets_received; k++) begin
++      u_acker.push($realtime + k - packets, full_ack(k));
++    end
++    u_acker.automatic_acks = 1;
++    u_control.drain(6000.0);
++  endtask
++
+   task automatic store();
+     longint first;
+     longint count;
+     int index;
+     int mask;
++    longint start_beats;
++    longint end_beats;
+     u_control.power_on();
+     u_control.set_timeout(0, 64);
+     u_ring.write(REG_IDLE_CLOSE, 15);
+     u_acker.rtt_ns = 100.0;
++    capacity("store_capacity", start_beats);
++    if (start_beats < STORE_SLOTS) begin
++      u_score.error($sformatf("store_capacity: %0d beats held, the store has %0d slots", start_beats, STORE_SLOTS));
++    end
+     for (int half = 0; half < 2; half++) begin
+       u_score.note($sformatf("case store_fragment %0d", half));
+       first = u_receiver.packets_received;
+@@ -573,6 +607,26 @@
+     u_source.generate_left = 600;
+     u_control.wait_host(8000.0);
+     u_control.drain(8000.0);
++
++    // Pairs of both alignments swept through every slot group at the full round trip, so that a pair
++    // whose second slot is not freed shows in the free count below.
++    u_score.note("case store_pair_sweep");
++    clean_fabric();
++    u_control.set_timeout(0, 64);
++    u_acker.rtt_ns = ROUND_TRIP_NS;
++    u_source.length_mode = LENGTH_LIST;
++    u_source.length_list = '{64, 64, 32};
++    u_source.generate_left = -1;
++    u_source.enable = 1;
++    u_control.wait_hif(2000);
++    u_control.drain(4000.0);
++    u_acker.rtt_ns = 100.0;
++
++    // a slot that any case above left in use shows as one beat less
++    capacity("store_free_count", end_beats);
++    if (end_beats != start_beats) begin
++      u_score.error($sformatf("store_free_count: %0d beats held after the cases, %0d at the start", end_beats, start_beats));
++    end
+     u_control.check_counters(0);
+   endtask
+ 
 --- a/tb/rtx_tb_pkg.sv
 +++ b/tb/rtx_tb_pkg.sv
-@@ -3,6 +3,7 @@
+@@ -3,8 +3,10 @@
  package rtx_tb_pkg;
  
    // block constants
 +  localparam int ENTRIES = 160;
    localparam int MIN_ENTRIES = 160;
    localparam int MAX_ENTRIES = 256;
++  localparam int STORE_SLOTS = 512;
    localparam int FLIT_CREDITS = 32;
-@@ -22,6 +23,9 @@
+   localparam int QUIET_CYCLES = 1024;
+   localparam int CORE_RESET_CYCLES = 32;
+@@ -22,6 +24,9 @@
    localparam real RING_PERIOD = 10.0;
    localparam real SCAN_PERIOD = 10.0;
  
@@ -115,7 +239,7 @@
    // registers
    localparam logic [7:0] REG_ID = 8'h00;
    localparam logic [7:0] REG_CTRL = 8'h01;
-@@ -35,7 +39,7 @@
+@@ -35,7 +40,7 @@
    localparam logic [7:0] REG_PACKETS = 8'h09;
    localparam logic [7:0] REG_REPLAYS = 8'h0A;
    localparam logic [7:0] REG_TIMEOUTS = 8'h0B;

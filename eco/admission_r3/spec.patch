@@ -143,3 +143,50 @@
  CRC
  ~~~
  
+--- a/doc/spec/bench.rst
++++ b/doc/spec/bench.rst
+@@ -443,6 +443,44 @@
+ Seven mutants of the logic that the derivative changes are listed as faults in its sign-off
+ configuration, each of which its bench must catch.
+ 
++Read admission revision 3
++~~~~~~~~~~~~~~~~~~~~~~~~~
++
++The revisions of release 1.4 (``borkum_rtx-r3``, ``borkum_rtx-g1100-r3`` and ``borkum_rtx_lr-r3``) take
++their bench from a copy of the bench above with the revision's bench patch applied. The bench of every
++released level is unchanged. The patch makes these changes.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 24 76
++
++   * - Run or case
++     - Contents
++   * - ``+test=short_packets`` (base)
++     - With ``IDLE_CLOSE`` 0 behind a backlog, ``two_beat_packets`` (64-byte records) and
++       ``three_beat_packets`` (32-byte and 64-byte records in turn), each measured over 8,000 cycles and
++       printed as a figure. Each case checks the beats per packet and that the rate stays under the
++       window's bound over the round trip. The revision's configuration sets the goals
++   * - ``+test=short_packets`` (derivative)
++     - The same two mixes at 256 entries. In the two-beat case the window binds, and the case checks
++       that it does: at least 95% of the window's bound, ``rec_ready`` low at times and at least 252
++       entries live
++   * - ``store_capacity``, ``store_pair_sweep``, ``store_free_count`` (base, ``+test=store``)
++     - The derivative's store checks, brought to the base's 512 slots. With every ack held, the beats taken
++       at the full rate are counted before the other store cases. After them, two-beat pairs of both
++       alignments are swept through the store at the full round trip. The count is then taken again and
++       must be the same, so a slot that any case left in use shows as one beat less
++   * - ``renack_full_window`` (derivative, ``+test=window``)
++     - In a full window, two packets are acknowledged in full and then NACKed with an empty mask while the
++       tail holds the window. Each NACK clears nothing and leaves nothing to mark, so ``ACK_DROPPED`` must
++       rise by exactly 2, also while every other entry holds records
++   * - ``ID`` (both)
++     - Read as 0x52545803 in the grades and 0x52545883 in the derivative
++
++The store and window cases answer the survivors of sign-off's mutant draw on the revisions, as the
++revision's record describes. ``make eco-mutants`` applies each such mutant to the changed RTL and must
++see its run fail.
++
+ Debugging
+ ~~~~~~~~~
+ 
