@@ -63,6 +63,42 @@ borkum_rtx-g1100-eco,setup_slack_ns,0.069945
 borkum_rtx-g1100-eco,synth_cells,56261
 borkum_rtx-g1100-eco,timed_endpoints,75021
 borkum_rtx-g1100-eco,wire_length_um,545996
+borkum_rtx-g1100-r3,bench_cycles,13420
+borkum_rtx-g1100-r3,bench_ingress_gbps,204.8
+borkum_rtx-g1100-r3,bench_latency_max_ns,14.473
+borkum_rtx-g1100-r3,bench_three_beat_packets_gbps,198.4
+borkum_rtx-g1100-r3,bench_two_beat_packets_gbps,131.098
+borkum_rtx-g1100-r3,cell_area_um2,10556.3
+borkum_rtx-g1100-r3,core_area_um2,32917.4
+borkum_rtx-g1100-r3,die_area_um2,34537.5
+borkum_rtx-g1100-r3,excepted_endpoints,330
+borkum_rtx-g1100-r3,exceptions,17
+borkum_rtx-g1100-r3,hold_slack_ns,0.010133
+borkum_rtx-g1100-r3,max_delays_ns,0.8
+borkum_rtx-g1100-r3,period_ns,0.909
+borkum_rtx-g1100-r3,power_mw,87.2023
+borkum_rtx-g1100-r3,setup_slack_ns,0.047217
+borkum_rtx-g1100-r3,synth_cells,56656
+borkum_rtx-g1100-r3,timed_endpoints,75029
+borkum_rtx-g1100-r3,wire_length_um,547131
+borkum_rtx-r3,bench_cycles,12205
+borkum_rtx-r3,bench_ingress_gbps,204.8
+borkum_rtx-r3,bench_latency_max_ns,16.205
+borkum_rtx-r3,bench_three_beat_packets_gbps,192
+borkum_rtx-r3,bench_two_beat_packets_gbps,131.072
+borkum_rtx-r3,cell_area_um2,10553.8
+borkum_rtx-r3,core_area_um2,32917.4
+borkum_rtx-r3,die_area_um2,34537.5
+borkum_rtx-r3,excepted_endpoints,330
+borkum_rtx-r3,exceptions,17
+borkum_rtx-r3,hold_slack_ns,0.01036
+borkum_rtx-r3,max_delays_ns,0.8
+borkum_rtx-r3,period_ns,1
+borkum_rtx-r3,power_mw,83.9022
+borkum_rtx-r3,setup_slack_ns,0.03948
+borkum_rtx-r3,synth_cells,56426
+borkum_rtx-r3,timed_endpoints,75029
+borkum_rtx-r3,wire_length_um,549832
 borkum_rtx_lr,bench_cycles,18295
 borkum_rtx_lr,bench_ingress_gbps,204.8
 borkum_rtx_lr,bench_latency_max_ns,16.205
@@ -81,3 +117,21 @@ borkum_rtx_lr,setup_slack_ns,0.065201
 borkum_rtx_lr,synth_cells,75067
 borkum_rtx_lr,timed_endpoints,90961
 borkum_rtx_lr,wire_length_um,753957
+borkum_rtx_lr-r3,bench_cycles,18295
+borkum_rtx_lr-r3,bench_ingress_gbps,204.8
+borkum_rtx_lr-r3,bench_latency_max_ns,16.205
+borkum_rtx_lr-r3,bench_three_beat_packets_gbps,161.741
+borkum_rtx_lr-r3,bench_two_beat_packets_gbps,108.646
+borkum_rtx_lr-r3,cell_area_um2,13581.6
+borkum_rtx_lr-r3,core_area_um2,48706.2
+borkum_rtx_lr-r3,die_area_um2,50672.6
+borkum_rtx_lr-r3,excepted_endpoints,330
+borkum_rtx_lr-r3,exceptions,17
+borkum_rtx_lr-r3,hold_slack_ns,0.005914
+borkum_rtx_lr-r3,max_delays_ns,0.8
+borkum_rtx_lr-r3,period_ns,1
+borkum_rtx_lr-r3,power_mw,114.568
+borkum_rtx_lr-r3,setup_slack_ns,0.017776
+borkum_rtx_lr-r3,synth_cells,74169
+borkum_rtx_lr-r3,timed_endpoints,90969
+borkum_rtx_lr-r3,wire_length_um,762307
