@@ -1,13 +1,73 @@
 --- a/tb/borkum_rtx_tb.sv
 +++ b/tb/borkum_rtx_tb.sv
-@@ -196,6 +196,7 @@
+@@ -194,13 +194,66 @@
+       "window": u_loss.window();
+       "resets": u_resets.resets();
        "ring": u_resets.ring();
-       "store": u_loss.store();
+-      "store": u_loss.store();
++      "store": begin
++        u_loss.store();
++        store_pair_alignment();
++      end
        "scan": u_resets.scan();
 +      "short_packets": u_traffic.short_packets();
        default: u_score.error($sformatf("unknown test %s", test));
      endcase
      stop();
+   end
+ 
++  // Pairs at both alignments in every slot group, each freed once, after the store run's own cases.
++  // From an empty store, with records far enough apart that the lowest free slot is taken, two-beat
++  // records alone fill slots 2i and 2i + 1 of each group of 16, and one one-beat record before and one
++  // after seven two-beat records fill slots 2i + 1 and 2i + 2. Every ack is held until the store is
++  // full. The free count follows each alignment, since a wrong clear at the other alignment could free
++  // a slot that one left in use.
++  task automatic store_pair_alignment();
++    longint start_beats;
++    longint end_beats;
++    longint first;
++    int waited;
++    u_loss.capacity("store_pair_alignment_capacity", start_beats);
++    for (int odd = 0; odd < 2; odd++) begin
++      u_score.note($sformatf("case store_pair_alignment %0d", odd));
++      u_acker.automatic_acks = 0;
++      first = u_receiver.packets_received;
++      u_source.length_mode = LENGTH_LIST;
++      u_source.length_list = odd ? '{32, 64, 64, 64, 64, 64, 64, 64, 32} : '{64};
++      u_source.list_position = 0;
++      u_source.min_gap = 6;
++      u_source.generate_left = odd ? STORE_SLOTS / 16 * 9 : STORE_SLOTS / 2;
++      u_source.enable = 1;
++      waited = 0;
++      while (!u_source.idle() && waited < 8000) begin
++        u_control.wait_hif(8);
++        waited += 8;
++      end
++      if (!u_source.idle()) begin
++        u_score.error($sformatf("store_pair_alignment %0d: the host could not send %0d beats of records with every ack held",
++                                odd, STORE_SLOTS));
++      end
++      u_control.wait_core(200);
++      for (longint k = first; k < u_receiver.packets_received; k++) begin
++        u_acker.push($realtime + k - first, u_loss.full_ack(k));
++      end
++      u_acker.automatic_acks = 1;
++      u_control.drain(6000.0);
++      u_source.min_gap = 0;
++
++      // a slot that this alignment left in use shows as one beat less
++      u_loss.capacity($sformatf("store_free_count %0d", odd), end_beats);
++      if (end_beats != start_beats) begin
++        u_score.error($sformatf("store_free_count %0d: %0d beats held after the pairs, %0d before them", odd,
++                                end_beats, start_beats));
++      end
++    end
++    u_control.check_counters(0);
++  endtask
++
+   task automatic stop();
+     if (!finishing) begin
+       finishing = 1;
 --- a/tb/lr/rtx_tb_lr_runs.sv
 +++ b/tb/lr/rtx_tb_lr_runs.sv
 @@ -55,68 +55,12 @@
