@@ -186,37 +186,56 @@ draw in each revision (83.3%, bar 85%), and all of the control draw. The draw co
 so its numbers differ from the released levels' draw above. Sign-off proved mutant 25 (in
 ``rtx_read_recount``) equivalent and set aside three mutants of the macro wrappers' scan gating.
 
-===========  =============================================================  ==============================
-Survivor     Change                                                         Revisions
-===========  =============================================================  ==============================
+===========  ===============================================================  ==========================
+Survivor     Change                                                           Revisions
+===========  ===============================================================  ==========================
 0            the released pairing level's odd sum one lower (``rtx_packer``)  all three
-2            a freed pair's second slot cleared at the wrong index          ``-r3``, ``-g1100-r3``
-8            ``st_rd_req`` without its core reset                           all three
-23           ``hif_reset_seen`` of the ingress link never set               all three
-27           the enable of clock gate 8 of the ack table held at 1          all three
-29           ``ack_sel`` of ack-table entry 195 held at 1 in ``ack_left``   ``_lr-r3``
-===========  =============================================================  ==============================
+2            the clear of slot 202 compares a pair's second slot with 203     ``-r3``, ``-g1100-r3``
+8            ``st_rd_req`` without its core reset                             all three
+23           ``hif_reset_seen`` of the ingress link never set                 all three
+27           the enable of clock gate 8 of the ack table held at 1            all three
+29           ``ack_sel`` of ack-table entry 195 held at 1 in ``ack_left``     ``_lr-r3``
+===========  ===============================================================  ==========================
 
 Survivors 8, 23 and 27 are the released levels' 8, 23 and 26 above, and the reasons given there stand.
-The derivative's bench catches survivor 2 with its store case, as above.
+The derivative's bench catches survivor 2 of its own draw with its store case.
+
+Survivor 2 changes one comparator of the clear mask, the one for slot 202 (its constant, 0xCA, becomes
+0xCB in sign-off's mutated netlist). Freeing the pair at slots 201 and 202 then leaves slot 202 in use;
+freeing the pair at 202 and 203 clears 202 through its first slot as before. The allocator takes the
+lowest free slot of the lowest open group, and a pair never spans a group of 16, so a pair starts at
+an odd slot only where a single record went before it in that group.
 
 Better tests in the bench patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Survivor 2 (grades). The base's ``+test=store`` gains the derivative's store checks, brought to the
-  base's 512 slots: ``store_capacity`` counts the beats taken with every ack held before the other store
-  cases, ``store_pair_sweep`` sweeps two-beat pairs of both alignments through the store at the full
-  round trip after them, and ``store_free_count`` counts again and must find the same number.
-* Survivor 29 (derivative). ``+test=window`` gains ``renack_full_window``. In a full window two packets are
-  acknowledged in full and then NACKed with an empty mask while the tail holds the window. Neither NACK
-  clears or marks anything, so ``ACK_DROPPED`` must rise by exactly 2 while every other entry holds
-  records. With the mutant, the NACKs are taken as marking entry 195's packet and are not counted.
+* Survivor 29 (derivative, commit 816960f). ``+test=window`` gains ``renack_full_window``. In a full
+  window two packets are acknowledged in full and then NACKed with an empty mask while the tail holds
+  the window. Neither NACK clears or marks anything, so ``ACK_DROPPED`` must rise by exactly 2 while every
+  other entry holds records. With the mutant, the NACKs are taken as marking entry 195's packet and are
+  not counted. Sign-off's mutant check of the release run at 63166b2 caught 29 with
+  ``test=window,seed=9``, and the derivative reached 26 of 30 (86.7%).
+* Survivor 2 (grades), first attempt (commit 816960f). The base's ``+test=store`` gained the derivative's
+  store checks, brought to the base's 512 slots: ``store_capacity`` counts the beats taken with every ack
+  held before the other store cases, ``store_pair_sweep`` sweeps two-beat pairs of both alignments
+  through the store at the full round trip after them, and ``store_free_count`` counts again and must
+  find the same number. It fails on the change made in every slot, but sign-off's mutant check at
+  63166b2 still left survivor 2 alive, since the sweep never freed a pair at slots 201 and 202.
+* Survivor 2 (grades), second attempt (commit ed19df9). The base's store run ends with
+  ``store_pair_alignment``: the empty store is filled twice with every ack held, from records six cycles
+  apart so that the lowest free slot is taken, first with two-beat records alone (slots 2i and 2i + 1 of
+  every group), then with one one-beat record, seven two-beat records and one one-beat record in turn
+  (slots 2i + 1 and 2i + 2). Every pair is freed, and a free count follows each fill. The count follows
+  each fill, not only the last, because the change in an odd slot s leaves s in use at the even
+  alignment and clears it again at the odd one. The task lies in the base's bench top, so the
+  derivative's bench files are those of 63166b2.
 
 ``make eco-mutants`` (``mk/eco.mk``) applies each mutant listed in ``eco/admission_r3/mutants.txt`` (the
 grades) or ``mutants_lr.txt`` (the derivative) to a copy of the changed RTL. It builds sign-off's bench
 from the patched sources, without the monitor of ``make eco-bench``, and the listed run must fail with an
-error of the bench's own. ``tests/cases/mutants/slot_alloc_pair_free.patch`` holds survivor 2, and
-``tests/cases/mutants/ack_left_entry_195.patch`` holds survivor 29. Run ``r3_mutant_tests``:
+error of the bench's own. ``tests/cases/mutants/slot_alloc_pair_free_202.patch`` holds survivor 2 as
+sign-off makes it, ``slot_alloc_pair_free.patch`` the same change in every slot, and
+``ack_left_entry_195.patch`` survivor 29. Run ``r3_mutant_tests``, in the working copy:
 
 .. list-table::
    :header-rows: 1
@@ -224,29 +243,35 @@ error of the bench's own. ``tests/cases/mutants/slot_alloc_pair_free.patch`` hol
 
    * - Run
      - Outcome
-   * - ``make eco-mutants ECO=admission_r3`` (``+test=store +seed=9`` with survivor 2)
+   * - ``make eco-mutants ECO=admission_r3`` at 816960f (``+test=store +seed=9``, the change in every slot)
      - fails as it must, at 6,551.5 ns: packet 118 carries a record that differs from the one sent, since
        the pair's second slot was reused while held. The allocator's assertion of a free of a slot not
        in use follows
-   * - ``make GRADE=g1100 eco-mutants ECO=admission_r3`` (the same at 0.908 ns)
+   * - ``make GRADE=g1100 eco-mutants ECO=admission_r3`` at 816960f (the same at 0.908 ns)
      - fails as it must, at 6,450.9 ns, with the same error as at 1.0 ns
-   * - ``make LEVEL=lr eco-mutants ECO=admission_r3`` (``+test=window +seed=9`` with survivor 29)
+   * - ``make LEVEL=lr eco-mutants ECO=admission_r3`` at 816960f (``+test=window +seed=9`` with
+       survivor 29)
      - fails as it must: ``renack_full_window: ACK_DROPPED rose by 0, expected 2 of the 2 NACKs``, then
        the counter check at the end of the run
    * - ``make eco-mutants ECO=admission_r3 ECO_MUTANTS=tests/cases/eco_mutants/comment_only.txt``, a
        mutant that only adds a comment (bad input)
      - the target fails, as it must: ``FAIL bench +test=window +seed=6 passed with
        tests/cases/eco_mutants/comment_only.patch``
-   * - The bench built from the patched sources, every run of each revision's list (11 of
-       ``borkum_rtx-r3``, 12 of ``borkum_rtx-g1100-r3``, 12 of ``borkum_rtx_lr-r3``) on the changed RTL
-     - all 35 pass, with 572 beats taken before and after the base's store cases and 1,084 in the
+   * - The bench of ed19df9 built from the patched sources, with the change in one slot s chosen at run
+       time and the allocator's own assertions left out, as in sign-off's mutated netlist;
+       ``+test=store +seed=9`` for s = 1, 2, 14, 15, 17, 100, 201, 202, 255, 257, 300, 509, 510, 511
+     - all 14 fail on a free count. s = 202 fails only after the odd alignment (``store_free_count 1:
+       571 beats held after the pairs, 572 before them``); 201, 509 and 511 fail after the even one; the
+       others fail at the first count after the sweep. With no change the run passes
+   * - Every run of each revision's list (11 of ``borkum_rtx-r3``, 12 of ``borkum_rtx-g1100-r3``, 12 of
+       ``borkum_rtx_lr-r3``) on the changed RTL, with the bench of 816960f; the store run again with the
+       bench of ed19df9, at 1.0 and 0.908 ns
+     - all pass, with 572 beats taken at every count of the base's store run and 1,084 in the
        derivative's
 
-With survivor 2 the run fails in ``store_fragment``, after the first capacity count and before the
-sweep. The capacity count moves the allocator's position, so that the fragmented store then reuses a
-pair's leaked slot. The released store case, which has no capacity count, passes with the mutant
-(sign-off's draw at 7109e4c). The sweep and the second count were not run against the mutant on their
-own.
+The slot of s = 202 is the one of sign-off's mutant, and the fill reaches it only through the allocator's
+pick order, which the bench does not observe. The run of ``make eco-mutants`` with the list of ed19df9
+is part of each grade's ``make signoff-r3`` in the release run.
 
 Survivors without a better test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,6 +285,3 @@ Survivors without a better test
 * Survivor 27 changes when the ack table's group 8 registers are clocked, not what they hold. It reloads
   the values that they already have, so it costs power and no function (as the released levels' 26).
 * Survivors 8 and 23 remain as described for the released levels.
-
-With 2 caught in the grades and 29 in the derivative, each revision's bench catches 26 of 30 (86.7%) by
-this count. Sign-off's own count is in the release run of 1.4.

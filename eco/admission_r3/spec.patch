@@ -145,7 +145,7 @@
  
 --- a/doc/spec/bench.rst
 +++ b/doc/spec/bench.rst
-@@ -443,6 +443,44 @@
+@@ -443,6 +443,50 @@
  Seven mutants of the logic that the derivative changes are listed as faults in its sign-off
  configuration, each of which its bench must catch.
  
@@ -176,6 +176,12 @@
 +       at the full rate are counted before the other store cases. After them, two-beat pairs of both
 +       alignments are swept through the store at the full round trip. The count is then taken again and
 +       must be the same, so a slot that any case left in use shows as one beat less
++   * - ``store_pair_alignment`` 0 and 1, ``store_free_count`` 0 and 1 (base, ``+test=store``)
++     - At the end of the store run, the empty store is filled twice with every ack held, from records six
++       cycles apart so that the lowest free slot is taken: two-beat records alone, which take slots 2i
++       and 2i + 1 of every group of 16, then one one-beat record, seven two-beat records and one one-beat
++       record in turn, which take slots 2i + 1 and 2i + 2. Every pair is then freed, and the count after
++       each fill must equal the count before the fills
 +   * - ``renack_full_window`` (derivative, ``+test=window``)
 +     - In a full window, two packets are acknowledged in full and then NACKed with an empty mask while the
 +       tail holds the window. Each NACK clears nothing and leaves nothing to mark, so ``ACK_DROPPED`` must
