@@ -511,3 +511,12 @@ operation, at limits and mode changes, and against the budgets.
        the read slots
      - the derivative's two-beat case in ``short_packets``, goal 100.4 Gb/s, with the check of
        ``make eco-bench``'s monitor that the entries term held read slots
+   * - Revision 3's mutant draw left 25 of 30 caught in every revision (bar 85%): survivors 0, 2, 8, 23
+       and 27 in the grades, 29 in place of 2 in the derivative
+     - medium
+     - Better tests in the revision's bench patch: pairs at both alignments in every slot group of the
+       base's store, each fill followed by a free count (survivor 2, which changes slot 202 alone), and an
+       empty NACK in a full window counted in ``ACK_DROPPED`` (survivor 29). Survivors 0, 8, 23 and 27
+       stay listed with their reasons; the design is unchanged
+     - ``store_pair_alignment`` and ``renack_full_window`` in sign-off's mutant check, ``make
+       eco-mutants`` and ``runs/mutant_survivors.rst`` (run ``r3_mutant_tests``)

@@ -260,9 +260,11 @@ sign-off makes it, ``slot_alloc_pair_free.patch`` the same change in every slot,
    * - The bench of ed19df9 built from the patched sources, with the change in one slot s chosen at run
        time and the allocator's own assertions left out, as in sign-off's mutated netlist;
        ``+test=store +seed=9`` for s = 1, 2, 14, 15, 17, 100, 201, 202, 255, 257, 300, 509, 510, 511
-     - all 14 fail on a free count. s = 202 fails only after the odd alignment (``store_free_count 1:
-       571 beats held after the pairs, 572 before them``); 201, 509 and 511 fail after the even one; the
-       others fail at the first count after the sweep. With no change the run passes
+     - all 14 fail on a free count. At 1.0 ns, s = 202 fails only after the odd alignment
+       (``store_free_count 1: 571 beats held after the pairs, 572 before them``); 201, 509 and 511 fail
+       after the even one; the others fail at the first count after the sweep. With no change the run
+       passes. At 0.908 ns (``make GRADE=g1100 eco-mutants`` in the release clone) s = 202 already fails
+       at the first count after the sweep
    * - Every run of each revision's list (11 of ``borkum_rtx-r3``, 12 of ``borkum_rtx-g1100-r3``, 12 of
        ``borkum_rtx_lr-r3``) on the changed RTL, with the bench of 816960f; the store run again with the
        bench of ed19df9, at 1.0 and 0.908 ns
@@ -270,8 +272,8 @@ sign-off makes it, ``slot_alloc_pair_free.patch`` the same change in every slot,
        derivative's
 
 The slot of s = 202 is the one of sign-off's mutant, and the fill reaches it only through the allocator's
-pick order, which the bench does not observe. The run of ``make eco-mutants`` with the list of ed19df9
-is part of each grade's ``make signoff-r3`` in the release run.
+pick order, which the bench does not observe. Sign-off's mutant check of ``borkum_rtx-r3`` at ed19df9
+caught survivor 2 with ``test=store,seed=9`` and 26 of 30 in all (86.7%, ``runs/release_1_4.rst``).
 
 Survivors without a better test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
