@@ -1,54 +1,109 @@
 Release 1.4
 ===========
 
-Release 1.4 was to add revision 3 of the three released levels, ``borkum_rtx-r3``, ``borkum_rtx-g1100-r3``
-and ``borkum_rtx_lr-r3`` (run ``admission_r3``, ``runs/admission_r3.rst``). Its release run at commit 7109e4c
-did not sign them off: every revision failed sign-off's ``record`` check, since ``runs/signoff.csv`` has
-no row for a revision yet, and every revision also failed the mutant bar. The five released levels were
-rebuilt at that commit and gave their released DEF and GDS bytes. This record was added in the commits
-after the release run.
+Release 1.4 adds revision 3 of the three released levels, ``borkum_rtx-r3``, ``borkum_rtx-g1100-r3`` and
+``borkum_rtx_lr-r3`` (run ``admission_r3``, ``runs/admission_r3.rst``). Its release commit is ed19df9.
+From one clone with the locked limits beside it, ``borkum_rtx-r3`` and ``borkum_rtx-g1100-r3`` were
+signed off with ``--release`` at ed19df9 (the 1.1 GHz grade in a run of its own after the third run lost it to the memory limit), and ``borkum_rtx_lr-r3`` at 63166b2, whose
+derivative's sign-off inputs are those of ed19df9 (section Derivative). The five released levels gave
+their released DEF and GDS bytes at each of these commits. This record and the README's release table
+were added in the commits after the release commit.
 
-Release run
------------
+Release runs
+------------
 
 The clone is the clean clone of release 1.3 (made at a4b97a1, with the locked limits beside it and an
-empty home folder), brought to commit 7109e4c with ``git checkout``; ``git status`` showed no change. A
-first attempt at 520a764 stopped in each revision's views check, which counted the revision's four new
-flops as scan flops outside the chains; 7109e4c counts them apart by name, and the run was made again.
+empty home folder), brought to each commit with ``git checkout``; ``git status`` showed no change before
+each run. Each run started with ``make check-release-lock``, which passed (``pass files: 0 of 14 locked
+files are missing or changed``), then built the released levels (``make gds`` for each base, ``make
+eco-layout ECO=id_revision_metal`` for each grade) and ran ``make check-release-def`` on both grades,
+which passed. Each revision's call was::
 
-``make check-release-lock`` passed (``pass files: 0 of 14 locked files are missing or changed``). Then the
-released levels were built (``make gds`` for each base, ``make eco-layout ECO=id_revision_metal`` for each
-grade), and each revision's ``make signoff-r3`` ran with ``SIGNOFF_FLAGS=--release`` on 7 cores, the
-derivative beside the two grades one after the other, from 05:24 UTC::
+  make [GRADE=g1100 | LEVEL=lr] FLOW_THREADS=8 THREADS=N SIGNOFF_CORES=N signoff-r3 SIGNOFF_FLAGS=--release
 
-  make LEVEL=lr FLOW_THREADS=8 THREADS=7 SIGNOFF_CORES=7 signoff-r3 SIGNOFF_FLAGS=--release
-  make FLOW_THREADS=8 THREADS=7 SIGNOFF_CORES=7 signoff-r3 SIGNOFF_FLAGS=--release
-  make GRADE=g1100 FLOW_THREADS=8 THREADS=7 SIGNOFF_CORES=7 signoff-r3 SIGNOFF_FLAGS=--release
+``make signoff-r3`` builds the revision's views, runs sign-off, and then the project's equivalence job,
+``make eco-bench``, ``make eco-mutants`` and the read admission's unit tests.
 
-The last lines of sign-off, with the time of each call until it was stopped or ended::
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
 
-  SIGNOFF FAIL borkum_rtx-r3 (not signed off): 28 passed; failed: mutants, record; not applicable: antenna, rebuilt, levels, faults
-  SIGNOFF FAIL borkum_rtx_lr-r3 (not signed off): 29 passed; failed: mutants, record; not applicable: antenna, rebuilt, levels
-  SIGNOFF FAIL borkum_rtx-g1100-r3 (not signed off): 29 passed; failed: mutants, record; not applicable: antenna, levels, faults
+   * - Commit
+     - Revision (cores)
+     - Outcome
+   * - 7109e4c
+     - all three (7)
+     - SIGNOFF FAIL on ``record`` (no row of ``runs/signoff.csv``) and ``mutants`` (25 of 30, 83.3%) in
+       each; every other check passed
+   * - 63166b2
+     - ``borkum_rtx_lr-r3`` (7)
+     - ``SIGNOFF PASS borkum_rtx_lr-r3: 31 passed; not applicable: antenna, rebuilt, levels``, mutants
+       26 of 30 (86.7%), record 20 of 20, faults 7 of 7
+   * - 63166b2
+     - ``borkum_rtx-r3`` (8)
+     - ``SIGNOFF FAIL borkum_rtx-r3 (not signed off): 29 passed; failed: mutants``: 25 of 30, survivor 2
+       still alive (``runs/mutant_survivors.rst``). The 1.1 GHz grade's call, queued behind it, was
+       stopped before it started
+   * - ed19df9
+     - all three side by side (5)
+     - ``SIGNOFF PASS borkum_rtx-r3: 30 passed; not applicable: antenna, rebuilt, levels, faults``,
+       mutants 26 of 30 (86.7%), record 20 of 20. The sign-off processes of ``borkum_rtx-g1100-r3`` and
+       ``borkum_rtx_lr-r3`` were killed by the kernel when the 47 GB of memory ran out (each held about
+       8 GB), so they gave no verdict
+   * - ed19df9
+     - ``borkum_rtx-g1100-r3`` (8), ``borkum_rtx_lr-r3`` (6)
+     - ``SIGNOFF PASS borkum_rtx-g1100-r3: 31 passed; not applicable: antenna, levels, faults``, mutants 26 of 30 (86.7%), record 20 of 20, goals 5 of 5, from 11:56 to 12:45 UTC. The derivative's call was given the higher score for the memory limit so that the grade's
+       would survive, and its sign-off was killed again after 10 min, with 39 GB in use, with no verdict
 
-The record check failed with ``runs/signoff.csv has no row for borkum_rtx-r3: run once with --record, and
-commit it`` (the same for the other revisions). Every other check of both revisions passed, among them
-``frozen`` (pins and outline against the released layout), ``equiv``, ``rtl``, ``slack``, ``drc``,
-``lvs``, ``goals`` and, in the derivative, its seven mutants of ``faults``. The 1.0 GHz grade's call ran
-64 min 32 s to its sign-off's end, the derivative's 89 min 40 s; the 1.1 GHz grade's sign-off ended at
-07:27 UTC.
+Three sign-off runs side by side need more memory than the machine has; two side by side, as at
+7109e4c and 63166b2, passed. The verdicts above are the last lines of ``signoff run``. A killed run is
+not a pass: it appears here only as the reason its revision was run again.
 
-After its sign-off the 1.0 GHz grade's call was stopped in the project's own equivalence job, so that the
-1.1 GHz grade's sign-off could start; that job and the revision's ``eco-bench`` were not run in the
-release clone (they are in run ``admission_r3``, where the equivalence job ended undecided). CI ran beside
-the release run.
+Derivative
+~~~~~~~~~~
+
+``borkum_rtx_lr-r3`` has its ``SIGNOFF PASS`` with ``--release`` at 63166b2, not at ed19df9. The only change
+from 63166b2 to ed19df9 is the base's store run (a task in ``tb/borkum_rtx_tb.sv``, the grades' bench
+top), its mutant list and one mutant patch. With both commits' RTL and bench patches applied to their
+sources, every file of the derivative's bench (``design_lr.json``), its RTL, its sign-off configuration
+and its constraints are the same at both commits, and the only differing source is
+``tb/borkum_rtx_tb.sv``, which the derivative does not read. Its run at ed19df9 was not completed in this
+session, so that the same verdict at ed19df9 is not shown.
+
+Project checks in the release clone
+-----------------------------------
+
+* ``make eco-bench``: every run of each revision fails on the released RTL and passes on the changed RTL
+  (the ID read and ``short_packets``): both grades at ed19df9, the derivative at 63166b2 and ed19df9.
+* ``make eco-mutants`` at ed19df9: in the 1.1 GHz grade's call of the third run,
+  ``+test=store +seed=9 +period_ns=0.908`` fails with ``slot_alloc_pair_free_202.patch``
+  (``store_free_count: 571 beats held after the cases, 572 at the start``) and with
+  ``slot_alloc_pair_free.patch``, and in the derivative's call ``+test=window +seed=9`` fails with
+  ``ack_left_entry_195.patch`` (``renack_full_window: ACK_DROPPED rose by 0, expected 2 of the 2
+  NACKs``), all as the target requires. The 1.0 GHz grade's and the last 1.1 GHz grade's were still
+  building when the runs were stopped for this record.
+  At 63166b2 the 1.0 GHz grade's run failed with ``slot_alloc_pair_free.patch`` (the change in every
+  slot), as required. The derivative's build at 63166b2 failed because the run at ed19df9 had started in
+  the same clone and removed its patched sources; that failure is not the target's.
+* ``make test-admission``, ``make test-admission-recount``: pass, and reject both bad rules.
+* The project's equivalence job ended undecided (exit 2) after 1,800 s wherever it ran to its end; in
+  the 1.0 GHz grade's calls and the last 1.1 GHz grade's call it was stopped after sign-off, so that the
+  next sign-off could start or the session could end.
+
+Record
+------
+
+The ``record`` check compares a run's main figures with ``runs/signoff.csv``. The revisions' rows came
+from one run of each with ``--record`` at 7109e4c, whose design and layouts are those of ed19df9, with the
+checks that give the main figures (``design``, ``size``, ``bench``, ``placement``, ``routing``,
+``power``, ``slack``, ``constrained``, ``exceptions``, ``goals``; ``SIGNOFF PARTIAL``, 10 passed in each),
+committed in 63166b2. Every release run from 63166b2 passed ``record`` with 20 of 20 figures.
 
 Released levels
 ---------------
 
-Rebuilt at 7109e4c, every released layout gave its released bytes. No stage of the three bases found its
-inputs changed; both ECO revisions of release 1.2 were mapped, routed and extracted again, since their
-spare-mapping script changed (an optional ``near=`` term that their change files do not use).
+Rebuilt at 7109e4c, 63166b2 and ed19df9, every released layout gave its released bytes, and no stage of
+them was run again at the later two commits.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +111,7 @@ spare-mapping script changed (an optional ``near=`` term that their change files
 
    * - Layout
      - Release 1.3's record
-     - Rebuilt at 7109e4c
+     - Rebuilt at ed19df9
    * - ``borkum_rtx`` final DEF, GDS
      - ``9f6eff0a...``, ``9d12be91...``
      - ``9f6eff0a...``, ``9d12be91...``
@@ -73,23 +128,23 @@ spare-mapping script changed (an optional ``near=`` term that their change files
      - ``f62ee06d...``, ``cbd8d000...``
      - ``f62ee06d...``, ``cbd8d000...``
 
-``make check-release-def`` passed on both grades. The sign-off inputs of the five released levels (RTL,
-bench, constraints, configurations) are those of f1c0992, so they were not signed off again.
+The sign-off inputs of the five released levels (RTL, bench, constraints, configurations) are those of
+f1c0992, so they were not signed off again.
 
 Revisions
 ---------
 
-Figures of the release run's sign-off (``report.json`` of each revision). Power, IR drop and hold at FF rest
-on the typical-only SRAM views and are estimates.
+Figures of the passing runs' sign-off (``report.json``). Power, IR drop and hold at FF rest on the
+typical-only SRAM views and are estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure
-     - ``borkum_rtx-r3``
-     - ``borkum_rtx-g1100-r3``
-     - ``borkum_rtx_lr-r3``
+     - ``borkum_rtx-r3`` (ed19df9)
+     - ``borkum_rtx-g1100-r3`` (ed19df9)
+     - ``borkum_rtx_lr-r3`` (63166b2)
    * - ``FIGURE three_beat_packets_gbps`` (goal)
      - 192.0 (182)
      - 198.4 (182.4)
@@ -118,30 +173,24 @@ on the typical-only SRAM views and are estimates.
      - 10,554 um2
      - 10,556 um2
      - 13,582 um2
-   * - Mutants of the all draw
-     - 25 of 30 (83.3%)
-     - 25 of 30 (83.3%)
-     - 25 of 30 (83.3%)
+   * - Mutants of the all draw, control draw
+     - 26 of 30 (86.7%), 100%
+     - 26 of 30 (86.7%), 100%
+     - 26 of 30 (86.7%), 100%
 
 The released levels' figures were +94.5, +69.9 and +65.2 ps setup and +10.4, +10.5 and +6.6 ps hold. The
 derivative's hold at FF falls from +6.6 to +5.9 ps on its shift-mode port paths, where sign-off reads about
 13 ps under the flow (``runs/lr_shift_hold.rst``). Each revision's views were built and passed
-``check-views`` and ``check-pins`` in its call; the manifests name commit 520a764, where they were first
-written, and their inputs did not change at 7109e4c.
-
-CI passed on a clean clone of 7109e4c with an empty home folder, in 76 min 20 s beside the release run
-(at a lower priority); it was not run alone, so its time alone is not shown.
+``check-views`` and ``check-pins`` in its call.
 
 What remains
 ------------
 
-* A run of each revision with ``--record``, and ``runs/signoff.csv`` committed with its rows, before the
-  revisions can pass ``record`` in a release run.
-* Each revision caught 25 of 30 mutants of the all draw (83.3%, bar 85%). Survivors 2, 8 and 23 are
-  those of the released levels (the derivative's draw has 29, an entry's ack select held at 1, in place of 2). Survivor 0 makes the released flit-room bound stricter in a pair of one
-  beat; revision 3 leaves that count in place beside the second count, which admits every read that it
-  does, so no bench can see the mutant. Survivor 27 holds the enable of a clock gate of the ack table at 1,
-  which changes power, not function. Neither has a better test yet. Removing the released count from the
-  revision's RTL, or a test of ``fresh_ready`` on its own, would address survivor 0.
-* The project's equivalence job ended undecided on all three revisions (run ``admission_r3``); sign-off's
-  ``equiv`` and ``rtl`` checks passed where they ran.
+* ``borkum_rtx_lr-r3``'s ``SIGNOFF PASS`` stands at 63166b2, with the same sign-off inputs as ed19df9; a
+  run at ed19df9 itself is still to be made.
+* Survivors 0, 8, 23 and 27 (and 2 of the derivative's draw, which its bench catches) are listed in
+  ``runs/mutant_survivors.rst`` with their reasons. Survivor 0 is hidden by the second count by
+  reasoning, not by a proof, and no port-level test can reach it; the design is not changed to remove it.
+* The project's equivalence job ended undecided on all three revisions; sign-off's ``equiv`` and ``rtl``
+  checks passed.
+* CI's time alone on the release commit is that of the landing's CI run.
