@@ -73,3 +73,4 @@ release_1_4_7109e4c_lr_r3,signoff (release),17.8,0.0,5.9,,0,13582,,7109e4c
 release_1_4_7109e4c_g1100_r3,signoff (release),47.2,0.0,10.1,,0,10556,,7109e4c
 release_1_4_63166b2_lr_r3,signoff (release),17.8,0.0,5.9,,0,13582,,63166b2
 release_1_4_ed19df9_g1000_r3,signoff (release),39.5,0.0,10.4,,0,10554,,ed19df9
+release_1_4_ed19df9_g1100_r3,signoff (release),47.2,0.0,10.1,,0,10556,,ed19df9
