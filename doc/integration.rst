@@ -535,7 +535,8 @@ Resets
 ``rst_core_n``, ``rst_hif_n`` and ``rst_ring_n`` are asynchronous active-low inputs, synchronized inside
 the block. Their minimum lengths are 32 ``clk_core``, 32 ``clk_hif`` and 4 ``clk_ring`` cycles, with the
 clocks running, and the interface document (section Resets) gives what each does alone. No order is
-required. When two resets overlap each has the effect it has alone, and a crossing between two domains
+required. When two resets overlap each has the effect it has alone, except ``STATUS`` bit 3 as the
+interface document gives it, and a crossing between two domains
 stays in reset until both are out. After a core or host-interface reset the host must read ``NEXT_RSN``
 and write ``CTRL.resume`` before ingress starts again, and since both go over the register ring,
 ``rst_ring_n`` must have ended first. After a core reset the block drops acks and opens no

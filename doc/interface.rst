@@ -184,9 +184,9 @@ Record
 ------
 
 A record is 8 to 64 bytes, sent in one beat when it is 32 bytes or shorter and in two consecutive beats
-otherwise. It starts on a beat boundary. Byte *i* of a beat is ``rec_data[8i+7:8i]``. Bytes 0 to 7 are
-the record header, and byte 0 is the record length in bytes. The rest of the header and the payload pass
-through unchanged.
+otherwise. The host may leave cycles without ``rec_valid`` between the two beats. It starts on a beat
+boundary. Byte *i* of a beat is ``rec_data[8i+7:8i]``. Bytes 0 to 7 are the record header, and byte 0 is
+the record length in bytes. The rest of the header and the payload pass through unchanged.
 
 A length below 8 is taken as 8, a length above 64 is taken as 64, and either is counted in
 ``LEN_ERRORS``. The packet then still carries the original length byte, so a receiver cannot parse such
@@ -227,8 +227,8 @@ granule *g* being ``flit_data[32g+31:32g]``.
 
 The records follow the header in the order they were taken, each starting on a granule and taking
 ``ceil(length / 4)`` granules. A record may continue in the next flit. Granules that carry nothing are 0,
-so a receiver finds the end of the records in a flit at a zero length byte. A packet holds one to eight
-records.
+so a receiver finds the end of the records in a flit at a zero length byte. Bytes of a record's last
+granule past its length are those of the host's beat. A packet holds one to eight records.
 
 Granule 7 of the last flit holds the CRC-32 of the packet, least significant byte first. When granule 7
 of the flit that holds the last record is taken by the record, the packet ends with a tail flit whose
@@ -283,8 +283,9 @@ packet with records still unacknowledged, marks the packet again and is not coun
 the quiet time after a core reset are dropped and not counted.
 
 A packet whose records are not all acknowledged ``TIMEOUT`` ticks after it closed is marked for replay,
-as if it had been NACKed. ``TIMEOUTS`` counts each packet that the timeout marks, once, and not a packet that
-a NACK has already marked.
+as if it had been NACKed. A packet that is already that old when ``TIMEOUT`` is set from 0 is marked
+within ``TIMEOUT`` ticks and 2 x ENTRIES + 1 ``clk_core`` cycles of the write. ``TIMEOUTS`` counts each
+packet that the timeout marks, once, and not a packet that a NACK has already marked.
 
 Completion
 ----------
@@ -340,13 +341,15 @@ The ring carries 48-bit words.
    * - 31:0
      - Write data in a request, read data in a response (0 for a write or an error)
 
-The block forwards every ring word one ``clk_ring`` cycle after it arrives, except a request for its own
-node number. That request is taken off the ring, so its slot leaves empty, and its response goes out in
-the first empty slot after the register access ends. A second request for this node that arrives while
-the first is still being served gets an error response at once, in its own slot. An unknown address, or
-a write to a read-only register, gets an error response and changes nothing. While the core domain is in
-reset, or has not yet answered the ring domain's handshake after one, a request gets an error response
-at once.
+A response carries the node number and register address of its request. The block forwards every ring
+word one ``clk_ring`` cycle after it arrives, except a request for its own node number. That request is
+taken off the ring, so its slot leaves empty, and its response goes out in the first empty slot after the
+register access ends. A second request for this node that arrives while the first is still being served
+gets an error response at once, in its own slot. A request that arrives within three ``clk_ring`` cycles
+after the response to the previous one may also get an error response at once. An unknown address, or a
+write to a read-only register, gets an error response and changes nothing. While the core domain is in
+reset, or has not yet answered the ring domain's handshake after one, a request gets an error response at
+once.
 
 Registers
 ---------
@@ -449,10 +452,11 @@ cycles before it are not forwarded. Each reset must be held for its minimum leng
    * - ``rst_core_n``
      - 32 ``clk_core`` cycles (32 ns at 1.0 GHz, 29.09 ns at 1.1 GHz)
      - Every record not yet completed is discarded, with its packets and entries. The ingress and
-       completion FIFOs are emptied, and ``rec_ready`` and ``cpl_valid`` fall. After the reset a quiet
-       time of 1,024 ``clk_core`` cycles (1,024 ns at 1.0 GHz, 931 ns at 1.1 GHz), or 2,048 cycles
-       (2,048 ns) in ``borkum_rtx_lr``, runs, in which acks are accepted and dropped, no packet is
-       opened and ``flit_credit`` is ignored. Ingress stays paused until the host resumes it
+       completion FIFOs are emptied, and ``rec_ready`` and ``cpl_valid`` fall. Every register returns to
+       its reset value. After the reset a quiet time of 1,024 ``clk_core`` cycles (1,024 ns at 1.0 GHz,
+       931 ns at 1.1 GHz), or 2,048 cycles (2,048 ns) in ``borkum_rtx_lr``, runs, in which acks are
+       accepted and dropped, no packet is opened and ``flit_credit`` is ignored. Ingress stays paused
+       until the host resumes it
    * - ``rst_hif_n``
      - 32 ``clk_hif`` cycles
      - The ingress and completion FIFOs are emptied, with any record not yet read by the core and any
@@ -463,8 +467,9 @@ cycles before it are not forwarded. Each reset must be held for its minimum leng
      - The ring node forgets a request in progress, and sends no response for it. Register contents are
        kept
 
-When two resets overlap, each has the effect it has alone. A crossing between two domains is held in
-reset while either side is, and its port reports not ready until both sides are out.
+When two resets overlap, each has the effect it has alone, except that ``STATUS`` bit 3 is free after a
+host-interface reset that ends before a core reset ends. A crossing between two domains is held in reset
+while either side is, and its port reports not ready until both sides are out.
 
 After a core reset, and after a host-interface reset, the host resumes ingress as follows. It reads
 ``NEXT_RSN`` and takes that value as the RSN of the next record it sends. It then writes 1 to
