@@ -12,9 +12,10 @@ source flow/wire_rc.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# The platform's clock wire value is an average over all layers; the trunks run on M5 and M6, so
-# the tree is planned with M5's resistance.
-set_wire_rc -clock -layer M5
+# The platform's clock wire value is an average over all layers, so the tree is planned with the
+# resistance of the lower trunk layer.
+lassign [split $::env(CLOCK_LAYERS) -] trunk_bottom trunk_top
+set_wire_rc -clock -layer $trunk_bottom
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -167,8 +168,8 @@ foreach inst $sram_pins {
 detailed_placement
 
 # trunks: clock nets that reach only other clock buffers
-# CLOCK_LAYERS keeps these nets on M5 and M6; the rule doubles their width and spacing there.
-create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+# CLOCK_LAYERS keeps these nets on the trunk layers; the rule doubles their width and spacing there.
+create_ndr -name clock_trunk -width "$trunk_bottom:$trunk_top *2" -spacing "$trunk_bottom:$trunk_top *2"
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

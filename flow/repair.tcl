@@ -2,7 +2,8 @@ source flow/scenes.tcl
 read_db $::env(FLOW_DIR)/9_scan_order.odb
 read_scenes
 source flow/wire_rc.tcl
-set_wire_rc -clock -layer M5
+lassign [split $::env(CLOCK_LAYERS) -] trunk_bottom trunk_top
+set_wire_rc -clock -layer $trunk_bottom
 set_dont_use [concat $::env(LAYOUT_DONT_USE) *_ASAP7_75t_$::env(CLOCK_VT)]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
