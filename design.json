@@ -14,6 +14,7 @@
     "rtl/rtx_slot_alloc.sv",
     "rtl/rtx_store.sv",
     "rtl/rtx_fresh_queue.sv",
+    "rtl/rtx_read_recount.sv",
     "rtl/rtx_rotator.sv",
     "rtl/rtx_flit_accum.sv",
     "rtl/rtx_packer.sv",
@@ -104,7 +105,8 @@
       "+test=resets +seed=7",
       "+test=ring +seed=8",
       "+test=store +seed=9",
-      "+test=scan +seed=10"
+      "+test=scan +seed=10",
+      "+test=short_packets +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

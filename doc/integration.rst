@@ -44,49 +44,46 @@ specification, section Sizes). A fabric that takes 1,000 ns to drain is still co
 ``borkum_rtx`` only. At 1.1 GHz an old ack that arrives 950 ns after the reset is applied to the new
 packet of the same sequence number and completes records that were never delivered.
 
-Each grade has its own layout and hand-off views. From release 1.2 each also has an ECO revision, a
-metal-only change of its base, with views of its own (section Spare cells and metal-only ECOs). Release
-1.4 adds revision 3 of each grade, a functional ECO of its released layout that mends the read admission
-(section Read admission revision 3).
+In release 1.5 each grade is a new layout, run from the RTL that holds the read admission (section
+Read admission) and the mends of this release. Each grade has its own layout and hand-off views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 24 38
+   :widths: 26 12 62
 
    * - Level
      - ``clk_core``
-     - Layout run
      - Hand-off views
    * - ``borkum_rtx``
      - 1.0 GHz
-     - ``spares_base_g1000``
      - ``build/handoff`` (``make handoff``)
    * - ``borkum_rtx-g1100``
      - 1.1 GHz
-     - ``spares_base_g1100``
      - ``build/g1100/handoff`` (``make GRADE=g1100 handoff``)
-   * - ``borkum_rtx-eco``
-     - 1.0 GHz
-     - ``eco_metal_g1000``
-     - ``build/eco/id_revision_metal/handoff`` (``make eco-handoff ECO=id_revision_metal``)
-   * - ``borkum_rtx-g1100-eco``
-     - 1.1 GHz
-     - ``eco_metal_g1100``
-     - ``build/g1100/eco/id_revision_metal/handoff`` (``make GRADE=g1100 eco-handoff ECO=id_revision_metal``)
-   * - ``borkum_rtx-r3``
-     - 1.0 GHz
-     - ``admission_r3``
-     - ``build/eco/admission_r3/handoff`` (``make eco-handoff ECO=admission_r3``)
-   * - ``borkum_rtx-g1100-r3``
-     - 1.1 GHz
-     - ``admission_r3``
-     - ``build/g1100/eco/admission_r3/handoff`` (``make GRADE=g1100 eco-handoff ECO=admission_r3``)
 
-From release 1.2 both grades are laid out on the outline, macro places, pins and supply grid of release
-1.0. Every abstract measures 151.740 x 227.610 um and carries the same 794 LEF pins on the same layers
-and at the same places, which ``make check-pins`` checks against the pins of release 1.0
-(``flow/grades/released_floorplan/pins.lef``). The run records Spare cells in the base and Metal-only
-ECO describe the layouts.
+Both grades are laid out on the outline, macro places, pins and supply grid of release 1.0. Every
+abstract measures 151.740 x 227.610 um and carries the same 794 LEF pins on the same layers and at the
+same places, which ``make check-pins`` checks against the pins of release 1.0
+(``flow/grades/released_floorplan/pins.lef``), so a grade of release 1.5 drops into the place of any
+earlier level without a new floorplan.
+
+The released levels are built from commit ed19df9 (release 1.4), each with its own views: the layouts
+of ``borkum_rtx`` and ``borkum_rtx-g1100`` (runs ``spares_base_g1000`` and ``spares_base_g1100``), their
+metal-only ECO revisions ``borkum_rtx-eco`` and ``borkum_rtx-g1100-eco`` (runs ``eco_metal_g1000`` and
+``eco_metal_g1100``), and revision 3, ``borkum_rtx-r3`` and ``borkum_rtx-g1100-r3``, a functional ECO of
+each released layout (run ``admission_r3``). The run records Spare cells in the base and Metal-only ECO
+describe those layouts.
+
+Against release 1.4 the top and its driver see these changes of function:
+
+* ``ID`` reads revision 4 (section Identifier).
+* A host-interface reset alone no longer empties the completion FIFO. A completion not yet taken by the
+  host is offered after the reset, and the records below ``NEXT_RSN`` are kept, sent and completed
+  exactly once (interface document, section Resets).
+* An ``IDLE_CLOSE`` written lower than the time that the open packet has already waited closes that
+  packet at once.
+* Records of every length from 8 to 64 bytes hold 204.8 Gb/s at the 600 ns round trip, since the slot
+  allocator holds fewer candidates (specification, section Slot allocation).
 
 Views
 -----
@@ -121,8 +118,9 @@ Each grade's hand-off folder holds the same files, all named for ``borkum_rtx``.
        counts from the clock at its port, so it holds the block's budget plus that corner's clock
        latency to the register that the budget counts from. Output delays lack the reconvergence
        credit of the block's own timing. On the functional outputs that ``make compare-views`` reads,
-       this made setup and hold 12.7 to 24.1 ps tighter in ``borkum_rtx`` (run ``spares_base_g1000``)
-       and 14.1 to 27.4 ps in ``borkum_rtx-g1100`` (run ``spares_base_g1100``), over the three corners
+       this made setup and hold 12.7 to 24.1 ps tighter in release 1.3's layout of ``borkum_rtx`` (run
+       ``spares_base_g1000``) and 14.1 to 27.4 ps in that of ``borkum_rtx-g1100`` (run
+       ``spares_base_g1100``), over the three corners
    * - ``borkum_rtx_offsets.tsv``
      - Scheduled clock offsets, one row per macro clock pin with its clock, its offset (0 where none is
        scheduled) and the reason
@@ -143,15 +141,15 @@ Spare cells and metal-only ECOs
 -------------------------------
 
 The base layers of both grades carry about 100 groups of spare cells (105 in ``borkum_rtx``, 108 in
-``borkum_rtx-g1100``), so that a fault found after the base masks are made can be mended in metal and
-vias alone. A group holds a NAND2, a NOR2, two inverters, an AOI22, an OAI22, an XOR2, an XNOR2, a
-BUFx4, two scan flops and a tie cell, with every input tied low and every output open. The groups sit
-on a regular grid over the standard-cell area, denser by the ack table, packer, scheduler, timeout and
-registers, and never in a macro halo or pin channel. Every register outside the pin channels has a
-group within 20 um, and every CSR register three. Their flops sit on the clock of their area
-(``clk_core``, or ``clk_hif`` by the ingress FIFO and ``clk_ring`` by the ring node) and are outside the
-scan chains, so they add no scan cells and change no chain of ``borkum_rtx_scan_chains.tsv``. The
-spare list of the hand-off names each one.
+``borkum_rtx-g1100``, release 1.4), so that a fault found after the base masks are made can be mended in
+metal and vias alone. A group holds a NAND2, a NOR2, two inverters, an AOI22, an OAI22, an XOR2, an XNOR2,
+a BUFx4, two scan flops and a tie cell, with every input tied low and every output open. The groups sit on
+a regular grid over the standard-cell area, denser by the ack table, packer, scheduler, timeout and
+registers, and never in a macro halo or pin channel. Every register outside the pin channels has a group
+within 20 um, and every CSR register three. Their flops sit on the clock of their area (``clk_core``, or
+``clk_hif`` by the ingress FIFO and ``clk_ring`` by the ring node) and are outside the scan chains, so
+they add no scan cells and change no chain of ``borkum_rtx_scan_chains.tsv``. The spare list of the
+hand-off names each one.
 
 A spare cell is a leaf cell like any other for the top. Its outputs are open, and its flops are clock
 sinks of the block's own tree, counted in the insertion and skew figures. Tools that flag floating
@@ -162,7 +160,8 @@ M2 to M7. Its revision has the same outline, pins, supply grid, macro places and
 base, so it drops into the top without a new floorplan or abstract placement. It ships its own GDS,
 routed netlist, SPEF, timing models, LEF and constraints, each built and checked as the base's
 (``make eco-handoff``), and the top must take all of them together, because the netlist and the SPEF
-change with the function. The procedure is:
+change with the function. The ECO scripts are kept in the tree but outside the build and CI, and the
+revisions of the released layouts are built with them at commit ed19df9. The procedure is:
 
 #. The fix is written against the RTL with a bench case that fails on the base, and the change is
    written in the kinds of the spare mix (Borkum-RTX specification, section ECO).
@@ -172,44 +171,33 @@ change with the function. The procedure is:
    other net or any cell moved. The ECO's netlist is proved equal to the patched RTL.
 #. Sign-off judges the revision with the frozen check holding base layers, pins and outline.
 
-Read admission revision 3
--------------------------
+Read admission
+--------------
 
-Revision 3 changes one rule of the packer. With ``IDLE_CLOSE`` at 0 behind a backlog, the released read
-admission holds reads that the flit queue has room for once a packet has closed, so short packets leave
-below the egress and window bounds. Revision 3 also admits a read on a second count (module
-``rtx_read_recount``, register ``fresh_more``), which the ingress FIFO ORs with ``fresh_ready``
-(Borkum-RTX specification, section Read admission, Second count). No port, outline, pin, clock, mode,
-timing budget or interface time changes. The fresh latency of 8 ``clk_core`` cycles and the port-to-port
-latency are those of the released levels.
+With ``IDLE_CLOSE`` at 0 behind a backlog, the first count of the packer's read admission holds reads that
+the flit queue has room for once a packet has closed, so short packets would leave below the egress and
+window bounds. The packer therefore also admits a read on a second count (module ``rtx_read_recount``,
+register ``fresh_more``), which the ingress FIFO ORs with ``fresh_ready`` (Borkum-RTX specification,
+section Read admission, Second count). The fresh latency of 8 ``clk_core`` cycles and the port-to-port
+latency are those of the earlier releases.
 
-Each grade's revision 3 is a functional ECO on a copy of its released routed layout (run
-``admission_r3``). About 190 new cells (206 in the derivative) are placed beside the registers they read,
-so the base layers change, while the outline, the pins and the LEF pins stay those of the released base,
-which sign-off's frozen check holds. The four new flops (``fresh_more`` and ``open_q``) have their scan
-input and scan enable tied low and join no scan chain, and the hand-off's views check counts them apart.
-For the grade that it places, the NIC top takes the GDS, the routed netlist, the SPEF, the timing models
-(SS, TT and FF in ``func`` and ``shift``) and the manifest of revision 3 together. The LEF and the pins
-are those of the released base, so the top's floorplan does not change.
-
-With ``IDLE_CLOSE`` at 0 behind a backlog, 64-byte records make packets of two beats, and 32-byte and
-64-byte records in turn make packets of three beats. The table gives the derived bounds of these mixes
-at each grade's bench period (0.908 ns for the 1.1 GHz grade), as the Borkum-RTX specification derives
-them (section Read admission, Rates of short packets). The goal of each revision's sign-off is 95% of
-the least of the egress, window and ingress bounds. The measured figures of revision 3 are in its run
-record (run ``admission_r3``).
+64-byte records make packets of two beats, and 32-byte and 64-byte records in turn make packets of three
+beats. The table gives the derived bounds and rates of these mixes at each grade's bench period (0.908 ns
+for the 1.1 GHz grade), as the Borkum-RTX specification derives them (section Read admission, Rates of
+short packets). The goal of each grade's sign-off is 95% of the least of the egress, window and ingress
+bounds. The measured rates are in the run record of the read admission (run ``admission_r3``).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
-   * - Grade, mix (derived bounds, Gb/s)
+   * - Grade, mix (derived, Gb/s)
      - Egress
      - Window
      - Ingress
      - Goal
-     - Released rule
-     - Revision 3
+     - First count alone
+     - Rate
    * - ``borkum_rtx``, three beats
      - 192.0
      - 192.0
@@ -239,11 +227,11 @@ record (run ``admission_r3``).
      - 125.3
      - 128.0
 
-In revision 3 an ``IDLE_CLOSE`` of 0 no longer costs rate through the read admission for packets of two
-and three beats. Two limits remain. The egress limits short packets because the header and the CRC take
-a larger share of their flits, and the window binds where packets average fewer than 3.2 beats
-(Borkum-RTX specification, section Long-reach derivative, Window limit). The released grades and their
-ECO revisions keep the released rule and its rates. A larger ``IDLE_CLOSE`` still helps where records
+An ``IDLE_CLOSE`` of 0 therefore costs no rate through the read admission for packets of two and three
+beats. Two limits remain. The egress limits short packets because the header and the CRC take a larger
+share of their flits, and the window binds where packets average fewer than 3.2 beats (Borkum-RTX
+specification, section Long-reach derivative, Window limit). The levels of releases 1.0 to 1.3 and their
+ECO revisions have the first count alone and its rates. A larger ``IDLE_CLOSE`` still helps where records
 arrive behind a backlog, since they then fill packets of eight records, at which neither limit binds.
 
 Identifier
@@ -251,7 +239,7 @@ Identifier
 
 ``ID`` (ring address 0x00) names the level and its revision in bits 7:0, by which driver software tells
 them apart. Bit 7 marks the long-reach derivative and bits 6:0 give the revision. Both grades of one
-revision read the same value.
+revision read the same value. The levels of release 1.5 read revision 4.
 
 .. list-table::
    :header-rows: 1
@@ -259,15 +247,19 @@ revision read the same value.
 
    * - Level
      - ``ID``
-   * - ``borkum_rtx``, ``borkum_rtx-g1100``
+   * - ``borkum_rtx``, ``borkum_rtx-g1100`` (release 1.5)
+     - 0x52545804
+   * - ``borkum_rtx_lr`` (release 1.5)
+     - 0x52545884
+   * - ``borkum_rtx``, ``borkum_rtx-g1100`` (releases 1.0 to 1.3)
      - 0x52545801
    * - ``borkum_rtx-eco``, ``borkum_rtx-g1100-eco`` (revision 2)
      - 0x52545802
-   * - ``borkum_rtx-r3``, ``borkum_rtx-g1100-r3``
+   * - ``borkum_rtx-r3``, ``borkum_rtx-g1100-r3`` (release 1.4)
      - 0x52545803
-   * - ``borkum_rtx_lr``
+   * - ``borkum_rtx_lr`` (release 1.3)
      - 0x52545881
-   * - ``borkum_rtx_lr-r3``
+   * - ``borkum_rtx_lr-r3`` (release 1.4)
      - 0x52545883
 
 The derivative has no revision 2.
@@ -345,8 +337,7 @@ views and the requirement's figures of 4.0, 2.5 and 2.0 mW a macro.
 
 On both rails of both grades the worst drop lies at the register file ``u_ingress.u_rf0.u_mem``. The
 ingress register files draw four to six times the power per area of the SRAMs (run ``ir_base``). The
-figures are those of the released layouts. Revision 3 adds its cells to them and is judged by its own
-sign-off (run ``admission_r3``).
+figures are those of release 1.3's layouts.
 
 Timing at the ports
 -------------------
@@ -400,7 +391,8 @@ closed with its ring inputs arriving up to 4 ns after the clock at its own ``clk
 to 4 ns left outside for its ring outputs.
 
 The figures below are read from the functional timing models at SS and FF in each grade's hand-off
-(``make integration-figures``, with ``GRADE=g1100`` for the 1.1 GHz grade). Every arc is taken at 0 ps
+(``make integration-figures``, with ``GRADE=g1100`` for the 1.1 GHz grade), and are those of release
+1.3's layouts. Every arc is taken at 0 ps
 slew on the clock and data pins, because the models are written without a driving cell, and an output
 at 5 fF plus its pin's own capacitance. The clock-to-output figures hold the clock insertion delay.
 
@@ -449,7 +441,7 @@ clock mux, and feeds its own tree. The ``clk_core`` insertion delay, from the pi
 without derate, is the figure that the MAC shim is balanced with. It is read on each grade's routed
 layout with its extracted parasitics, at SS by ``make clock-targets`` and at TT and FF by ``make
 clock-corners``. The two grades have trees of their own, so the top balances the shim against the
-grade that it places.
+grade that it places. The figures below are those of release 1.3's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +483,7 @@ grade that it places.
      - 186.4
      - 31.1
 
-No clock pin of either grade has a scheduled offset (``borkum_rtx_offsets.tsv``). The timing models carry
+No clock pin of either grade has a scheduled offset in release 1.3's layouts (``borkum_rtx_offsets.tsv``). The timing models carry
 each clock's insertion delay in their arcs, so a top that reads the models balances against them
 directly. The three functional clocks are asynchronous to each other. Every crossing is inside the
 block, through Gray-coded pointers or two-flop synchronizers, so the top needs no constraint between
@@ -515,15 +507,15 @@ on both. In either grade the eighteen chains run from ``scan_in[i]`` to ``scan_o
      - Flops
    * - 0 to 15
      - ``clk_core``
-     - 858 or 859 each (13,742 in all)
+     - 858 or 859 each (13,742 in all, release 1.4)
    * - 16
      - ``clk_hif``
-     - 488
+     - 488 (release 1.4)
    * - 17
      - ``clk_ring``
      - 182
 
-A pattern load takes 859 shift cycles, 8.59 us at 100 MHz. The order of each chain, flop by
+A pattern load takes 859 shift cycles (release 1.4), 8.59 us at 100 MHz. The order of each chain, flop by
 flop from ``scan_in``, is in ``borkum_rtx_scan_chains.tsv``. Each chain keeps the flops of one leaf clock
 cell together, so chain order is not by location. The SDFH scan flop has only an inverted output, so
 the chains invert between neighbours. In functional mode ``scan_mode`` and ``scan_en`` must be held at

@@ -9,19 +9,27 @@ outline and pins differ, so it cannot be placed where the base was. What the bas
 say about the spare cells and metal-only ECOs, the crossings and the resets holds for the derivative,
 and this document gives everything that differs.
 
-The derivative is released as 1.3 on the final layout of run ``lr_closure``, whose final DEF has the
-sha256 kept in ``runs/release_1_3_lr_final_def.sha256``. ``make LEVEL=lr handoff`` builds its hand-off
-views as for the base: GDS, LEF, the scan-inserted netlist, the SDC and the timing models of both modes
-at SS, TT and FF, the nominal SPEF, the offset list, the scan chains and the spare list, which ``make
-LEVEL=lr check-views compare-views`` check (``runs/lr_handoff_views.rst``). Every layout figure below
-comes from that final layout. ``make LEVEL=lr integration-figures`` measures them on the routed
+In release 1.5 the derivative is a new layout, run from the RTL that holds the read admission and the
+mends of this release, with the outline, pins and floorplan of the derivative of release 1.3.
+``make LEVEL=lr check-pins`` holds its abstract to the pins of its first layout. ``make LEVEL=lr
+handoff`` builds its hand-off views as for the base: GDS, LEF, the scan-inserted netlist, the SDC and the
+timing models of both modes at SS, TT and FF, the nominal SPEF, the offset list, the scan chains and the
+spare list, which ``make LEVEL=lr check-views compare-views`` check. The functional changes against
+release 1.4 are those of the base (Integration, section Speed grades).
+
+The released derivative is built from commit ed19df9 (release 1.4): ``borkum_rtx_lr`` of release 1.3, on
+the final layout of run ``lr_closure``, whose final DEF has the sha256 kept in
+``runs/release_1_3_lr_final_def.sha256``, and its revision 3 ``borkum_rtx_lr-r3`` of release 1.4, a
+functional ECO of that layout (run ``admission_r3``).
+
+The layout figures below are those of release 1.3's layout (run ``lr_closure``, views in
+``runs/lr_handoff_views.rst``). ``make LEVEL=lr integration-figures`` measures them on the routed
 database, SPEF and DEF in ``build/lr``. It writes the functional timing models at SS and FF with the
 hand-off's own model script, and the ``clk_core`` insertion at SS, TT and FF, each in a session that
 reads only that corner's libraries, into ``build/lr/integration``. The static drop and the power come
 from the whole sign-off run of release 1.3 (run ``release_1_3_f1c0992_lr``), which that target does not
 repeat. Every figure that involves a macro rests on the kit's typical-only SRAM views and is an
-estimate. Release 1.4 adds revision 3 of the derivative, ``borkum_rtx_lr-r3`` (section Read admission
-revision 3), whose own figures are in its run record.
+estimate.
 
 Outline and pins
 ----------------
@@ -150,8 +158,9 @@ Clocks
 ------
 
 The ``clk_core`` insertion delay, from the pin to the registers without derate, is the figure that the
-MAC shim is balanced with. The tree has M6 and M7 trunks and reaches the south corners about 360 um
-from the pin. No clock pin has a scheduled offset.
+MAC shim is balanced with. The tree has M6 and M7 trunks, with double width and double spacing on both
+layers, and reaches the south corners about 360 um from the pin. Release 1.3's layout drew its M7
+trunks at the default width and spacing, and it has no scheduled clock offset.
 
 .. list-table::
    :header-rows: 1
@@ -178,12 +187,13 @@ from the pin. No clock pin has a scheduled offset.
      - 200.2
      - 34.3
 
-The latest sink at every corner is the register ``u_packer.u_fresh.g_entry[3].entry_data_q[117]`` and the
-earliest is the clock pin of the store macro ``u_store.u_bank1_hi.u_mem``. Each SRAM clock buffer hangs on
-the tree net from which its SRAM is clocked closest to the registers' mean arrival, so the macros are
-clocked within the registers' spread (``runs/lr_closure.rst``). The insertion is 24.2 ps later than that of ``borkum_rtx``
-at SS (318.0 against 293.8 ps, run ``spares_base_g1000``), so a top that places both kinds of block
-balances each shim against the block that it serves.
+In release 1.3's layout the latest sink at every corner is the register
+``u_packer.u_fresh.g_entry[3].entry_data_q[117]`` and the earliest is the clock pin of the store macro
+``u_store.u_bank1_hi.u_mem``. Each SRAM clock buffer hangs on the tree net from which its SRAM is clocked
+closest to the registers' mean arrival, so the macros are clocked within the registers' spread
+(``runs/lr_closure.rst``). The insertion is 24.2 ps later than that of ``borkum_rtx`` at SS (318.0 against
+293.8 ps, run ``spares_base_g1000``, both of release 1.3's layouts), so a top that places both kinds of
+block balances each shim against the block that it serves.
 
 Quiet time and drain bound
 --------------------------
@@ -262,84 +272,25 @@ from fresh traffic. The reset value 4 keeps at most 207 entries live from fresh 
 most 248, at any host rate and record mix. Lower settings can bind. With ``IDLE_CLOSE`` at 0 each
 two-beat record at full rate closes a packet of one record, and the rate falls to 105.7 Gb/s.
 
-Where packets are short in release 1.3, the lower of two limits binds: the window's bound of 52.85 Gb/s
-per beat of the average packet, and the packer's read admission, which holds a read while the flits
-already read could make the new record late at the east port (Borkum-RTX specification, section
-Long-reach derivative, Window limit). The derivative's testbench measured two mixes on the released RTL
-with ``IDLE_CLOSE`` at 0 (``+test=short_packets``, seed 1).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 16 20 20
-
-   * - Packet mix
-     - Beats
-     - Window bound, Gb/s
-     - Measured, Gb/s
-     - Binding limit, release 1.3
-   * - Four or more one-beat records, or two two-beat records
-     - 4 or more
-     - 204.8 (port rate)
-     - not measured
-     - port rate
-   * - 32-byte and 64-byte records in turn
-     - 3
-     - 158.6
-     - 139.52, 221 entries live
-     - read admission, 139.6
-   * - Three one-beat records
-     - 3
-     - 158.6
-     - not formed at full rate
-     - window
-   * - 64-byte records
-     - 2
-     - 105.7
-     - 105.98, every entry live
-     - window
-   * - One one-beat record
-     - 1
-     - 52.9
-     - not measured
-     - window
-
-In release 1.3 the read admission holds two packets of three beats to every 11 cycles, 6 x 256 bit /
-11 ns, at any window size, and the base is held to the same 139.52 Gb/s (run ``lr_short_packet_rate``).
-Revision 3 admits these reads, so the window binds instead (161.7 Gb/s measured in run ``admission_r3``,
-against the bound of 158.6 Gb/s with its estimate of the block's latency). Three one-beat records a packet cannot be formed at the full offered rate,
-because with ``IDLE_CLOSE`` at 0 a backlogged FIFO leaves an empty cycle only after a 64-byte record,
-and with a larger setting one-beat records fill packets of eight. Under loss the window binds at larger
-packets, because a lost packet keeps its entry until a NACK or its timeout.
-
-Read admission revision 3
--------------------------
-
-``borkum_rtx_lr-r3`` changes the packer's read admission as revision 3 of the base grades does
-(Integration, section Read admission revision 3). It is a functional ECO on a copy of the layout of
-release 1.3 (run ``admission_r3``), with 206 new cells beside the registers they read. Its base layers change,
-and its outline, pins and LEF pins are those of ``borkum_rtx_lr``, which sign-off's frozen check holds.
-Ports, clocks, modes, budgets and interface times do not change, nor do the fresh latency of 8
-``clk_core`` cycles and the port-to-port latency. The top keeps its floorplan and takes the GDS, the
-routed netlist, the SPEF, the timing models (SS, TT and FF in ``func`` and ``shift``) and the manifest
-of revision 3 together, from ``build/lr/eco/admission_r3/handoff`` (``make LEVEL=lr eco-handoff
-ECO=admission_r3``).
-
-The table gives the derived bounds of the two short-packet mixes with ``IDLE_CLOSE`` at 0 at 1.0 ns, as
-the Borkum-RTX specification derives them (section Read admission, Rates of short packets). The goal of
-the revision's sign-off is 95% of the window bound. The measured figures of revision 3 are in its run
-record (run ``admission_r3``).
+With ``IDLE_CLOSE`` at 0 behind a backlog, 64-byte records make packets of two beats, and 32-byte and
+64-byte records in turn make packets of three beats. The packer's read admission admits every read that
+the flit queue has room for (Borkum-RTX specification, section Read admission, Second count), so the
+window sets both rates. The table gives the derived bounds at 1.0 ns, as the Borkum-RTX specification
+derives them (section Read admission, Rates of short packets). The goal of the derivative's sign-off is
+95% of the window bound. The measured rates are in the run record of the read admission (run
+``admission_r3``).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
-   * - Mix (derived bounds, Gb/s)
+   * - Mix (derived, Gb/s)
      - Egress
      - Window
      - Ingress
      - Goal
-     - Released rule
-     - Revision 3
+     - First count alone
+     - Rate
    * - Three beats
      - 192.0
      - 158.6
@@ -355,17 +306,21 @@ record (run ``admission_r3``).
      - 105.7
      - 105.7
 
-In revision 3 an ``IDLE_CLOSE`` of 0 no longer costs rate through the read admission for packets of two
-and three beats. What remains is the egress, which short packets load with a larger share of header and
-CRC, and the window, which binds for packets under 3.875 beats, so the window sets both rates of the
-table. The guidance of section Window and idle close on ``IDLE_CLOSE`` stands.
+The derivative of release 1.3 has the first count alone, which holds two packets of three beats to every
+11 cycles at any window size (run ``lr_short_packet_rate``). Three one-beat records a packet cannot be
+formed at the full offered rate, because with ``IDLE_CLOSE`` at 0 a backlogged FIFO leaves an empty cycle
+only after a 64-byte record, and with a larger setting one-beat records fill packets of eight. Packets of
+four or more beats leave at the port rate, and packets of one one-beat record are held to the window's
+52.9 Gb/s. Under loss the window binds at larger packets, because a lost packet keeps its entry until a
+NACK or its timeout.
 
 Identifier
 ----------
 
-``ID`` (ring address 0x00) reads 0x52545881 in the derivative and 0x52545883 in its revision 3, against
-0x52545801 and 0x52545803 in the base grades. Bit 7 of the revision byte marks the long-reach derivative
-and bits 6:0 keep the base's revision numbering (Integration, section Identifier). Driver software must
+``ID`` (ring address 0x00) reads 0x52545884 in the derivative, against 0x52545804 in the base grades.
+Bit 7 of the revision byte marks the long-reach derivative and bits 6:0 keep the base's revision
+numbering. The derivative of release 1.3 read 0x52545881 and its revision 3 0x52545883 (Integration,
+section Identifier). Driver software must
 read ``ID`` before it applies the derivative's drain bound, quiet time and timeout settings.
 
 Test
@@ -383,13 +338,13 @@ Shift mode is that of the base, on ``scan_clk`` at 100 MHz with the same budgets
      - Flops
    * - 0 to 19
      - ``clk_core``
-     - 835 or 836 each
+     - 835 or 836 each (release 1.4)
    * - 20
      - ``clk_hif``
-     - 488
+     - 488 (release 1.4)
    * - 21
      - ``clk_ring``
      - 182
 
-A pattern load takes 836 shift cycles, 8.36 us at 100 MHz. The chains are stitched again after the
-clock tree, so their order changes with every layout.
+A pattern load takes 836 shift cycles (release 1.4), 8.36 us at 100 MHz. The chains are stitched again
+after the clock tree, so their order changes with every layout.

@@ -366,8 +366,8 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x52545801
-     - Block identifier. ``borkum_rtx_lr`` reads 0x52545881, bit 7 marking the long-reach derivative
+     - 0x52545804
+     - Block identifier. ``borkum_rtx_lr`` reads 0x52545884, bit 7 marking the long-reach derivative
    * - 0x01
      - ``CTRL``
      - WO
@@ -459,9 +459,9 @@ cycles before it are not forwarded. Each reset must be held for its minimum leng
        until the host resumes it
    * - ``rst_hif_n``
      - 32 ``clk_hif`` cycles
-     - The ingress and completion FIFOs are emptied, with any record not yet read by the core and any
-       completion not yet taken by the host. Records already read by the core are kept, sent and
-       completed. Ingress stays paused until the host resumes it
+     - The ingress FIFO is emptied, with any record not yet read by the core. Records already read by
+       the core are kept, sent and completed, and a completion not yet taken by the host is offered
+       after the reset. Ingress stays paused until the host resumes it
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles
      - The ring node forgets a request in progress, and sends no response for it. Register contents are
@@ -473,8 +473,10 @@ while either side is, and its port reports not ready until both sides are out.
 
 After a core reset, and after a host-interface reset, the host resumes ingress as follows. It reads
 ``NEXT_RSN`` and takes that value as the RSN of the next record it sends. It then writes 1 to
-``CTRL.resume``. ``rec_ready`` rises after the resume, once the quiet time has ended. Records that the
-host sent before the reset and that never completed must be sent again.
+``CTRL.resume``. ``rec_ready`` rises after the resume, once the quiet time has ended. After a core
+reset, the records that the host sent before the reset and that never completed must be sent again.
+After a host-interface reset, the records below ``NEXT_RSN`` are kept, sent and completed, and only the
+records from ``NEXT_RSN`` on are sent again.
 
 The quiet time is what keeps acks of packets sent before a core reset away from the new packets that
 reuse their sequence numbers, because an ack carries nothing else that tells them apart. The NIC top

@@ -163,13 +163,16 @@ files draw four to six times the current per area of the SRAMs, so they get thei
 Clock tree and skew
 -------------------
 
-``clk_core`` is one tree from the north centre with M5 and M6 trunks under a double-width, double-spacing
-rule, skew bounded in the tree builder, and a target insertion delay of 350 ps at SS, matched to the MAC
-shim. The six SRAM clock pins are taken off the macro tree and hung on the register tree. Two paths may
-spend scheduled skew: the store read data into the retransmit record register, and the manifest read into
-the store address. Offsets go on the SRAM clock pins only, early by at most 80 ps, and each is listed with
-the path that needs it in the offset list that goes to the NIC top. Port registers stay at the mean
-arrival.
+``clk_core`` is one tree from the north centre, with skew bounded in the tree builder and a target
+insertion delay of 350 ps at SS, matched to the MAC shim. Its trunks, the clock nets that reach no
+register or macro, are routed on the layers of ``CLOCK_LAYERS`` (M5 and M6 in the base, M6 and M7 in the
+long-reach derivative) under a rule of double width and double spacing on both layers. The platform's
+clock wire value averages all layers, so the tree is planned with the resistance of the lower trunk layer.
+``make check-clock-trunks`` holds the rule of a routed DEF to the trunk layers. The six SRAM clock pins
+are taken off the macro tree and hung on the register tree. Two paths may spend scheduled skew: the store
+read data into the retransmit record register, and the manifest read into the store address. Offsets go on
+the SRAM clock pins only, early by at most 80 ps, and each is listed with the path that needs it in the
+offset list that goes to the NIC top. Port registers stay at the mean arrival.
 
 Each domain clock passes a port buffer and its scan mux beside its port, and its tree starts at the mux
 output. The tree is built of SLVT buffers. The clock tree stage lifts the bar on every SLVT cell, so
@@ -178,21 +181,21 @@ are the block's only other SLVT cells. In shift mode the
 three trees are balanced through ``scan_clk``, because paths between domains are timed on one clock
 there.
 
-In the routed layout both read paths meet the clock at SS by more than 400 ps without an offset, so the
-offset list (``flow/offsets.tsv``, written by the clock tree step) holds no pin, and each SRAM clock pin
-takes the arrival of the register leaf beside it. The clock tree step stops the flow when either path
-comes within 50 ps of its clock, so that an offset is chosen for it first.
+In the routed layouts of release 1.3 both read paths meet the clock at SS by more than 400 ps without an
+offset, so the offset list (``flow/offsets.tsv``, written by the clock tree step) holds no pin, and each
+SRAM clock pin takes the arrival of the register leaf beside it. The clock tree step stops the flow when
+either path comes within 50 ps of its clock, so that an offset is chosen for it first.
 
 Scan
 ----
 
 Eighteen chains, each within one clock domain: sixteen on ``clk_core``, one on ``clk_hif`` and one on
-``clk_ring``, none longer than 900 flops. The 13,742 ``clk_core`` flops of the routed design do not fit
-the fourteen chains that the plan had. Flops are swapped to scan flops after the floorplan and stitched
-by location after the first global placement. Once the clock tree is built the chains are stitched again,
-so that neighbouring flops share a leaf clock cell wherever the lengths allow, which saves most of the hold
-buffers on scan paths. No chain ends on the first stage of a synchronizer. SRAM and register-file enables
-are forced off while ``scan_en`` is 1.
+``clk_ring``, none longer than 900 flops. The 13,742 ``clk_core`` flops of the routed design (release 1.4)
+do not fit the fourteen chains that the plan had. Flops are swapped to scan flops after the floorplan and
+stitched by location after the first global placement. Once the clock tree is built the chains are
+stitched again, so that neighbouring flops share a leaf clock cell wherever the lengths allow, which saves
+most of the hold buffers on scan paths. No chain ends on the first stage of a synchronizer. SRAM and
+register-file enables are forced off while ``scan_en`` is 1.
 
 Spare cells
 -----------
@@ -258,13 +261,13 @@ The reach is 20 um, Manhattan, from a register to the centre of a group: every r
 channels has a group within it, and every CSR register three. A metal-only ECO maps a gate only onto a
 spare within the reach of the cells that it connects. The reach follows from the slack that an ECO path
 can spend at 0.909 ns. A spare gate of x1 drive costs about 45 ps at SS (NAND2, XNOR2), and its distance
-adds wire. On the ID revision change of the 1.1 GHz grade, spares 5 to 10 um from the registers cost
-19.4 ps on the worst changed path against the same gates placed beside them, so a spare at 20 um costs
-about 40 ps. A change of two gates in a row then needs about 130 ps of setup slack, which the CSR read
-paths that such fixes touch have (157 to 239 ps in the 1.1 GHz grade). ``make targets`` measures the reach on the routed layout
-(``scripts/spare_reach.py``). Registers that detailed placement put into a pin channel, where no group
-may go, are listed apart with their nearest group, and a change at one of them needs a longer reach
-(``SPARE_REACH``) and its own timing check.
+adds wire. On the ID revision change of the 1.1 GHz grade, spares 5 to 10 um from the registers cost 19.4
+ps on the worst changed path against the same gates placed beside them, so a spare at 20 um costs about 40
+ps. A change of two gates in a row then needs about 130 ps of setup slack, which the CSR read paths that
+such fixes touch have (157 to 239 ps in release 1.3's layout of the 1.1 GHz grade). ``make targets``
+measures the reach on the routed layout (``scripts/spare_reach.py``). Registers that detailed placement
+put into a pin channel, where no group may go, are listed apart with their nearest group, and a change at
+one of them needs a longer reach (``SPARE_REACH``) and its own timing check.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +292,8 @@ may go, are listed apart with their nearest group, and a change at one of them n
      - at least 3
      - at least 3
 
-The figures come from the layout runs ``spares_base_g1000`` and ``spares_base_g1100`` (``runs/spares_base.rst``).
+The figures are those of release 1.3's layouts of both grades, from the layout runs ``spares_base_g1000``
+and ``spares_base_g1100`` (``runs/spares_base.rst``).
 
 ECO
 ---
@@ -297,13 +301,18 @@ ECO
 Every layout ends in a timing ECO stage after detailed routing, which extracts the routed wires and
 times the four scenes. Only a check that fails in some scene is repaired, with the flow's margins, and
 only the new and resized cells are then placed and their nets routed again. On a layout that meets
-timing the stage changes nothing, and its database is the routed one. A functional change after the RTL
-freeze is an ECO of its own under ``eco/NAME``: a patch of the RTL, a bench case that sees the change, and
-a change file of gates and connections that names only registers, ports and their pins.
-``make eco-function ECO=NAME`` applies it to a copy of the routed database, proves the result equal to
-the patched RTL and runs the bench case. The released layout and RTL stay as they are.
+timing the stage changes nothing, and its database is the routed one.
 
-From release 1.2 a change after the base masks is metal-only. Its change file
+A functional change to a released layout is an ECO of its own under ``eco/NAME``: a patch of the RTL, a
+bench case that sees the change, and a change file of gates and connections that names only registers,
+ports and their pins. ``make eco-function ECO=NAME`` applies it to a copy of the routed database, proves
+the result equal to the patched RTL and runs the bench case. The released layout and RTL stay as they
+are. The ECO revisions of the released layouts (``borkum_rtx-eco``, ``borkum_rtx-g1100-eco``,
+``borkum_rtx-r3``, ``borkum_rtx-g1100-r3`` and ``borkum_rtx_lr-r3``) are built from commit ed19df9
+(release 1.4). Their scripts and patches stay under ``eco/`` and ``mk/eco.mk``, outside the build and
+CI.
+
+A change after the base masks is metal-only. Its change file
 (``eco/NAME/spare_changes.txt``) is written in the kinds of the spare mix:
 
 .. code-block:: text

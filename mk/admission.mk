@@ -28,19 +28,14 @@ test-admission-full: $(ADMISSION_TEST)/flit_room
 
 .PHONY: test-admission test-admission-full
 
-# the recount of revision 3 in the RTL against the test's rule, on every input of its module
-ADMISSION_PATCH = eco/admission_r3/rtl.patch
-ADMISSION_RTL = $(ADMISSION_TEST)/rtl
-
+# the recount in the RTL against the test's rule, on every input of its module
 $(ADMISSION_TEST)/recount_table.txt: $(ADMISSION_TEST)/flit_room
 	$< table > $@
 
-$(ADMISSION_TEST)/recount/Vrecount_tb: $(ADMISSION_PATCH) tests/unit/admission/recount_tb.sv
-	rm -rf $(ADMISSION_RTL) && mkdir -p $(ADMISSION_RTL)
-	cp -r rtl $(ADMISSION_RTL)/
-	patch -d $(ADMISSION_RTL) -p1 --no-backup-if-mismatch -s < $(ADMISSION_PATCH)
+$(ADMISSION_TEST)/recount/Vrecount_tb: rtl/rtx_read_recount.sv tests/unit/admission/recount_tb.sv
+	mkdir -p $(ADMISSION_TEST)
 	verilator --binary --timing -Wno-fatal -Wno-lint -j 4 --top-module recount_tb --Mdir $(ADMISSION_TEST)/recount \
-	  $(ADMISSION_RTL)/rtl/rtx_read_recount.sv tests/unit/admission/recount_tb.sv > $(ADMISSION_TEST)/recount_build.log 2>&1 \
+	  rtl/rtx_read_recount.sv tests/unit/admission/recount_tb.sv > $(ADMISSION_TEST)/recount_build.log 2>&1 \
 	  || { tail -20 $(ADMISSION_TEST)/recount_build.log; exit 1; }
 
 test-admission-recount: $(ADMISSION_TEST)/recount/Vrecount_tb $(ADMISSION_TEST)/recount_table.txt

@@ -30,15 +30,15 @@ test-unit-mutants: $(UNIT_MUTANT)
 	  || { echo "the slot allocator's unit test failed $(UNIT_MUTANT) for another reason"; tail -20 $(UNIT_MUTANT_DIR).log; exit 1; }
 	@echo "the slot allocator's unit test rejects $(UNIT_MUTANT): $$(grep -c '^ERROR' $(UNIT_MUTANT_DIR).log) port errors"
 
-ci-function:
+ci-function: $(BENCH_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) --early $(FLOW_DIR)/8_detail_place.def --out $(BUILD)/signoff/ci_early
 
 CI_BASE = ci-model-tests unit test-unit-mutants test-checks test-cell-targets test-xprop test-hold-cells test-check-views test-compare-views \
-  test-check-pins test-integration-figures test-check-release-def test-check-release-lock test-pictures test-gds-repeat \
-  test-gds-merge-log test-grade-design test-eco-files test-eco-design test-admission test-spare-reach test-compare-def-nets ci-flow check-floorplan ci-early ci-function
+  test-check-pins test-check-clock-trunks test-integration-figures test-check-release-lock test-pictures test-gds-repeat \
+  test-gds-merge-log test-grade-design test-admission test-admission-recount test-spare-reach ci-flow check-floorplan ci-early ci-function
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-base ci-lr
@@ -47,58 +47,26 @@ ci-base:
 	$(MAKE) --no-print-directory -j 1 $(CI_BASE)
 
 # the long-reach derivative: its flow through placement with the proof of that netlist, the floorplan
-# check, its early sign-off and its short bench runs (coverage and mutants run in its whole sign-off)
+# check, its early sign-off and its bench runs with coverage and mutants
 ci-lr:
 	$(MAKE) --no-print-directory -j 1 LEVEL=lr ci-flow check-floorplan ci-early ci-lr-function
 
-ci-lr-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_function
+ci-lr-function: $(BENCH_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 .PHONY: ci ci-base ci-model-tests unit test-unit-mutants ci-function ci-early ci-lr ci-lr-function
 
-# the whole sign-off of a grade's base: every stage from the committed files to GDS and the hand-off
-# views, the sign-off command, and the project's own checks of the targets that it does not measure;
-# every part runs, and the target fails if any part failed; SIGNOFF_FLAGS=--release applies the
-# release bars
+# the whole sign-off of a level: every stage from the committed files to GDS and the hand-off views,
+# the sign-off command, and the project's own checks of the targets that it does not measure, of the
+# mends of release 1.5 and of the mutant survivors that a bench test answers; every part runs, and the
+# target fails if any part failed; SIGNOFF_FLAGS=--release applies the release bars
 signoff:
-	$(MAKE) gds handoff final-report grade-files
+	$(MAKE) gds handoff final-report grade-files bench-design
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) targets test-targets || status=1; \
-	exit $$status
-
-# the grade's ECO revision, on the base that 'make signoff' built: the released change mapped onto the
-# spares, proved and simulated, its views built and checked, and the sign-off command; then the spare
-# mapping's bad inputs, the rehearsal with a spare flop, and, on the 1.1 GHz grade, the change's proof
-# before mapping at 0.909 ns
-RELEASE_ECO = id_revision_metal
-
-signoff-eco:
-	$(MAKE) eco-function eco-handoff ECO=$(RELEASE_ECO)
-	status=0; \
-	signoff run signoff/borkum_rtx_eco.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) test-eco-spares ECO=$(RELEASE_ECO) || status=1; \
-	$(MAKE) eco-rehearsal || status=1; \
-	$(if $(GRADE),$(MAKE) eco-premap ECO=$(RELEASE_ECO) || status=1;) \
-	exit $$status
-
-.PHONY: signoff signoff-eco
-
-# revision 3 of a level (release 1.4) on the base that its release built: the change applied as new
-# cells, its views built and checked, and the sign-off command; then the proof of its netlist against
-# the changed RTL, the bench runs of the change on the released and the changed RTL, the mutants that
-# its bench patch must catch, and the read admission's unit tests
-R3_ECO = admission_r3
-R3_CONFIG = signoff/borkum_rtx$(if $(LEVEL),_$(LEVEL))_r3.toml
-
-signoff-r3:
-	$(MAKE) eco-synth eco-handoff ECO=$(R3_ECO)
-	status=0; \
-	signoff run $(R3_CONFIG) $(SIGNOFF_GRADE) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-equivalence ECO=$(R3_ECO) || status=1; \
-	$(MAKE) eco-bench ECO=$(R3_ECO) || status=1; \
-	$(MAKE) eco-mutants ECO=$(R3_ECO) || status=1; \
+	$(MAKE) bench-mends bench-mutants test-bench-mutants || status=1; \
 	$(MAKE) test-admission test-admission-recount || status=1; \
 	exit $$status
 
-.PHONY: signoff-r3
+.PHONY: signoff

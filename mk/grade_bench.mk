@@ -6,8 +6,8 @@ GRADE_BENCH_PERIOD ?= $(or $(BENCH_PERIOD_NS),$(shell python3 -c "print($(or $(C
 GRADE_BENCH_CASE = tests/grade/rtx_grade_latency.sv
 GRADE_BENCH_JSON = design$(if $(LEVEL),_$(LEVEL)).json
 bench_field = $(shell python3 -c 'import json; bench = json.load(open("$(GRADE_BENCH_JSON)"))["bench"]; print($(1))')
-GRADE_BENCH_FILES := $(call bench_field," ".join(bench["files"]))
-GRADE_BENCH_TOP := $(call bench_field,bench["top"])
+GRADE_BENCH_FILES = $(BENCH_FILES)
+GRADE_BENCH_TOP = $(BENCH_TOP)
 GRADE_BENCH_PROGRAM = $(GRADE_BENCH_DIR)/obj/V$(GRADE_BENCH_TOP)
 GRADE_BENCH_RUNS = +test=workload,+seed=1 +test=latency,+seed=3
 
@@ -16,9 +16,9 @@ $(GRADE_BENCH_DIR)/bench_top.svh: $(GRADE_BENCH_JSON)
 	mkdir -p $(dir $@)
 	echo '`define GRADE_BENCH_TOP $(GRADE_BENCH_TOP)' > $@
 
-$(GRADE_BENCH_PROGRAM): $(RTL_FILES) $(GRADE_BENCH_FILES) $(GRADE_BENCH_DIR)/bench_top.svh $(GRADE_BENCH_CASE) rtl/models.f tools/sim.mk
+$(GRADE_BENCH_PROGRAM): $(BENCH_DESIGN) $(GRADE_BENCH_DIR)/bench_top.svh $(GRADE_BENCH_CASE) rtl/models.f tools/sim.mk
 	@test -n "$(GRADE_BENCH_TOP)" || { echo "no bench top in $(GRADE_BENCH_JSON)"; exit 1; }
-	$(call bench_build,rtl/models.f,$(RTL_FILES) $(GRADE_BENCH_FILES) $(GRADE_BENCH_DIR)/bench_top.svh $(GRADE_BENCH_CASE),$(GRADE_BENCH_TOP),$(GRADE_BENCH_DIR)/obj) \
+	$(call bench_build,rtl/models.f,+incdir+$(BENCH_SRC)/rtl $(BENCH_RTL_FILES) $(GRADE_BENCH_FILES) $(GRADE_BENCH_DIR)/bench_top.svh $(GRADE_BENCH_CASE),$(GRADE_BENCH_TOP),$(GRADE_BENCH_DIR)/obj) \
 	  > $(GRADE_BENCH_DIR)/build.log 2>&1 || { tail -20 $(GRADE_BENCH_DIR)/build.log; exit 1; }
 
 # one run: $(1) plusargs, $(2) log

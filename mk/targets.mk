@@ -118,7 +118,7 @@ test-spare-reach:
 # both grades keep release 1.0's pins, give release 1.2's final DEF and hold the record latency on
 # every bench run; the 1.1 GHz grade runs its own bench case too, and the derivative has no released
 # DEF to give
-GRADE_TARGET = check-pins $(if $(LEVEL),,check-release-def) latency-bench $(if $(GRADE),grade-bench)
+GRADE_TARGET = check-pins check-clock-trunks latency-bench $(if $(GRADE),grade-bench)
 
 targets: clock-targets clock-corners cell-targets scan-sim xprop hold-cells offset-evidence check-views compare-views \
   leakage loop-report spare-reach $(GRADE_TARGET)
@@ -127,7 +127,7 @@ targets: clock-targets clock-corners cell-targets scan-sim xprop hold-cells offs
 TARGET_TESTS = $(BUILD)/tests/targets
 
 test-targets: test-clock-targets test-cell-targets test-scan-sim test-xprop test-hold-cells test-offset-evidence test-check-views \
-  test-leakage test-spare-reach test-latency-bench $(if $(GRADE),test-grade-bench)
+  test-leakage test-spare-reach test-latency-bench test-check-clock-trunks $(if $(GRADE),test-grade-bench)
 	@echo "every target check rejects its bad input"
 
 test-clock-targets:

@@ -61,8 +61,8 @@ class Level:
         return self.slots // DEPTH_SLOTS
 
 
-BASE = Level("borkum_rtx", 160, 512, 1024, 0x52545801, 600)
-LONG_REACH = Level("borkum_rtx_lr", 256, 1024, 2048, 0x52545881, 1200)
+BASE = Level("borkum_rtx", 160, 512, 1024, 0x52545804, 600)
+LONG_REACH = Level("borkum_rtx_lr", 256, 1024, 2048, 0x52545884, 1200)
 LEVELS = {level.name: level for level in (BASE, LONG_REACH)}
 
 

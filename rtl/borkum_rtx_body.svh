@@ -36,9 +36,9 @@
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int QUIET_BITS = $clog2(QUIET_CYCLES);
 
-  // The ECO revisions edit the ID value inside the register block, so only the bits that set
-  // this top apart from the base are passed down and ORed in there.
-  localparam logic [31:0] BASE_ID_VALUE = 32'h5254_5801;
+  // The register block holds the ID value, so only the bits that set this top apart from the base
+  // are passed down and ORed in there.
+  localparam logic [31:0] BASE_ID_VALUE = 32'h5254_5804;
 
   // chains are stitched after synthesis
   assign scan_out = '0;
@@ -146,6 +146,7 @@
   // ingress
   logic         fresh_rd;
   logic         fresh_ready;
+  logic         fresh_more;
   logic         alloc_take;
   logic         alloc_two;
   logic [SLOT_BITS-1:0] alloc_slot;
@@ -171,6 +172,7 @@
     .rec_ready      (rec_ready),
     .rec_data       (rec_data),
     .fresh_ready    (fresh_ready),
+    .fresh_more     (fresh_more),
     .alloc_ok       (alloc_ok),
     .alloc_slot     (alloc_slot),
     .core_quiet     (core_quiet),
@@ -273,6 +275,7 @@
     .scan_en        (scan_en),
     .fresh_rd       (fresh_rd),
     .fresh_ready    (fresh_ready),
+    .fresh_more     (fresh_more),
     .beat_valid     (beat_valid),
     .beat_first     (beat_first),
     .beat_data      (beat_data),

@@ -12,6 +12,7 @@ rtl/rtx_ingress_fifo.sv
 rtl/rtx_slot_alloc.sv
 rtl/rtx_store.sv
 rtl/rtx_fresh_queue.sv
+rtl/rtx_read_recount.sv
 rtl/rtx_rotator.sv
 rtl/rtx_flit_accum.sv
 rtl/rtx_packer.sv

@@ -35,18 +35,20 @@ module rtx_cpl_fifo (
   logic core_ack;
   logic hif_run_next;
   logic hif_clear;
+  logic core_reset_seen;
   logic core_run_next;
   logic core_clear;
 
   rtx_link_reset_hif u_link_hif (
-    .clk      (clk_hif),
-    .rst      (hif_rst),
-    .core_req (core_req),
-    .core_ack (core_ack),
-    .hif_req  (hif_req),
-    .run      (),
-    .run_next (hif_run_next),
-    .clear    (hif_clear)
+    .clk        (clk_hif),
+    .rst        (hif_rst),
+    .core_req   (core_req),
+    .core_ack   (core_ack),
+    .hif_req    (hif_req),
+    .run        (),
+    .run_next   (hif_run_next),
+    .clear      (hif_clear),
+    .peer_reset (core_reset_seen)
   );
 
   // cq_ready falls on the edge that leaves the run state, so the core side has stopped at once
@@ -91,7 +93,9 @@ module rtx_cpl_fifo (
 
   assign used        = write_ptr_q - read_bin_q;
   assign room        = push ? (used < 5'd15) : (used < 5'd16);
-  assign write_ptr_d = core_clear ? 5'd0 : write_ptr_q + {4'd0, push};
+  // Only a core reset empties the FIFO. The entries outlive a host-interface reset alone, and the
+  // core request is still high in the first cycle of the clear when a core reset started it.
+  assign write_ptr_d = (core_clear && core_req) ? 5'd0 : write_ptr_q + {4'd0, push};
 
   always_ff @(posedge clk_core) begin
     write_ptr_q <= write_ptr_d;
@@ -123,10 +127,14 @@ module rtx_cpl_fifo (
   logic [4:0] write_bin_q;
   logic [4:0] read_ptr_q;
   logic [4:0] read_ptr_d;
+  logic [4:0] taken_ptr_q;
+  logic [4:0] taken_ptr_d;
+  logic       clear_all;
   logic       valid_q;
   logic       load;
   logic       available;
   logic       pop;
+  logic       taken;
 
   rtx_sync #(.WIDTH(5)) u_sync_write_gray (
     .clk (clk_hif),
@@ -142,11 +150,19 @@ module rtx_cpl_fifo (
   assign load       = !valid_q || cpl_ready;
   assign available  = (write_bin_q != read_ptr_q);
   assign pop        = load && available && hif_run_next;
-  assign read_ptr_d = hif_clear ? 5'd0 : read_ptr_q + {4'd0, pop};
+  assign taken      = valid_q && cpl_ready;
+  assign clear_all  = hif_clear && core_reset_seen;
+
+  // The core side sees the count of completions taken by the host, so the entry in the port
+  // register stays stored. Out of the run state the read pointer falls back to that count, and a
+  // completion dropped from the port register by a host-interface reset is loaded again after it.
+  assign taken_ptr_d = clear_all ? 5'd0 : taken_ptr_q + {4'd0, taken};
+  assign read_ptr_d  = clear_all ? 5'd0 : (hif_run_next ? read_ptr_q + {4'd0, pop} : taken_ptr_d);
 
   always_ff @(posedge clk_hif) begin
     read_ptr_q <= read_ptr_d;
-    read_gray_q <= gray_encode(read_ptr_d);
+    taken_ptr_q <= taken_ptr_d;
+    read_gray_q <= gray_encode(taken_ptr_d);
   end
 
   always_ff @(posedge clk_hif) begin

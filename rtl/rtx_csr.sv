@@ -32,7 +32,7 @@ module rtx_csr #(parameter logic [31:0] ID_FLAGS = 32'd0) (
   output logic        resume
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5254_5801;
+  localparam logic [31:0] ID_VALUE = 32'h5254_5804;
 
   localparam logic [7:0] ADDR_ID          = 8'h00;
   localparam logic [7:0] ADDR_CTRL        = 8'h01;

@@ -12,6 +12,7 @@ module rtx_ingress_fifo #(
   input  logic [255:0] rec_data,
 
   input  logic         fresh_ready,
+  input  logic         fresh_more,
   input  logic         alloc_ok,
   input  logic [SLOT_BITS-1:0] alloc_slot,
   input  logic         core_quiet,
@@ -59,14 +60,15 @@ module rtx_ingress_fifo #(
   logic core_stopped;
 
   rtx_link_reset_hif u_link_hif (
-    .clk      (clk_hif),
-    .rst      (hif_rst),
-    .core_req (core_req),
-    .core_ack (core_ack),
-    .hif_req  (hif_req),
-    .run      (hif_run),
-    .run_next (hif_run_next),
-    .clear    (hif_clear)
+    .clk        (clk_hif),
+    .rst        (hif_rst),
+    .core_req   (core_req),
+    .core_ack   (core_ack),
+    .hif_req    (hif_req),
+    .run        (hif_run),
+    .run_next   (hif_run_next),
+    .clear      (hif_clear),
+    .peer_reset ()
   );
 
   rtx_link_reset_core u_link_core (
@@ -281,7 +283,7 @@ module rtx_ingress_fifo #(
   logic [SLOT_BITS-1:0] meta_slot_q;
   logic [15:0] rsn_q;
 
-  assign fresh_rd = core_run && available_q && !second_q && fresh_ready && alloc_ok
+  assign fresh_rd = core_run && available_q && !second_q && (fresh_ready || fresh_more) && alloc_ok
                     && !core_quiet && !ingress_pause;
   assign read_en    = fresh_rd || second_q;
   assign read_addr  = read_ptr_q[5:0];

@@ -6,7 +6,8 @@ module rtx_link_reset_hif (
   output logic hif_req,
   output logic run,
   output logic run_next,
-  output logic clear
+  output logic clear,
+  output logic peer_reset
 );
 
   typedef enum logic [2:0] {
@@ -87,6 +88,15 @@ module rtx_link_reset_hif (
 
   always_ff @(posedge clk) begin
     hif_req <= (state_d == LINK_HALT) || (state_d == LINK_CLEARED);
+  end
+
+  // a core reset seen since the link left the run state
+  always_ff @(posedge clk) begin
+    if (state_d == LINK_RUN) begin
+      peer_reset <= 1'b0;
+    end else if (core_req_s) begin
+      peer_reset <= 1'b1;
+    end
   end
 
   assign run      = (state_q == LINK_RUN);

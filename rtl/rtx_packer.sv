@@ -8,6 +8,7 @@ module rtx_packer #(
 
   input  logic         fresh_rd,
   output logic         fresh_ready,
+  output logic         fresh_more,
   input  logic         beat_valid,
   input  logic         beat_first,
   input  logic [255:0] beat_data,
@@ -254,6 +255,7 @@ module rtx_packer #(
   logic         take_fresh;
   logic         take_record;
   logic         close_source;
+  logic         idle_due;
   logic         close_idle;
   logic         close_only;
   logic         opening;
@@ -277,7 +279,9 @@ module rtx_packer #(
   assign take_fresh = fresh_side && fresh_valid && fresh_fits && (packet_open_q || open_grant);
   assign take_record = take_retx || take_fresh;
   assign close_source = retx_full_q && packet_open_q && !packet_replay_q;
-  assign close_idle = fresh_side && packet_open_q && !fresh_valid && idle_q == idle_close_q[3];
+  // The count stops at 15, so a setting lowered below it while a packet waits must still close it.
+  assign idle_due = idle_q >= idle_close_q[3];
+  assign close_idle = fresh_side && packet_open_q && !fresh_valid && idle_due;
   assign close_only = close_source || close_idle;
   assign opening = take_record && !packet_open_q;
   assign closing = take_retx ? retx_closing : last_slot;
@@ -441,6 +445,75 @@ module rtx_packer #(
   assign room_read = live_needed < 10'(ENTRIES - 1);
   assign admit = on_time && egress_advance
                  && (fresh_rd ? room_read && fits_read : room_idle && fits_idle);
+
+  // A second count admits reads that the bound above holds for nothing. It knows when the packet is
+  // closed: before the first record if no packet is open or an idle close ends it now, and after a
+  // pair whose empty slot meets an idle close of 0. An empty slot of a closed packet drains a flit, and
+  // a pair's close is counted once. The count has its own register, so that it stays off the path
+  // from waiting_q into fresh_ready, and is made for both values of fresh_rd, which settles late.
+  logic fits_more_idle;
+  logic fits_more_read;
+  logic admit_more;
+
+  rtx_read_recount u_recount_idle (
+    .waiting     (waiting_q),
+    .slot_read   ({1'b0, read_q[0], read_q[1], read_q[2]}),
+    .slot_close  ({close_slot, close_q[0], close_q[1], close_q[2]}),
+    .slot_two    ({two_now, two_q[0], two_q[1]}),
+    .pair_zero   ({idle_zero_stage_q[1], idle_zero_stage_q[2]}),
+    .idle_zero   (idle_zero_q),
+    .packet_open (packet_open_q),
+    .close_now   (idle_due),
+    .close_new   (close_slot),
+    .fits        (fits_more_idle)
+  );
+
+  rtx_read_recount u_recount_read (
+    .waiting     (waiting_q),
+    .slot_read   ({1'b1, read_q[0], read_q[1], read_q[2]}),
+    .slot_close  ({close_slot, close_q[0], close_q[1], close_q[2]}),
+    .slot_two    ({two_now, two_q[0], two_q[1]}),
+    .pair_zero   ({idle_zero_stage_q[1], idle_zero_stage_q[2]}),
+    .idle_zero   (idle_zero_q),
+    .packet_open (packet_open_q),
+    .close_now   (idle_due),
+    .close_new   (ahead == 3'd6),
+    .fits        (fits_more_read)
+  );
+
+  // Entries of the second count: a read right after a one-beat record that cannot close joins its packet,
+  // since no empty take lies between them, so only the reads that may open a packet need an entry.
+  logic       open_now;
+  logic [2:0] open_q;
+  logic [9:0] opens_live;
+  logic       room_more_idle;
+  logic       room_more_read;
+
+  assign open_now = !(read_q[0] && !close_q[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_q <= 3'd0;
+    end else begin
+      open_q <= {open_q[1:0], fresh_rd && open_now};
+    end
+  end
+
+  assign opens_live = {1'b0, live_count} + {9'd0, open_q[0]} + {9'd0, open_q[1]} + {9'd0, open_q[2]};
+  assign room_more_idle = opens_live < 10'(ENTRIES);
+  assign room_more_read = opens_live + {9'd0, open_now} + {9'd0, close_slot} <= 10'(ENTRIES);
+
+  // a read after three reads has no place left
+  assign admit_more = on_time && egress_advance
+                      && (fresh_rd ? room_more_read && reserved_q != 3'd3 && fits_more_read : room_more_idle && fits_more_idle);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_more <= 1'b0;
+    end else begin
+      fresh_more <= admit_more;
+    end
+  end
 
   // rotator and merge
   logic [511:0] record_data;

@@ -44,13 +44,13 @@ module rtx_slot_alloc #(
   logic [SLOT_BITS-1:0]  single_pick;
   logic [SLOT_BITS-1:0]  pair_pick;
 
-  logic [1:0]            single_count_q;
+  logic                  single_valid_q;
   logic [1:0]            pair_count_q;
-  logic [SLOT_BITS-1:0]  single_slot_q [2];
+  logic [SLOT_BITS-1:0]  single_slot_q;
   logic [SLOT_BITS-1:0]  pair_slot_q [2];
   logic                  take_single;
   logic                  take_pair;
-  logic [1:0]            single_left;
+  logic                  single_left;
   logic [1:0]            pair_left;
   logic                  refill_single;
   logic                  refill_pair;
@@ -129,15 +129,18 @@ module rtx_slot_alloc #(
   end
 
   // candidate refill
+  // One single candidate is kept against two pairs. The store has few slots to spare at the full
+  // rate, and a second single would stand idle under two-beat traffic and split the free space that
+  // pairs need.
   assign take_single = alloc_take && !alloc_two;
   assign take_pair = alloc_take && alloc_two;
-  assign single_left = single_count_q - {1'b0, take_single};
+  assign single_left = single_valid_q && !take_single;
   assign pair_left = pair_count_q - {1'b0, take_pair};
 
   always_comb begin
     refill_single = 1'b0;
     refill_pair = 1'b0;
-    if (single_left != 2'd2 && single_found && !(pair_left < single_left && pair_found)) begin
+    if (!single_left && single_found) begin
       refill_single = 1'b1;
     end else if (pair_left != 2'd2 && pair_found) begin
       refill_pair = 1'b1;
@@ -146,18 +149,15 @@ module rtx_slot_alloc #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      single_count_q <= 2'd0;
+      single_valid_q <= 1'b0;
       pair_count_q <= 2'd0;
     end else begin
-      single_count_q <= single_left + {1'b0, refill_single};
+      single_valid_q <= single_left || refill_single;
       pair_count_q <= pair_left + {1'b0, refill_pair};
     end
 
-    if (take_single) begin
-      single_slot_q[0] <= single_slot_q[1];
-    end
     if (refill_single) begin
-      single_slot_q[single_left[0]] <= single_pick;
+      single_slot_q <= single_pick;
     end
     if (take_pair) begin
       pair_slot_q[0] <= pair_slot_q[1];
@@ -201,13 +201,14 @@ module rtx_slot_alloc #(
   end
 
   // allocation port
-  assign alloc_ok_single = !hold && single_count_q != 2'd0;
+  // alloc_two is the head's own flag, so a record waits only for a candidate of its kind
+  assign alloc_ok_single = !hold && single_valid_q;
   assign alloc_ok_pair = !hold && pair_count_q != 2'd0;
-  assign alloc_ok = alloc_ok_single && alloc_ok_pair;
-  assign alloc_slot = alloc_two ? pair_slot_q[0] : single_slot_q[0];
+  assign alloc_ok = alloc_two ? alloc_ok_pair : alloc_ok_single;
+  assign alloc_slot = alloc_two ? pair_slot_q[0] : single_slot_q;
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) take_single |-> single_count_q != 2'd0)
+  assert property (@(posedge clk) disable iff (rst) take_single |-> single_valid_q)
     else $error("single slot taken with no candidate");
   assert property (@(posedge clk) disable iff (rst) take_pair |-> pair_count_q != 2'd0)
     else $error("slot pair taken with no candidate");

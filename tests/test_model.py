@@ -212,9 +212,9 @@ def test_full_window_picks_only_the_tail():
 
 # sizes of each level as the specification gives them
 SIZES = {
-    "borkum_rtx": dict(entries=160, slots=512, store_kib=16, quiet=1024, id_value=0x52545801,
+    "borkum_rtx": dict(entries=160, slots=512, store_kib=16, quiet=1024, id_value=0x52545804,
                        round_trip=600, macros=4, word_bits=121),
-    "borkum_rtx_lr": dict(entries=256, slots=1024, store_kib=32, quiet=2048, id_value=0x52545881,
+    "borkum_rtx_lr": dict(entries=256, slots=1024, store_kib=32, quiet=2048, id_value=0x52545884,
                           round_trip=1200, macros=8, word_bits=128),
 }
 

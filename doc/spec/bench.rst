@@ -1,14 +1,17 @@
 Testbench
 ---------
 
-The top-level testbench ``borkum_rtx_tb`` drives the block only through its ports and checks every rule
-of the interface document that can be observed there. The design is instantiated once as ``dut`` with its
+The top-level testbench ``borkum_rtx_tb`` drives the block only through its ports and checks every rule of
+the interface document that can be observed there. The design is instantiated once as ``dut`` with its
 default parameters. A host model sends records and takes completions on the west edge, a fabric model
 receives packets, returns credits and sends acks on the east edge, and a ring model reaches the registers
-on the north edge. A scoreboard follows every record from the host to its completion. The bench is built
-by Verilator (``--binary --timing``) from ``tb/*.sv`` with the RTL and the macro models, and runs from
-the repository root. Each run is selected by ``+test=NAME`` and ``+seed=N``, and passes when its last line
-is ``BENCH PASS``. A failure prints ``ERROR`` lines, ``BENCH FAIL`` and an ``$error``.
+on the north edge. A scoreboard follows every record from the host to its completion. The bench files
+``tb/*.sv`` are locked, so the cases and constants that the design has gained since are kept in
+``tb/bench.patch``. ``make bench-design`` applies it to a copy of the bench and the RTL
+(``build/bench/src``) and writes the design description that sign-off reads (``build/bench/design.json``).
+The bench is built by Verilator (``--binary --timing``) from that copy with the macro models, and runs
+from the repository root. Each run is selected by ``+test=NAME`` and ``+seed=N``, and passes when its last
+line is ``BENCH PASS``. A failure prints ``ERROR`` lines, ``BENCH FAIL`` and an ``$error``.
 
 Structure
 ~~~~~~~~~
@@ -75,8 +78,11 @@ These checks are active in every run.
   ``flit_valid`` and ``ack_ready`` at 0. At the end of a core reset ``rec_ready`` and ``cpl_valid`` are 0,
   no flit leaves in the quiet time, acks are taken in it, and ``rec_ready`` stays 0 until the resume.
   ``NEXT_RSN`` is 0 after a core reset, and after a host-interface reset it lies between the oldest record
-  not yet seen and the next record. Records past it, and every record that a core reset discarded, are
-  sent again under new tags. ``STATUS`` reports each reset whose domain was out of reset for part of it.
+  not yet seen and the next record. After a host-interface reset the records below ``NEXT_RSN`` are kept,
+  sent and completed exactly once, and only the records from ``NEXT_RSN`` on are sent again, under new
+  tags, as is every record that a core reset discarded. Outside ``hif_reset_completions`` the bench lets a
+  record sent before a host-interface reset, or one whose ack comes within 200 ns of the reset's end, go
+  without its completion. ``STATUS`` reports each reset whose domain was out of reset for part of it.
 * Ring: every word not for this node leaves one cycle after it arrives. A request for this node leaves
   an empty slot, and its response comes later in an empty slot, or at once in its own slot when the node
   is busy or the core is in reset. A request cancelled by a ring reset gets no response. The bench sends
@@ -116,10 +122,10 @@ Runs
        the activity run for power
      - 12 µs
    * - ``+test=mixed``
-     - The model's vectors, the ``IDLE_CLOSE`` cases, then lengths 8, 12, 32, 36, 64 and 8 to 64 with gaps
-       on ``rec_valid``, random ``cpl_ready``, credit return delays and stalls, a spread round trip, ack
-       gaps and four ``IDLE_CLOSE`` settings
-     - 11 µs
+     - The model's vectors, the ``IDLE_CLOSE`` cases and the lowered settings, then lengths 8, 12, 32, 36,
+       64 and 8 to 64 with gaps on ``rec_valid``, random ``cpl_ready``, credit return delays and stalls, a
+       spread round trip, ack gaps and four ``IDLE_CLOSE`` settings
+     - 11 µs (release 1.4)
    * - ``+test=loss``
      - Lost packets, NACKs with and without records, partial acks, duplicate, late and stale acks, lost
        replays and timeouts, then the race sweeps, the release sweep, an ack for an open packet and the
@@ -135,8 +141,8 @@ Runs
    * - ``+test=resets``
      - Each reset alone in traffic at its minimum length and at each cycle offset of a two-beat record,
        accesses in the first cycle after each reset, the resets together and overlapping, and the resume
-       protocol after each
-     - 24 µs
+       protocol after each, then six host-interface resets with completions queued
+     - 24 µs (release 1.4)
    * - ``+test=ring``
      - Reset values, reads and writes, read-only, write-only and unknown addresses, a busy node, traffic
        with counter checks, and accesses during a core reset, with half the ring slots carrying words for
@@ -148,18 +154,23 @@ Runs
        8-byte records
      - 6 µs
    * - ``+test=store``
-     - The store fragmented by held records with every other slot freed, two-beat records into it and
-       replays of the held records, twice with either half freed, then mixed traffic with losses and
-       partial NACKs on a short timeout
-     - 13 µs
+     - The capacity with every ack held, the store fragmented by held records with every other slot freed,
+       two-beat records into it and replays of the held records, twice with either half freed, mixed
+       traffic with losses and partial NACKs on a short timeout, pairs of both alignments swept through
+       the store, and the capacity again, then the store filled with pairs at each alignment
+     - 13 µs (release 1.4)
    * - ``+test=scan``
      - Traffic in functional mode, then shift mode with ``scan_en`` at 0: ring words for other nodes,
        register accesses, records, packets, acks and completions on ``scan_clk`` alone, then functional
        mode again
      - 8 µs
+   * - ``+test=short_packets``
+     - Packets of two and of three beats with ``IDLE_CLOSE`` 0 behind a backlog, with the rate of each
+       printed as a figure
+     -
 
-Every run takes a ``+seed``, which sets the bench's own random generators. All ten runs together take
-about 4 s of wall time on the RTL, one after another.
+Every run takes a ``+seed``, which sets the bench's own random generators. The first ten runs together
+took about 4 s of wall time on the RTL of release 1.4, one after another.
 
 The latency of a fresh record runs from the ``clk_hif`` edge that takes its last beat to the ``clk_core``
 edge that samples its first granule on ``flit_data``. Its bound in the interface document is one
@@ -199,6 +210,11 @@ Named cases
    * - ``idle_close``
      - mixed
      - Eight records 8.75 ns apart form one packet with ``IDLE_CLOSE`` 15 and eight with 2
+   * - ``idle_close_lowered``
+     - mixed
+     - ``IDLE_CLOSE`` is lowered from 15 to 0 to 4 while the packet of a lone record waits, the record
+       following the write's request by 0 to 15 ns so that the packet has waited 1 to 14 cycles when the
+       setting lands. The packet must end within 200 ns of the record
    * - ``ack_queue_bound``
      - cplstall
      - With ``cpl_ready`` low under back-to-back acks, ``ack_ready`` falls and no completion of an accepted
@@ -265,6 +281,20 @@ Named cases
        neighbouring slots below the held block are free. 24 two-beat records follow, then every held
        record is NACKed and must come back intact. Run once with each half freed, since the slot of the
        first held record is not known
+   * - ``store_capacity``, ``store_pair_sweep``, ``store_free_count``
+     - store
+     - With every ack held, one-beat records at full rate until ``rec_ready`` has stayed low for 400
+       cycles: the beats taken must be at least the 512 slots. After the other store cases, pairs of
+       both alignments (64, 64 and 32-byte records) pass through the store at the 600 ns round trip, and
+       the beats taken with every ack held are counted again and must be the same, so a slot that any
+       case left in use shows as one beat less
+   * - ``store_pair_alignment`` 0 and 1, ``store_free_count`` 0 and 1
+     - store
+     - From the empty store, with every ack held and records six cycles apart so that the lowest free
+       slot is taken, two-beat records alone fill slots 2i and 2i + 1 of each group of 16 (0), and one
+       one-beat record, seven two-beat records and one one-beat record in turn fill slots 2i + 1 and
+       2i + 2 (1). Every pair is then freed, and the count after each fill must equal the count before
+       the fills
    * - ``shift_mode``
      - scan
      - With the functional clocks stopped and ``scan_mode`` at 1, every ring word for another node leaves
@@ -280,6 +310,11 @@ Named cases
    * - ``hif_reset_mid_record``
      - resets
      - ``rst_hif_n`` alone at offsets 0 to 5 cycles after the first beat of a two-beat record
+   * - ``hif_reset_completions``
+     - resets
+     - Six host-interface resets at full rate with every packet acknowledged, in odd rounds with
+       ``cpl_ready`` held low before the reset, so that a completion waits in the port register and more
+       in the completion FIFO. Every record below ``NEXT_RSN`` must complete exactly once
    * - ``core_reset_mid_record``
      - resets
      - ``rst_core_n`` alone at offsets 0 to 5, with an old ack, credit pulses and a ring request in the
@@ -305,15 +340,22 @@ Named cases
    * - ``ring_during_core_reset``
      - ring
      - Requests during a core reset get an error at once, one in flight at its start is answered
+   * - ``two_beat_packets``, ``three_beat_packets``
+     - short_packets
+     - With ``IDLE_CLOSE`` 0 behind a backlog, 64-byte records, and 32-byte and 64-byte records in turn,
+       each measured over 8,000 ``clk_hif`` cycles and printed as ``FIGURE two_beat_packets_gbps`` and
+       ``FIGURE three_beat_packets_gbps``. Packets must average 2 and 3 beats within 0.05, and the rate
+       must not pass the bound of a full window over the round trip alone (ENTRIES packets in 600 ns).
+       The sign-off configuration of each level sets the goals of section Rates of short packets
 
 Mutants
 ~~~~~~~
 
-The sign-off draw at release leaves four survivors, three of the 30 mutants over all modules and one of
-the 20 in control logic (run ``release_probe``: 27 of 30 and 19 of 20 caught). Each changes no port under
-any input that the interface allows, for the reason given below, so no test was written for it. Every
-run of the testbench with seeds 21 to 23 and a random start passes on each of them (run
-``mutant_seed_sweep``, 30 runs per mutant).
+The sign-off draw on the RTL of release 1.0 left four survivors, three of the 30 mutants over all
+modules and one of the 20 in control logic (run ``release_probe``: 27 of 30 and 19 of 20 caught). Each
+changes no port under any input that the interface allows, for the reason given below, so no test was
+written for it. Every run of the testbench of that release with seeds 21 to 23 and a random start passed
+on each of them (run ``mutant_seed_sweep``, 30 runs per mutant).
 
 .. list-table::
    :header-rows: 1
@@ -403,15 +445,28 @@ the two designs, and it found no such relation within its budget.
 No survivor is shown either way, so the reasons above are arguments and not proofs, and the four
 survivors remain weaknesses of the testbench. The runs are recorded in the run record Mutant survivors.
 
+Two survivors of the draw on the read admission's RTL are answered by cases of the store and window runs.
+Survivor 2 of the grades' draw leaves slot 202 in use after the pair at slots 201 and 202 is freed, which
+``store_free_count`` 1 sees. Survivor 29 of the derivative's draw does not count a NACK that clears
+nothing as dropped while ack-table entry 195 holds records, which ``renack_full_window`` sees.
+``make bench-mutants`` applies each listed survivor (``tests/cases/mutants/survivors.txt``, and
+``survivors_lr.txt`` with ``LEVEL=lr``) to a copy of the RTL and fails unless its run fails with an error
+of the bench. ``make bench-mends`` does the same with each mend of the RTL taken back
+(``tests/cases/mends``): the idle close that compares for equality must fail ``idle_close_lowered``, and a
+completion FIFO that a host-interface reset alone empties, or whose port register's entry is lost in such
+a reset, must fail ``hif_reset_completions``.
+
 Long-reach bench
 ~~~~~~~~~~~~~~~~
 
-``borkum_rtx_lr`` has its own bench top ``borkum_rtx_lr_tb`` and constants package (``tb/lr/``), listed
-in its design description ``design_lr.json``. The package keeps the name ``rtx_tb_pkg``, so that the
-other modules above are reused unchanged, and gives the derivative's values: 256 entries, 1,024 slots, a
-quiet time of 2,048 cycles, a 1,200 ns round trip and ID 0x52545881. The locked bench keeps the base's
-values and its 600 ns round trip, so a derivative with the base's quiet time would pass it. The runs of
-the derivative that differ from the base's are these.
+``borkum_rtx_lr`` has its own bench top ``borkum_rtx_lr_tb`` and constants package (``tb/lr/``), listed in
+its design description ``design_lr.json``. The package keeps the name ``rtx_tb_pkg``, so that the other
+modules above are reused unchanged, and gives the derivative's values: 256 entries, 1,024 slots, a quiet
+time of 2,048 cycles, a 1,200 ns round trip and ID 0x52545884. The base's package keeps the base's values
+and its 600 ns round trip, so a derivative with the base's quiet time would pass the base's bench. The
+derivative's bench is built from the same patched copy as the base's, so its mixed and resets runs hold
+``idle_close_lowered`` and ``hif_reset_completions``. The runs of the derivative that differ from the
+base's are these.
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +478,9 @@ the derivative that differ from the base's are these.
      - 32-byte records at full rate against the 1,200 ns round trip, printing ``FIGURE ingress_gbps``,
        then a NACK every eight packets at full rate, and a 100 ns ack stall that fills the store once
    * - ``+test=short_packets``
-     - Packets of two and three beats at full offered rate with ``IDLE_CLOSE`` = 0, where the window
-       binds, with the rate of each printed as a figure
+     - The base's two mixes at 256 entries against the 1,200 ns round trip. The window binds the
+       two-beat mix, and that case also checks that it does: at least 95% of the window's bound,
+       ``rec_ready`` low at times and at least 252 entries live
    * - ``+test=old_ack``
      - A core reset in traffic and two old acks taken 2,018 ns after it, just inside the drain bound.
        They must complete nothing, and the new packet of the old sequence number must wait for its own
@@ -435,9 +491,11 @@ the derivative that differ from the base's are these.
        two-beat pairs through the whole store, and the free count checked before and after
    * - ``+test=window``
      - The base's window cases at 256 entries, with ``TIMEOUT`` 63 so that the timeout does not expire
-       while 256 entries are filled
+       while 256 entries are filled. In ``renack_full_window`` two packets of a full window are
+       acknowledged in full and then NACKed with an empty mask while the tail holds the window, and
+       ``ACK_DROPPED`` must rise by exactly 2
    * - ``+test=ring``
-     - The base's ring run, with ``ID`` read as 0x52545881
+     - The base's ring run, with ``ID`` read as 0x52545884
 
 The other runs (mixed, latency, cplstall, loss, resets, scan) are the base's, at the derivative's sizes.
 Seven mutants of the logic that the derivative changes are listed as faults in its sign-off

@@ -64,7 +64,7 @@ A packet closes:
 * with its eighth record,
 * with a record that has ``rtx_last`` set,
 * after ``cfg_idle_close`` cycles in which a fresh packet had no record to add (0 closes in the
-  first such cycle),
+  first such cycle), and at once when a lower setting finds the packet waiting longer than it,
 * when a retransmit record is waiting while a fresh packet is open.
 
 A replay packet never closes on the idle time. While it is open, no fresh record is taken. The
@@ -155,12 +155,151 @@ The new record is counted as a two-beat record. A record may close its packet wh
 the open packet plus the places counted are 7 modulo 8 at its read. An idle close between its read
 and its take only moves it forward in a new packet, so it then cannot be the eighth record. The
 length byte of the record read in cycle c-1 is taken from the regfile output in cycle c, and the
-later slots from registers. The idle close compares with ``cfg_idle_close`` four cycles late, so
+later slots from registers. The idle close compares the cycles waited, which count up to 15 and
+stop, with ``cfg_idle_close`` four cycles late and closes when they reach it or have passed it, so
 the setting is known for every take in the four cycles that the bound covers, and an idle close of
-0 counts if any of these four settings is 0.
+0 counts if any of these four settings is 0. A close on a lowered setting falls in a slot without a
+record after the first, which the bound already charges as a possible close.
 
 With 32-byte records read back to back behind a backlog, the admission leaves one empty read slot
 per packet, so eight records are read in nine cycles while the host delivers eight in ten.
+
+Second count
+^^^^^^^^^^^^
+
+The bound above over-counts where a packet is closed. An empty slot is charged a possible flush or
+close even when no packet is open, and a record that may close its packet, followed by an idle close of
+0, is charged both the close and the idle close, although the packet closes once. With ``IDLE_CLOSE`` at
+0 behind a backlog packets are short, and these charges hold reads that the flit queue has room for.
+
+The packer therefore admits a read on a second count as well (``rtx_read_recount``), which it registers
+in ``fresh_more``. The ingress FIFO reads on ``fresh_ready`` or ``fresh_more``. The second count starts
+from ``waiting_q`` and steps through the slots of cycles c-3 to c as the table above does, and it also
+tracks whether the packet is known to be closed at each slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Slot
+     - Step
+     - Packet afterwards
+   * - Empty slot c-3, no packet open in cycle c
+     - -1
+     - Closed
+   * - Empty slot c-3, an idle close in cycle c (``idle_q`` equals the setting of cycle c)
+     - 0
+     - Closed
+   * - Record followed by a read
+     - 0, or 1 if it may close
+     - Not known
+   * - One-beat record followed by an empty slot
+     - -1, plus 1 if it may close or an idle close of 0 is possible
+     - Closed if the setting of the empty slot's take is 0
+   * - Two-beat record with its second-beat slot
+     - 0, plus 1 if it may close or an idle close of 0 is possible
+     - Closed if the setting of the second beat's take is 0
+   * - Other empty slot, packet closed
+     - -1
+     - Closed
+   * - Other empty slot
+     - 0
+     - Not known
+
+Its entries term counts only the reads that may open a packet. A read right after a one-beat record that
+cannot close joins that record's packet, since no empty take lies between the two takes, so it needs no
+entry of its own. The packer registers for each of the last three read slots whether its read may open a
+packet (``open_q``), and the count admits a read only if ``live_count``, the reads in flight that may
+open, the read of cycle c if it may, and the new record unless it joins are at most ENTRIES together.
+Without this, a window full to the last entry holds the second record of a pair, the idle close of 0
+ends the packet at the empty slot, and the pair takes two entries.
+
+Steps never take the count below 0. The setting of the take of slot c-2 is ``idle_zero_stage_q[2]``
+and that of slot c-1 ``idle_zero_stage_q[1]``, which the packer already registers. A read is admitted
+if the count plus 1 for a new record that may close is at most 1, its entries term holds, and the
+on-time and moving conditions hold, with the reserved places and the read in cycle c below four. The second count never
+exceeds the first, so ``fresh_more`` admits every read that ``fresh_ready`` does and more. It reads only
+registers and the close flag of cycle c, so its register is off the path from ``waiting_q`` into
+``fresh_ready``, and it adds no stage or cycle to either loop. A record read on ``fresh_more`` is taken
+three cycles later like any other, so the fresh latency of 8 cycles and the port-to-port latency are
+unchanged.
+
+The count is never below the true ``waiting_q`` at the new record's take. ``make test-admission`` (unit
+test of the read admission) checks this for every state that decides the true count, against a cycle
+model of the flit queue, and fails on a count with one flit less and on one that takes the packet as
+closed after a pair without an idle close of 0, where the record can leave a partial flit to flush.
+``make test-admission-recount`` compares ``rtx_read_recount`` with the test's rule on every input.
+
+Rates of short packets
+^^^^^^^^^^^^^^^^^^^^^^
+
+With ``IDLE_CLOSE`` at 0 behind a backlog, a packet closes in the first take without a record, which a
+backlogged FIFO leaves only after a two-beat record. 64-byte records make packets of two beats and three
+flits, and 32-byte and 64-byte records in turn make packets of three beats and four flits. Each mix is
+limited by the egress (one flit a ``clk_core`` cycle), by the window (ENTRIES packets over the round trip
+and about 40 ns of the block's own latency, section Window limit of the long-reach derivative) and by the
+ingress (204.8 Gb/s). The bench goal of each level is 95% of the least of the three at its bench period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Level, mix
+     - Egress (Gb/s)
+     - Window (Gb/s)
+     - Ingress (Gb/s)
+     - Goal (Gb/s)
+     - First count alone (Gb/s)
+     - Rate (Gb/s)
+   * - ``borkum_rtx``, three beats
+     - 192.0
+     - 192.0
+     - 204.8
+     - 182
+     - 139.6
+     - 192.0
+   * - ``borkum_rtx``, two beats
+     - 170.7
+     - 128.0
+     - 204.8
+     - 121
+     - 113.8
+     - 128.0
+   * - ``borkum_rtx-g1100``, three beats
+     - 211.5
+     - 192.0
+     - 204.8
+     - 182.4
+     - 153.7
+     - 192.0
+   * - ``borkum_rtx-g1100``, two beats
+     - 188.0
+     - 128.0
+     - 204.8
+     - 121.6
+     - 125.3
+     - 128.0
+   * - ``borkum_rtx_lr``, three beats
+     - 192.0
+     - 158.6
+     - 204.8
+     - 150
+     - 139.6
+     - 158.6
+   * - ``borkum_rtx_lr``, two beats
+     - 170.7
+     - 105.7
+     - 204.8
+     - 100.4
+     - 105.7
+     - 105.7
+
+The rates of the last two columns are derived from the rule. The first count alone would hold two
+packets of three beats to every 11 cycles (6 x 256 bit / 11 ns) and a packet of two beats to every 4.5
+cycles, which at 0.908 ns gives 6 x 256 bit over 11 x 0.908 ns and 2 x 256 bit over 4.5 x 0.908 ns. The
+second count admits every read that the flit queue has room for, so the lesser of the egress and window
+bounds is reached. The testbench measures each mix (``+test=short_packets``), and the measured rates are
+in the run record of the read admission (run ``admission_r3``).
 
 CRC
 ~~~
@@ -193,12 +332,18 @@ A 512-bit in-use vector marks slots that are allocated or reserved as candidates
 pipelined over two cycles. The first cycle finds, in each group of 16 slots, the first free slot
 and the first free pair (s, s+1) within the group. The second cycle picks the lowest group that has
 one, skipping groups reserved in the last two cycles because their summaries are not yet up to date.
-The pick is reserved in the in-use vector at once, and placed into a two-entry queue of single
-candidates or of pair candidates. One pick is made per cycle, for the queue with fewer entries.
-``alloc_ok`` is high while both queues are non-empty and no write waits, and ``alloc_slot`` is the
-head of the queue selected by ``alloc_two``. An allocation never waits for a pointer to pass over
-slots in use, so one record per cycle is allocated while free slots remain. A pair never starts at
-the last slot of a group, and up to six slots are held as candidates.
+The pick is reserved in the in-use vector at once, and becomes the single candidate or joins a
+two-entry queue of pair candidates. One pick is made per cycle: the single candidate when there is
+none, else a pair while the pair queue has room. ``alloc_two`` is the flag of the record at the head
+of the ingress FIFO, so ``alloc_ok`` is high while a candidate of that record's kind is held and no
+write waits, and ``alloc_slot`` is that candidate. An allocation never waits for a pointer to pass
+over slots in use, so one record per cycle is allocated while free slots remain. A pair never starts
+at the last slot of a group, and up to five slots are held as candidates.
+
+Candidates are few because the store has few slots to spare at the full rate. With a 600 ns round
+trip a slot is held for about 630 ns from its take to its free, so records hold about 500 of the 512
+slots, and a second single candidate would stand unused under two-beat records and split the free
+pairs of its group.
 
 ``free_valid`` clears the slot, and the next slot as well if ``free_two`` is set, in the next
 cycle. A freed slot can be picked three cycles later.

@@ -69,8 +69,8 @@ reaches the logic three cycles after it changes at the port.
        so both are complete when the reset ends
    * - ``rst_hif_n``
      - 32 ``clk_hif`` cycles
-     - Longer than the FIFO reset handshake, so the pointers on both sides are cleared while the reset
-       is still applied
+     - Longer than the FIFO reset handshake, so the ingress FIFO's pointers on both sides are cleared
+       while the reset is still applied
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles
      - The CSR side drops its acknowledge within three ``clk_ring`` cycles of the request falling, so the
@@ -99,9 +99,11 @@ the core side owns ``core_req`` and ``core_ack``, and each passes the other's le
    * - 2
      - The core side stops: it starts no new record read, but reads the second beat of a record it has
        begun, and it refuses completions (``cq_ready`` low). Once stopped and with ``hif_req`` seen, it
-       raises ``core_ack`` and clears its pointers
+       raises ``core_ack`` and clears its pointers, in the completion FIFO only while ``core_req`` is
+       set
    * - 3
-     - The hif side, seeing ``core_ack``, clears its pointers and its record parse state
+     - The hif side, seeing ``core_ack``, clears its pointers and its record parse state, in the
+       completion FIFO only if it has seen ``core_req`` since it stopped
    * - 4
      - When the core reset has ended, ``core_req`` falls. When the hif reset has ended and ``core_req``
        is low, ``hif_req`` falls
@@ -116,9 +118,13 @@ side to step 1, and every step waits for the previous one, so the handshake cann
 
 A reset of one domain alone has these effects on the crossings:
 
-* ``rst_hif_n`` alone: both FIFOs are emptied. A record whose last beat had not been written is
-  discarded, and a record that the core has begun to read is read completely. The core side reports
-  the reset (``hif_reset_seen``), which sets the ingress pause and ``STATUS`` bit 3.
+* ``rst_hif_n`` alone: the ingress FIFO is emptied. A record whose last beat had not been written is
+  discarded, and a record that the core has begun to read is read completely. The completion FIFO
+  keeps its entries. Its core side sees the count of completions that the host has taken, not the
+  count loaded into the port register, so the entry in the port register stays stored, and the hif
+  side's read pointer falls back to that count when it stops. A completion dropped from the port
+  register is therefore offered again after the reset, and each completion leaves once. The core side
+  reports the reset (``hif_reset_seen``), which sets the ingress pause and ``STATUS`` bit 3.
 * ``rst_core_n`` alone: both FIFOs are emptied, the RSN counter restarts at 0, and the ingress pause
   and the quiet time start. Beats that the hif side accepted before it saw the request are discarded.
 * ``rst_ring_n`` alone: the ring node returns to idle without a response for a request in

@@ -11,7 +11,7 @@ Parameters
 ~~~~~~~~~~
 
 Both top modules include one body and differ only in their parameter defaults. The defaults of
-``borkum_rtx`` give the released base.
+``borkum_rtx`` give the base.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +36,8 @@ Both top modules include one body and differ only in their parameter defaults. T
      - 2,048
      - Quiet time after a core reset. The counter has ``$clog2(QUIET_CYCLES)`` bits (10 and 11)
    * - ``ID_VALUE``
-     - 0x52545801
-     - 0x52545881
+     - 0x52545804
+     - 0x52545884
      - Reset value of the ``ID`` register
    * - ``SCAN_CHAINS``
      - 18
@@ -278,7 +278,7 @@ the base. The entry field of the packet header has 8 bits, which hold entries 0 
 Identifier
 ~~~~~~~~~~
 
-``ID`` reads 0x52545881. Bit 7 of the revision byte marks the long-reach derivative, and bits 6:0 keep
+``ID`` reads 0x52545884. Bit 7 of the revision byte marks the long-reach derivative, and bits 6:0 keep
 the revision of the base. Driver software reads ``ID`` to apply the derivative's quiet time, drain bound
 and timeout settings.
 
@@ -320,29 +320,23 @@ therefore needs packets of at least 1,240 / (1.25 x 256) = 3.875 beats on averag
 The window binds where packets average fewer than 3.875 beats. A mix of three one-beat records a packet,
 which the base sustains, is limited to 158.6 Gb/s (163.8 Gb/s if the 40 ns of block latency were left out).
 
-The table gives upper bounds. The derivative's bench measures two mixes with ``IDLE_CLOSE`` = 0 (run
-``+test=short_packets``). 64-byte records make packets of two beats and reach 105.98 Gb/s with every entry
-live, so the window binds there as stated. 32-byte and 64-byte records in turn make packets of three beats
-and reach 139.52 Gb/s with at most 221 entries live, below the bound of 158.6 Gb/s, because the read
-admission (forward path, Read admission) binds first in that mix. Three one-beat records a packet cannot
-be formed at full offered rate, because with ``IDLE_CLOSE`` = 0 a backlogged FIFO leaves an empty cycle
-only after a two-beat record, and with a larger setting one-beat records fill packets of eight.
+The table gives upper bounds. The testbench measures two mixes with ``IDLE_CLOSE`` = 0 (run
+``+test=short_packets``). 64-byte records make packets of two beats, and 32-byte and 64-byte records in
+turn make packets of three beats. Three one-beat records a packet cannot be formed at full offered rate,
+because with ``IDLE_CLOSE`` = 0 a backlogged FIFO leaves an empty cycle only after a two-beat record, and
+with a larger setting one-beat records fill packets of eight.
 
 A packet of one 32-byte and one 64-byte record has 2 header granules, 24 record granules and the CRC
-granule, so it leaves in four flits, and one flit a cycle would allow a packet every 4 cycles
-(192 Gb/s). The flit room of the read admission is smaller. It counts the new record as a two-beat
-record, counts a two-beat record followed by an idle close of 0 as one flit more, and counts every empty
-read slot as a possible flush that drains nothing. Behind a backlog the read controller therefore reads
-two packets in 6 cycles (32-byte record, 64-byte record, second beat, and again), after which the
-flits of the second packet hold the bound above 1 for 5 cycles, until the queue behind the flit register
-is down to one flit. Two packets of three beats every 11 cycles give 6 x 256 bit / 11 ns = 139.6 Gb/s for
-this mix at any window size. The run ``lr_short_packet_rate`` shows this pattern throughout the
-measured 2,000 ns, with ``egress_advance`` high in every cycle, a credit always held, no allocation wait and
-never more than 2 flits queued. The base is held at the same 139.52 Gb/s with 112 of its 160 entries
-live, below its window bound of 192 Gb/s. The limit is the read admission as this specification states
-it, not a fault of the RTL. The rate of a mix is the lower of the window's bound and this limit. The
-same run holds packets of two beats in the base to one every 4.5 cycles on average (113.66 Gb/s), above
-the derivative's window bound of 105.7 Gb/s, so the window still binds there in the derivative.
+granule, so it leaves in four flits, and one flit a cycle allows a packet every 4 cycles (192 Gb/s). The
+first count of the read admission (forward path, Read admission) is smaller. It counts the new record as a
+two-beat record, counts a two-beat record followed by an idle close of 0 as one flit more, and counts
+every empty read slot as a possible flush that drains nothing. Behind a backlog it alone would read two
+packets in 6 cycles (32-byte record, 64-byte record, second beat, and again), after which the flits of the
+second packet hold the bound above 1 for 5 cycles, until the queue behind the flit register is down to
+one flit. Two packets of three beats every 11 cycles give 6 x 256 bit / 11 ns = 139.6 Gb/s at any window
+size (run ``lr_short_packet_rate``, on the RTL of release 1.3). The second count admits these reads, so
+the rate of each mix is the lower of the egress and window bounds. In the derivative the window binds both
+mixes, at 158.6 Gb/s for three beats and 105.7 Gb/s for two (forward path, Rates of short packets).
 
 A packet closes after eight records, when a replay record waits while a fresh packet is open, or after
 ``IDLE_CLOSE`` cycles in which the packer had no fresh record. Eight records are at least eight beats,
@@ -370,4 +364,4 @@ the sizes against the values typed in from this specification, fills the store a
 their size, replays eight two-beat records and counts the freed slots, applies an old ack inside the round
 trip after a core reset, and computes the window limit, the ``IDLE_CLOSE`` floor and the timeout bounds
 given above. The model is untimed apart from the quiet time, so the rate limits are formulas there and are
-measured only by the derivative's testbench.
+measured only by the testbench.

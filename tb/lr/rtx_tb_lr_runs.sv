@@ -55,68 +55,12 @@ module rtx_tb_lr_runs;
     u_control.check_counters(1);
   endtask
 
-  // Short packets against the window. With no idle wait a packet closes in the first cycle without a
-  // record, which a backlogged FIFO leaves only after a two-beat record, so 64-byte records make packets
-  // of two beats and 32-byte and 64-byte records in turn packets of three. Where the window binds, every
-  // entry is live and the rate is the window's bound. Elsewhere the rate is only held below the bound.
-  localparam real BLOCK_LATENCY_NS = 40.0;
-
-  task automatic window_bound(input string name, input int beats, input int lengths [$], input bit binds);
-    real gbps;
-    real bound_gbps;
-    real beats_per_packet;
-    longint low;
-    longint first_packet;
-    longint packet_beats;
-    longint packets;
-    logic [31:0] status;
-    u_score.note({"case ", name});
-    u_source.length_mode = LENGTH_LIST;
-    u_source.length_list = lengths;
-    u_source.gap_permille = 0;
-    u_source.generate_left = -1;
-    u_source.enable = 1;
-    u_control.wait_hif(2400);
-    first_packet = u_receiver.count_log.size();
-    u_traffic.measure(1600, gbps, low);
-    packets = 0;
-    packet_beats = 0;
-    for (longint k = first_packet; k < u_receiver.count_log.size(); k++) begin
-      packets++;
-      for (int i = 0; i < u_receiver.count_log[k]; i++) begin
-        packet_beats += record_two_beats(u_score.rec_data[u_score.pkt_tag[u_score.key(u_receiver.seq_log[k], i)]][7:0]) ? 2 : 1;
-      end
-    end
-    beats_per_packet = (packets == 0) ? 0.0 : real'(packet_beats) / real'(packets);
-    u_ring.read(REG_STATUS, status);
-    bound_gbps = ENTRIES * beats * 256.0 / (ROUND_TRIP_NS + BLOCK_LATENCY_NS);
-    $display("FIGURE %s_gbps %0.3f", name, gbps);
-    $display("%s: %0.2f beats a packet, window bound %0.3f Gb/s, rec_ready low in %0d of 1600 cycles, %0d live entries",
-             name, beats_per_packet, bound_gbps, low, status[15:8]);
-    if (beats_per_packet < beats - 0.05 || beats_per_packet > beats + 0.05) begin
-      u_score.error($sformatf("%s: %0.2f beats a packet, expected %0d", name, beats_per_packet, beats));
-    end
-    if (gbps > bound_gbps * 1.02) begin
-      u_score.error($sformatf("%s: %0.3f Gb/s, above the bound of a window of %0d entries, %0.3f Gb/s", name, gbps,
-                              ENTRIES, bound_gbps));
-    end
-    if (binds && (gbps < bound_gbps * 0.95 || low == 0 || status[15:8] != 255)) begin
-      u_score.error($sformatf("%s: %0.3f Gb/s with %0d live entries, the window of %0d entries binds at %0.3f Gb/s",
-                              name, gbps, status[15:8], ENTRIES, bound_gbps));
-    end
-    u_control.drain(4000.0);
-  endtask
-
+  // two-beat packets where the window binds, then three-beat packets where it must not
   task automatic short_packets();
-    u_control.power_on();
-    u_acker.rtt_ns = ROUND_TRIP_NS;
-    u_receiver.credit_delay_min = 4;
-    u_receiver.credit_delay_max = 4;
-    u_ring.write(REG_IDLE_CLOSE, 0);
-    window_bound("two_beat_packets", 2, '{64}, 1);
-    window_bound("three_beat_packets", 3, '{32, 64}, 0);
-    u_ring.write(REG_IDLE_CLOSE, 4);
-    u_control.check_counters(1);
+    u_traffic.short_packets_begin();
+    u_traffic.window_bound("two_beat_packets", 2, '{64}, 1);
+    u_traffic.window_bound("three_beat_packets", 3, '{32, 64}, 0);
+    u_traffic.short_packets_end();
   endtask
 
   // An ack of a packet sent before a core reset arrives just inside the drain bound. The quiet time must
@@ -355,6 +299,9 @@ module rtx_tb_lr_runs;
     longint first;
     logic [31:0] status;
     logic [31:0] timeouts_before;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int dropped;
     int entries;
     u_control.power_on();
     u_ring.write(REG_IDLE_CLOSE, 0);
@@ -383,6 +330,31 @@ module rtx_tb_lr_runs;
     end
     u_loss.wait_done(8000.0, "full_window_deadlock");
     u_control.expect_timeouts("full_window_deadlock", timeouts_before, 1);
+
+    // An ack that clears nothing and leaves nothing to mark is counted in ACK_DROPPED, also while every
+    // other entry of the window holds records: two packets in a full window are acknowledged in full
+    // and then NACKed with an empty mask, while the tail holds the window.
+    u_loss.fill_window("renack_full_window", 1, first);
+    u_ring.read(REG_ACK_DROPPED, drops_before);
+    dropped = u_score.acks_dropped_low();
+    u_acker.push($realtime, u_loss.full_ack(first + 1));
+    u_acker.push($realtime, u_loss.full_ack(first + entries / 2));
+    u_acker.push($realtime + 40.0, ack_word(u_receiver.seq_log[first + 1], 0, 1));
+    u_acker.push($realtime + 40.0, ack_word(u_receiver.seq_log[first + entries / 2], 0, 1));
+    u_control.wait_core(200);
+    u_ring.read(REG_ACK_DROPPED, drops_after);
+    dropped = u_score.acks_dropped_low() - dropped;
+    if (dropped != 2 || drops_after - drops_before != dropped) begin
+      u_score.error($sformatf("renack_full_window: ACK_DROPPED rose by %0d, expected %0d of the 2 NACKs",
+                              drops_after - drops_before, dropped));
+    end
+    for (int i = 0; i < entries; i++) begin
+      if (i != 1 && i != entries / 2) begin
+        u_acker.push($realtime, u_loss.full_ack(first + i));
+      end
+    end
+    u_acker.automatic_acks = 1;
+    u_loss.wait_done(6000.0, "renack_full_window");
 
     // the tail NACKed while its completion reads wait behind held completions
     u_loss.fill_window("replay_window_full_tail_lost", 4, first);

@@ -43,7 +43,7 @@ package rtx_tb_pkg;
   localparam logic [7:0] REG_PACKETS = 8'h09;
   localparam logic [7:0] REG_REPLAYS = 8'h0A;
   localparam logic [7:0] REG_TIMEOUTS = 8'h0B;
-  localparam logic [31:0] ID_VALUE = 32'h5254_5881;
+  localparam logic [31:0] ID_VALUE = 32'h5254_5884;
 
   localparam int STATUS_PAUSED = 0;
   localparam int STATUS_QUIET = 1;

@@ -64,7 +64,7 @@ static int cycle(struct packer *p, int take, int granules, int setting) {
     p->count = p->open ? p->count + 1 : 1;
     p->open = !last;
     p->idle = 0;
-  } else if (p->open && p->idle == setting) {
+  } else if (p->open && p->idle >= setting) {
     pushed = 1;
     fill = 0;
     age = 0;
@@ -320,7 +320,7 @@ static void check_slots(int rule, struct slot *slots, long long at, struct resul
       }
       v.close_slot = ahead == 7;
       v.open = open;
-      v.idle_match = start.idle == setting[3];
+      v.idle_match = start.idle >= setting[3];
       v.ahead_six = ahead == 6;
 
       int bound = bound_of(rule, &v);

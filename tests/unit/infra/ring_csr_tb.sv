@@ -295,7 +295,7 @@ module ring_csr_tb;
     ring_cycles(10);
 
     // reset values
-    expect_read(8'h00, 32'h5254_5801);
+    expect_read(8'h00, 32'h5254_5804);
     expect_read(8'h04, 32'd4);
     expect_read(8'h05, 32'd32);
     expect_read(8'h06, 32'd64);
@@ -320,7 +320,7 @@ module ring_csr_tb;
     expect_write(8'h02, 32'd1, 1'b1);
     expect_write(8'h03, 32'd1, 1'b1);
     expect_write(8'h09, 32'd1, 1'b1);
-    expect_read(8'h00, 32'h5254_5801);
+    expect_read(8'h00, 32'h5254_5804);
     expect_read_error(8'h01);
     expect_read_error(8'h0c);
     expect_read_error(8'hff);
@@ -376,7 +376,7 @@ module ring_csr_tb;
       if (answer.tag == 1001 && answer.data[46]) begin
         answered++;
       end
-      if (answer.tag == -1 && !answer.data[46] && answer.data[31:0] == 32'h5254_5801) begin
+      if (answer.tag == -1 && !answer.data[46] && answer.data[31:0] == 32'h5254_5804) begin
         answered++;
       end
     end
