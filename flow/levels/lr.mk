@@ -1,5 +1,6 @@
-# the derivative gets a floorplan of its own, computed from its synthesized area
-RELEASED_FLOORPLAN =
+# the derivative keeps its own outline, macro places and pins of release 1.3, so that it drops into the
+# NIC top in the place of that release; its starting utilization is checked instead
+RELEASED_FLOORPLAN = flow/levels/lr/released_floorplan
 
 # floorplan
 # The eight store macros stand in two rows against the north-west corner, each channel faced by
