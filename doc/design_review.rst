@@ -520,3 +520,39 @@ operation, at limits and mode changes, and against the budgets.
        stay listed with their reasons; the design is unchanged
      - ``store_pair_alignment`` and ``renack_full_window`` in sign-off's mutant check, ``make
        eco-mutants`` and ``runs/mutant_survivors.rst`` (run ``r3_mutant_tests``)
+   * - An ``IDLE_CLOSE`` written below the idle count of a waiting fresh packet is never met, because the
+       count stops at 15 and the packer closed on equality: one record sent 2 to 12 ns after the write's
+       request stays unsent and uncompleted until another record or a higher setting comes
+     - high
+     - The packer and the read admission's second count close on a count at or above the setting. The
+       flit-room model takes the same rule and holds both counts for settings 0, 1, 2, 5 and idle ages
+       0, 1, 2, 6
+     - ``idle_close_lowered`` in the mixed run, which fails with the equality
+       (``tests/cases/mends/idle_close_equal.patch``, ``make bench-mends``), and ``make test-admission``
+   * - A host-interface reset alone cleared both pointers of the completion FIFO, so completions pushed
+       and not yet taken, and the one in the port register, were lost: at a reset 13 ns after an ack, RSN
+       625 to 629 never completed, although the records had been delivered
+     - high
+     - The FIFO is cleared only when a core reset takes part in the handshake. The core side sees the
+       count of completions taken by the host, and the read pointer falls back to it when the hif side
+       stops, so a completion in the port register is offered again and none leaves twice
+     - ``hif_reset_completions`` in the resets run, with ``cpl_ready`` held low before every other reset,
+       which fails with either half of the mend taken back (``tests/cases/mends/cpl_fifo_clear.patch``,
+       ``cpl_port_register.patch``)
+   * - At a 600 ns round trip records of random length from 8 to 64 bytes lost up to 0.34% of the port
+       rate, and 64-byte records fell short once the ack came 1 ns later: about 500 of the 512 slots hold
+       records, and the allocator held two idle single candidates under two-beat traffic and stalled a
+       read that lacked a candidate of the other kind
+     - medium
+     - One single candidate against two pairs, and ``alloc_ok`` waits only for a candidate of the head
+       record's kind
+     - ``workload_rate_64`` and ``workload_rate_mixed`` in the workload run, which fail with the
+       allocator of release 1.4 (``tests/cases/mends/slot_alloc_two_singles.patch``)
+   * - The derivative's trunks run on M6 and M7, but the trunk rule doubled width and spacing on M5 and
+       M6 only and the tree was planned with M5's resistance, so every M7 trunk segment had the default
+       width and spacing
+     - medium
+     - The rule's layers and the planning layer are taken from ``CLOCK_LAYERS``; the base's commands are
+       unchanged
+     - ``make check-clock-trunks`` on each routed layout, which fails release 1.3's derivative and
+       ``tests/cases/clock_trunks/rule_m5_m6.def``

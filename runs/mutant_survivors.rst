@@ -287,3 +287,26 @@ Survivors without a better test
 * Survivor 27 changes when the ack table's group 8 registers are clocked, not what they hold. It reloads
   the values that they already have, so it costs power and no function (as the released levels' 26).
 * Survivors 8 and 23 remain as described for the released levels.
+
+Release 1.5
+-----------
+
+Sign-off's draw on the RTL of release 1.5 (ID revision 4, the read admission in the RTL, the mended slot
+allocator) left survivors 0, 8, 23 and 27 of the draw of all mutants in ``borkum_rtx`` at 7feccde and in
+``borkum_rtx_lr``, 26 of 30 caught in each (86.7%), and 109 of the control draw in the 1.0 GHz grade
+(19 of 20; the derivative caught 20 of 20). The 1.1 GHz grade's draw at 0.908 ns also left survivor 31,
+25 of 30 (83.3%, under the bar of 85%): ``rtx_slot_alloc.sv:78``, ``!in_use_q[16 * g + i]`` stuck at 1
+in the pair search, which the mutated netlist places at slot 304 (group 19, index 0). A pair can then be
+handed out over slot 304 while it holds a record. At 1.0 ns the loss run catches it; at 0.908 ns no run
+did, because no replayed record sat in slot 304 when the pair came.
+
+The store run now makes that case directly (``store_isolated_pairs``, in ``tb/bench.patch``): from an
+empty store, one-beat records taking the lowest free slot fill 30 slot groups, every other record is
+acknowledged, four two-beat records follow, and a NACK of every packet of the fill replays the records
+still held, once with the odd and once with the even records acknowledged. With the mutant in the RTL
+and the allocator's assertions of the in-use vector left out, as in sign-off's netlist
+(``tests/cases/mutants/slot_alloc_pair_any_304.patch``), the run fails at 0.908 and at 1.0 ns
+(``packet 953 record 3 (tag 1190b) differs from the record sent``); without it, it passes. ``make
+bench-mutants`` holds the mutant to that run. The every-slot variant of survivor 2 stopped on the
+allocator's own assertion before the bench's check, so its list entry now leaves the assertions out
+too (``slot_alloc_pair_free_every.patch``), and the bench fails it with a replayed record that differs.

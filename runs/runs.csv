@@ -74,3 +74,6 @@ release_1_4_7109e4c_g1100_r3,signoff (release),47.2,0.0,10.1,,0,10556,,7109e4c
 release_1_4_63166b2_lr_r3,signoff (release),17.8,0.0,5.9,,0,13582,,63166b2
 release_1_4_ed19df9_g1000_r3,signoff (release),39.5,0.0,10.4,,0,10554,,ed19df9
 release_1_4_ed19df9_g1100_r3,signoff (release),47.2,0.0,10.1,,0,10556,,ed19df9
+release_1_5_g1000,signoff,127.8,0.0,15.6,,0,10575,296.6,72a69d7
+release_1_5_g1100,signoff,108.4,0.0,13.5,,0,10602,287.4,72a69d7
+release_1_5_lr,signoff,74.0,0.0,12.1,,0,13622,327.2,72a69d7
