@@ -33,7 +33,7 @@ test-unit-mutants: $(UNIT_MUTANT)
 ci-function: $(BENCH_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
-ci-early: place
+ci-early: place $(BENCH_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(CI_CORES) --early $(FLOW_DIR)/8_detail_place.def --out $(BUILD)/signoff/ci_early
 
 CI_BASE = ci-model-tests unit test-unit-mutants test-checks test-cell-targets test-xprop test-hold-cells test-check-views test-compare-views \

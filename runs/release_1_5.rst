@@ -191,6 +191,16 @@ test-bench-mutants`` and ``make test-admission test-admission-recount``. Their o
 The flit-room model of the read admission was also run with settings 0, 1, 2, 5 and idle ages 0, 1, 2, 6
 on both counts (9,899,895,392 states for the second count, PASS), outside ``make``.
 
+CI
+--
+
+``.ci/run`` ran on a clean clone of commit f77db8a with ``mk/ci.mk`` as committed after it, an empty home
+folder and the build folder empty, from 02:52 to 03:04 UTC on 2026-12-26: 12 min 18 s, exit 0, with both
+levels' early sign-off runs and their bench runs with coverage and mutants (``SIGNOFF PARTIAL``, 4 passed
+each, lock not applicable in a clone without the locked limits beside it). Its first run on landing, at
+f77db8a itself, failed in the early sign-off runs, which read the bench's design description before
+anything had built it.
+
 What remains
 ------------
 
