@@ -4,8 +4,9 @@ Release 1.5
 Release 1.5 lays out ``borkum_rtx``, ``borkum_rtx-g1100`` and ``borkum_rtx_lr`` again from one RTL, in
 runs ``release_1_5_g1000``, ``release_1_5_g1100`` and ``release_1_5_lr``. The RTL (commit 7feccde) holds
 the read admission of revision 3 and ID revision 4, and mends four faults. Each level gave ``SIGNOFF
-PASS`` in the working copy with the inputs of commit 72a69d7, with ``--record`` and without the release
-bars.
+PASS`` in the working copy with the inputs of commit 72a69d7, with ``--record``, and again with
+``--release`` from a clean clone of the release commit daa375f (section Release run), whose layouts,
+GDS and sign-off figures are those of the working copy.
 
 Faults and mends
 ----------------
@@ -191,6 +192,30 @@ test-bench-mutants`` and ``make test-admission test-admission-recount``. Their o
 The flit-room model of the read admission was also run with settings 0, 1, 2, 5 and idle ages 0, 1, 2, 6
 on both counts (9,899,895,392 states for the second count, PASS), outside ``make``.
 
+Release run
+-----------
+
+The clone is a clean clone of commit daa375f with the locked limits beside it, an empty home folder and
+an empty build folder; ``git status`` showed no change. ``make check-release-lock`` passed (``pass files:
+0 of 14 locked files are missing or changed``). Each level was then built from synthesis to GDS and judged
+by one call, the 1.0 GHz grade and the derivative side by side from 03:13 UTC on 2026-12-26, and the
+1.1 GHz grade from 04:43 UTC, once the 1.0 GHz grade's sign-off had ended, each on 7 cores::
+
+  make FLOW_THREADS=8 THREADS=7 SIGNOFF_CORES=7 signoff SIGNOFF_FLAGS=--release              93 min 41 s, exit 0
+  make LEVEL=lr FLOW_THREADS=8 THREADS=7 SIGNOFF_CORES=7 signoff SIGNOFF_FLAGS=--release     94 min 36 s, exit 0
+  make GRADE=g1100 FLOW_THREADS=8 THREADS=7 SIGNOFF_CORES=7 signoff SIGNOFF_FLAGS=--release  99 min 45 s, exit 0
+
+Each hand-off manifest reads ``19 files, commit daa375f5c33e, tree clean``. The last lines of sign-off::
+
+  SIGNOFF PASS borkum_rtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS borkum_rtx-g1100: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS borkum_rtx_lr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Each level's final DEF and GDS have the SHA-256 of the working copy's build at 72a69d7, and sign-off's
+figures in ``report.json`` equal those of section Layouts and sign-off. The project checks of each call
+(targets and their bad inputs, the mends taken back, the answered survivors, the flit-room and recount
+tests) passed.
+
 CI
 --
 
@@ -204,9 +229,6 @@ anything had built it.
 What remains
 ------------
 
-* Release 1.5 has no release run from a clean clone with ``--release``. The three levels were signed off
-  in the working copy: the 1.0 GHz grade at 7feccde and again at 72a69d7, the 1.1 GHz grade and the derivative at
-  72a69d7.
 * The allocator's margin at the 600 ns round trip is small (section Rates), and the rates are
   measured, not proved.
 * The open items of the README stand as listed there.
